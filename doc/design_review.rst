@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second pass added the
+cases S1 to S5. Each row gives the failing case, its severity, the fix now in
+the plan and in the interface specification, and the test or run that covers
+it. Bench runs are named as the top testbench (``dbf_top_tb``) and the tile
+testbench (``dbf_tile_tb``) select them with ``+test=``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Sections S1 and S2 of one layer name beam 7 with different extension
+       weights. Both are queued before the symbol, so S1 loads after S2's
+       write and runs with S2's weights.
+     - high
+     - A section uses its beam as it stood when its descriptor was taken. A
+       write to a slot waits while an older queued section names it, counted
+       per slot in the tag word.
+     - ``dbf_top_tb`` run ``ordering`` (same-symbol and cross-symbol cases)
+   * - R2
+     - 100 one-PRB sections on layer 0 fill its queue, and layer 1's only
+       descriptor waits behind them at ``cp_ready``.
+     - high
+     - Descriptors come in position order across layers, and one out of
+       order is dropped and counted.
+     - ``dbf_top_tb`` run ``ordering`` (queue limit, dropped descriptor)
+   * - R3
+     - A status read during core reset is never acknowledged and hangs the
+       fabric. A core reset just after a commit's acknowledge replays it.
+     - high
+     - A core-in-reset flag on the fabric side ends every clk-side access
+       with ERROR and drops a pending request. Minimum reset lengths cover
+       the round trip.
+     - ``dbf_top_tb`` runs ``core_reset``, ``fabric_reset``, ``reset_sweep``
+   * - R4
+     - At 4 lanes the staging banks have no spare cycle, and tile 7 reads
+       stale IQ.
+     - high at 4 lanes
+     - A PRB starts only when all its words are written. At 3 lanes the
+       writer has free cycles in every PRB.
+     - ``dbf_top_tb`` run ``workload`` with gaps in ``up_valid``
+   * - R5
+     - ``out_ready`` falls in the cycle of a swap, and the last group of the
+       previous RE reads the new beam.
+     - high
+     - The active bank loads only when ``wt_swap`` and ``dp_en`` are both
+       high in the tile's port registers.
+     - ``dbf_tile_tb`` run ``stall_swap``, ``dbf_top_tb`` run
+       ``backpressure``
+   * - R6
+     - An AHB commit to slot 7 lands in the middle of a load of slot 7, and
+       the tile gets two old and three new words.
+     - medium
+     - A write to a slot waits while a load of that slot is in progress.
+     - ``dbf_top_tb`` run ``ordering``
+   * - R7
+     - A load that waits on a write in flight misses its swap RE.
+     - medium
+     - The PRB waits until every shadow that swaps in it is complete, with
+       empty RE slots meanwhile.
+     - ``dbf_top_tb`` run ``ordering``
+   * - R8
+     - A core reset in mid-section makes the parser take a payload beat as a
+       header.
+     - medium
+     - ``up_first`` and ``cp_first`` mark headers. Beats are dropped up to
+       the next header after a reset or a count mismatch, and missing PRBs
+       are processed as zero.
+     - ``dbf_top_tb`` runs ``errors`` and ``core_reset``
+   * - R9
+     - The macros leave about 29,500 um² of free area for about 2,000 um² of
+       top cells, so 52% utilization of the free area cannot be reached.
+     - high
+     - None that the requirements allow. The outline is the smallest that
+       the macros allow, and the miss stays listed.
+     - the utilization script on every placed top
+   * - R10
+     - A tile at its 350 ps insertion limit plus about 250 ps of top tree
+       exceeds 595 ps from the root to a tile flop.
+     - medium
+     - The tile tree is planned at 300 ps, leaving the top about 295 ps.
+     - the clock script on the tile and on the flat top
+   * - R11
+     - SRAM inputs miss hold by about 25 ps at FF when the SRAM clock pins
+       are balanced with the registers.
+     - low
+     - The SRAM clock pins are fed about 60 ps ahead of the register tree.
+     - hold at FF in the top's sign-off run
+   * - R12
+     - The sum of eight extreme products reaches exactly 2^28, not less.
+     - low
+     - The bound is stated as at most 2^28 in magnitude, which 30 bits hold.
+     - ``dbf_tile_tb`` run ``extreme``, ``dbf_top_tb`` run ``ordering``
+   * - S1
+     - A load late because of an extension with gaps between its beats
+       stalls the array, and the frozen feeder never finishes the load.
+     - high
+     - Weight beats, the tile's weight port registers and the shadow are
+       never frozen. Only RE starts and swaps wait for the enable, and a
+       layer's next load starts after its swap has executed.
+     - ``dbf_top_tb`` run ``ordering`` (gapped extension)
+   * - S2
+     - When no RE is ready the enable falls, so the last REs of a symbol stay
+       in the array until new U-plane data arrives.
+     - high
+     - The sequencer runs empty RE slots of exactly 11 cycles while no RE
+       is ready. The enable falls only for output backpressure.
+     - ``dbf_top_tb`` run ``drain``
+   * - S3
+     - Three sections of one layer use beams 1, 5 and 5 with new weights.
+       The third write waits on the second section's load, which waits on
+       the symbol's first RE, while the source holds the U-plane until the
+       C-plane is accepted.
+     - high
+     - The U-plane may run ahead of the C-plane. A PRB starts only when a
+       descriptor beyond it, or the ``end_of_symbol`` marker of its symbol,
+       has been taken.
+     - ``dbf_top_tb`` run ``ordering`` (beam update within a symbol)
+   * - S4
+     - An AHB commit to a beam used in every symbol waits forever, because
+       newer sections keep the slot count above zero, and holds the bus.
+     - high
+     - ``COMMIT`` is acknowledged at once and shows as pending. Window writes
+       and further commits get ERROR while it is pending, and new
+       descriptors naming its slot wait at ``cp_ready``.
+     - ``dbf_top_tb`` run ``ordering`` (commit under constant use)
+   * - S5
+     - The header of symbol N+1 is lost, so its sections never swap in and
+       block their layers for every later symbol.
+     - medium
+     - Before a PRB starts, queued and prefetched sections that end before it
+       are discarded, counted and their slot use released.
+     - ``dbf_top_tb`` run ``errors`` (lost symbol)

@@ -1,0 +1,254 @@
+Moville-DBF plan
+================
+
+Moville-DBF is the downlink digital beamformer of one 100 MHz carrier of a
+32T32R split-7.2 radio unit. It takes eight layers of block-floating-point IQ
+from the O-RAN U-plane, weights each layer with a 32-branch beam chosen per
+section by the C-plane, and sums the layers into 32 antenna branches for the
+iFFT. The chip carries two of these blocks.
+
+The block is hardened in two levels on ASAP7 at 1,228.8 MHz:
+
+- ``dbf_tile``, one per layer, placed eight times in a row (``u_tile_0`` to
+  ``u_tile_7``, layer 0 to 7, west to east);
+- ``dbf_top``, which holds the nine SRAMs, the U-plane and C-plane units, the
+  weight feeder, the AHB-Lite slave and the output stage.
+
+Ports, formats, registers and the ordering rules are given in the Moville-DBF
+interface note. This plan derives the sizes, budgets and floorplan behind them.
+
+Data flow
+---------
+
+One RE of one layer is a 16-bit I/Q sample. Each tile multiplies its layer's
+sample with the 32 branch weights of the layer's beam and adds the products to
+the partial sums that come in from the west. Tile 7's partial sums are the
+finished sums, which the output stage rounds and saturates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Core cycles per RE (``GROUPS``)
+     - 11
+     - ceil(32 / 3 lanes)
+   * - REs per 273-PRB symbol
+     - 3,276
+     - 273 x 12
+   * - Cycles per symbol
+     - 36,036 (29.3 us)
+     - 3,276 x 11 at 813.8 ps
+   * - Shortest symbol
+     - 43,840 cycles (35.7 us)
+     - 4,384 samples at 122.88 Msps, ten core cycles each
+   * - Spare cycles per symbol
+     - 7,804
+     - covers PRB boundaries, C-plane waits and backpressure
+
+At 4 lanes an RE takes 8 cycles and a symbol 26,208 cycles, but the staging
+banks then have no spare port cycle (design review R4).
+
+Number formats
+~~~~~~~~~~~~~~
+
+- IQ samples are 16-bit signed. BFP decompression gives ``mantissa <<
+  exponent`` with a 9-bit mantissa and an exponent of 0 to 7, which always
+  fits.
+- Weights are 10-bit signed with 9 fraction bits.
+- One complex product part fits 27 bits. The largest sum of eight is exactly
+  2^28 in magnitude (I = Q = -32768 and weights -512 - j512 in every layer give
+  a Q part of 8 x 2^25). The 30-bit partial sums therefore never overflow and
+  need no saturation inside the array.
+- The output is ``sat16(round(sum / 512))`` with ties away from zero.
+
+Tile
+----
+
+The tile computes ``LANES`` branches per cycle. Lane ``j`` handles branches
+``j``, ``j + 3`` and so on, 11 of them at 3 lanes. The lanes are horizontal
+bands of the tile, each holding its own branches of the shadow and active
+weight banks next to its multipliers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Content
+   * - S0
+     - port registers of every south input
+   * - S1
+     - branch-group counter and a one-hot select register per lane
+   * - S2
+     - registered 11-to-1 read of the active weights, per lane
+   * - S3, S4
+     - the four 16 x 10 products, then the complex combine to 27 bits
+   * - cascade
+     - ``psum_in`` port register, add register, ``psum_out`` port register
+
+The cascade latency ``L`` is 3 cycles, port registers included, within the
+specification's limit of 4. The top starts tile ``k``'s RE ``3k`` cycles after
+tile 0's, so each tile's product meets its west neighbour's partial sum for the
+same RE and branch group. Because the per-tile latency is fixed, no stage can
+be added on the cascade, and the top puts no flip-flops in the channels.
+
+Weights:
+
+- 640 shadow and 640 active flip-flops. Shadow segment ``m`` loads on weight
+  beat ``m``. Beats and the shadow are never frozen, so a load can finish
+  while the array waits for it.
+- The active bank loads from the shadow only at an RE start with ``wt_swap``
+  set and ``dp_en`` high in the same port-register cycle. The earlier RE's last
+  group reads the old weights in that same cycle (design review R5).
+
+Clock gates, each behind the ``dbf_clock_gate`` wrapper with ``scan_en`` as its
+test enable, cover the five shadow segments, the active bank and the datapath.
+
+Top
+---
+
+- The U-plane feeder parses sections and writes one decompressed 32-bit word
+  per cycle into two staging banks (even PRBs in bank 0, odd in bank 1, 96
+  words per PRB, two PRBs per bank).
+- The IQ sequencer runs RE slots of exactly 11 cycles. It starts a PRB only
+  when all its words are written and the beam path grants it, and runs empty
+  slots otherwise, so the array always drains (design review S2).
+- The C-plane unit writes descriptors into eight per-layer queues of 32
+  entries in the section table, and extension weights into the beam cache.
+- The beam cache holds 256 beams over five 256x128 macros and a tag macro with
+  a valid bit, ``beam_id[14:8]`` and a count of queued sections per slot.
+- The weight feeder keeps an active and a shadow section per layer, loads each
+  shadow over the shared 128-bit weight bus in five beats, and decides for
+  every PRB which layers swap and which contribute zero.
+- The AHB-Lite slave on ``hclk`` reaches the clk-side registers through a
+  four-phase request/acknowledge crossing with held data.
+- The output stage rounds and saturates tile 7's sums and drives ``out_*``
+  through a skid buffer. Its backpressure is the only cause of a datapath
+  stall, and per-tile copies of the enable freeze every tile in the same
+  cycle.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Power for IR
+   * - Staging buffer
+     - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42
+     - 1.5 mW each
+   * - Section table
+     - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42
+     - 2.5 mW
+   * - Beam tags and slot counts
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42
+     - 1.5 mW
+   * - Beam weights
+     - ``fakeram_256x128``
+     - 5
+     - 16.72 x 84
+     - 4 mW each
+
+The SRAM views are the kit's abstract models with a typical timing view only,
+so every figure that rests on them is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+- ``clk`` runs at 1,228.8 MHz (813.8 ps), ten times the 122.88 Msps sample
+  rate. ``hclk`` runs at 400 MHz for AHB-Lite only and is asynchronous to
+  ``clk``.
+- The only crossings are the AHB request, acknowledge and held data, and the
+  core-in-reset flag. Each uses ``dbf_sync``.
+- Resets are synchronous and active low. The interface note gives each
+  reset's minimum length and what it clears alone.
+- Modes are ``func`` and ``scan`` (shift at 100 MHz on both clocks with
+  ``scan_en`` high). The design has full scan with chains inside one clock
+  domain: 8 in the tile, threaded through the eight tiles at the top, plus the
+  top's own chains (two on ``clk``, one on ``hclk``).
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Setup is met at SS, 0.63 V, 100 C with 5% OCV and 24 ps of setup uncertainty,
+and hold at SS and FF with 8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget outside
+     - Left inside at 813.8 ps
+   * - Cascade input, pin to ``psum_in`` register
+     - 529 ps (65%)
+     - 261 ps less setup
+   * - Cascade output, ``psum_out`` register to pin
+     - 529 ps
+     - 261 ps less clock-to-output
+   * - Tile south inputs
+     - 366 ps
+     - 424 ps
+   * - Top U-plane and C-plane
+     - 326 ps
+     - 464 ps
+   * - Top output
+     - 407 ps
+     - 383 ps
+   * - AHB-Lite (``hclk``, 2.5 ns)
+     - 1,125 ps
+     - 1,351 ps
+
+The cascade leaves only 35% of the period inside the tile at each end, so the
+``psum`` pins are placed at exactly the same height on both edges and the
+psum port registers sit next to them.
+
+Clock insertion is at most 350 ps in the tile and at most 595 ps from the top's
+clock pin to any flip-flop, tile flip-flops included. We plan 300 ps in the
+tile, which leaves about 295 ps for the top tree to reach the tile clock pins
+(design review R10). The top's own flip-flops are balanced to the tile
+flip-flops' arrival, and the SRAM clock pins are fed about 60 ps early to pay
+their 50 ps hold time (design review R11).
+
+Floorplan
+---------
+
+Tile: a rectangle about twice as tall as wide at 58% utilization, routed on M1
+to M6. The lanes are horizontal bands. ``psum_in`` pins are on the west edge
+and ``psum_out`` pins on the east edge, both on M4, with bit ``i`` of each at
+the same height. All other pins are on the south edge, with ``clk`` at the
+middle. The grid has M1 and M2 rails and M5 and M6 stripes, with the supply
+pins on M6.
+
+Top: the tile row runs along the north edge in R0 with channels of about 6 um
+(at most 12 um), so the cascade crosses each channel straight. The SRAMs stand
+in a row along the south edge with their pins facing the logic: staging banks
+at the west end next to the U-plane feeder, then the section table, the tag
+macro and the five weight macros, with the output stage at the east end under
+tile 7. U-plane and C-plane pins are on the west edge, the output on the east
+edge, and AHB-Lite, clocks, resets and scan on the south edge. The grid goes up
+to M7, with supply pins on M7, and routing uses M1 to M7.
+
+The weight macros are 84 um tall and the tile row about 92 um, so the die is at
+least 176 um tall and as wide as the tile row. The macros then leave about
+29,500 um² of free area for about 2,000 um² of top cells, near 7%. The
+specification's 52% utilization of the free area cannot be reached in any
+outline that it allows (design review R9). We keep the smallest outline that
+the macros allow and list the miss.
+
+Power
+-----
+
+The static IR drop limit of 3% per rail is shared between the levels: 1.0%
+inside the tile and 2.0% in the top, so that the sum stays within 3%. The top's
+analysis uses the SRAM powers of the specification and each tile's own run.

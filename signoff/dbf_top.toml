@@ -1,0 +1,42 @@
+include = "signoff/dbf_top.limits.toml"
+design = "designs/dbf_top.json"
+patience = 4
+
+[files]
+synth = "build/dbf_top/1_synth.v"
+odb = "build/dbf_top/6_final.odb"
+gds = "build/dbf_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dbf_top/func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/dbf_top/scan.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "dbf_tile"
+lef = "views/dbf_tile.lef"
+gds = "build/dbf_tile/6_final.gds"
+lib = { slow = "views/dbf_tile_ss.lib", typical = "views/dbf_tile_tt.lib", fast = "views/dbf_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_beam_path.*"]
+reason = "AHB request, acknowledge and core-in-reset flag between clk and hclk"
