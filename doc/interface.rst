@@ -505,3 +505,9 @@ Weight beats and the shadow bank are never held. The active bank takes the
 shadow at an RE start with ``wt_swap`` set, and groups of earlier REs still use
 the old beam. The top staggers the RE starts of tile ``k`` by three enabled
 cycles after tile ``k - 1`` so that the partial sums meet.
+
+Reset clears the three cascade registers, so ``psum_out`` is zero from two cycles after ``rst_n`` falls
+until the first enabled cycle after the reset. The shadow and
+active weight banks are not reset, and a new section must be loaded and
+swapped in after a reset. A weight beat may arrive in the first cycle after
+``rst_n`` rises.

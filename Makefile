@@ -1,0 +1,134 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+NUM_CORES ?= 8
+BUILD ?= build
+LEVEL ?= dbf_tile
+PYTHON_EXE ?= python3
+export FLOW_HOME PDK_ROOT
+
+B := $(BUILD)/$(LEVEL)
+STAMPS := $(B)/stamps
+KIT := $(FLOW_HOME)/platforms/asap7
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: all tile top ci-place FORCE
+all: tile top
+
+tile:
+	$(MAKE) LEVEL=dbf_tile views
+
+top:
+	$(MAKE) LEVEL=dbf_top finish
+
+# Level and stage, for example dbf_tile-place
+dbf_tile-% dbf_top-%: FORCE
+	$(MAKE) LEVEL=$(firstword $(subst -, ,$@)) $*
+
+# RTL
+# The file lists are the design files' own. The top is synthesised with the tile
+# as a black box, so the tile's RTL is left out of it.
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+dbf_tile_RTL ?= $(call design_files,dbf_tile)
+dbf_top_RTL ?= $(filter-out rtl/tile/%,$(call design_files,dbf_top))
+
+# MACROS
+# The top reads the tile by its views and the SRAMs by the kit's models.
+TILE_VIEWS := $(BUILD)/dbf_tile/views
+dbf_tile_MACRO_LIBS :=
+dbf_top_MACRO_LIBS := $(TILE_VIEWS)/dbf_tile_ss.lib \
+  $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeram_256x64.lib $(KIT)/lib/NLDM/fakeram7_256x32.lib
+
+# SYNTHESIS
+PERIOD_PS := 813.8
+SYNTH_VT ?= L
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+synth_INPUTS = $($(LEVEL)_RTL) $($(LEVEL)_MACRO_LIBS) flow/synth.tcl flow/abc_delay.script
+synth_SETTINGS = $(SYNTH_VT) $(DONT_USE) $(PERIOD_PS)
+
+$(B)/1_synth.v: $(STAMPS)/synth.hash
+	@mkdir -p $(B)/reports $(B)/logs
+	TMPDIR=/tmp DESIGN=$(LEVEL) OUT=$(B) FLOW_DIR=flow PERIOD_PS=$(PERIOD_PS) SYNTH_VT="$(SYNTH_VT)" \
+	  DONT_USE="$(DONT_USE)" RTL_FILES="$($(LEVEL)_RTL)" MACRO_LIBS="$($(LEVEL)_MACRO_LIBS)" \
+	  yosys -c flow/synth.tcl > $(B)/logs/1_synth.log 2>&1 || { tail -20 $(B)/logs/1_synth.log; exit 1; }
+	@grep -E "Chip area|cells$$" $(B)/reports/synth_stat.rpt | head -3
+
+# PHYSICAL STAGES
+# Each stage reads the previous stage's database and writes its own. The report
+# procedures (flow/reports.tcl) change no database and are left out of the hashes.
+COMMON := flow/common.tcl flow/$(LEVEL)/setup.tcl $(wildcard constraints/$(LEVEL)/*.sdc) /opt/signoff/sdc.tcl
+STAGE_SETTINGS = $(NUM_CORES)
+
+floorplan_INPUTS = $(B)/1_synth.v flow/stages/floorplan.tcl flow/scan/swap.tcl \
+  flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/grid.tcl
+place_global_INPUTS = $(B)/2_floorplan.odb flow/stages/place_global.tcl flow/scan/stitch.tcl
+place_INPUTS = $(B)/3_1_global.odb flow/stages/place.tcl
+cts_INPUTS = $(B)/3_place.odb flow/stages/cts.tcl flow/$(LEVEL)/clock.tcl
+route_global_INPUTS = $(B)/4_cts.odb flow/stages/route_global.tcl
+route_INPUTS = $(B)/5_1_groute.odb flow/stages/route.tcl
+finish_INPUTS = $(B)/5_route.odb flow/stages/finish.tcl scripts/flow_gds.py
+views_INPUTS = $(B)/6_final.odb flow/stages/views.tcl
+eco_INPUTS = $(B)/6_final.odb flow/stages/eco.tcl flow/$(LEVEL)/eco.tcl
+
+define openroad_stage
+	@mkdir -p $(B)/logs $(B)/reports
+	LEVEL=$(LEVEL) BUILD_DIR=$(B) NUM_CORES=$(NUM_CORES) $(2) $(OPENROAD) flow/stages/$(1).tcl \
+	  > $(B)/logs/$(notdir $(basename $@)).log 2>&1 || { tail -30 $(B)/logs/$(notdir $(basename $@)).log; exit 1; }
+	@grep -h "^stage \|^floorplan:\|^clock \|^scan: [0-9]" $(B)/logs/$(notdir $(basename $@)).log || true
+endef
+
+$(B)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(call openroad_stage,floorplan)
+$(B)/3_1_global.odb: $(STAMPS)/place_global.hash
+	$(call openroad_stage,place_global)
+$(B)/3_place.odb: $(STAMPS)/place.hash
+	$(call openroad_stage,place)
+$(B)/4_cts.odb: $(STAMPS)/cts.hash
+	$(call openroad_stage,cts)
+$(B)/5_1_groute.odb: $(STAMPS)/route_global.hash
+	$(call openroad_stage,route_global)
+$(B)/5_route.odb: $(STAMPS)/route.hash
+	$(call openroad_stage,route)
+$(B)/6_final.odb: $(STAMPS)/finish.hash
+	$(call openroad_stage,finish,PYTHON_EXE=$(PYTHON_EXE))
+$(B)/views/$(LEVEL).lef: $(STAMPS)/views.hash
+	$(call openroad_stage,views,CORNER=slow)
+	$(call openroad_stage,views,CORNER=typical)
+	$(call openroad_stage,views,CORNER=fast)
+$(B)/7_eco.odb: $(STAMPS)/eco.hash
+	$(call openroad_stage,eco)
+
+# CONTENT STAMPS
+# A stamp holds the hash of its stage's inputs and settings. It is rewritten only
+# when that hash changes, so a stage reruns on content and never on dates.
+$(STAMPS)/%.hash: $$($$*_INPUTS) $$(COMMON) FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(STAGE_SETTINGS) $($*_SETTINGS)"; sha256sum $($*_INPUTS) $(if $(filter synth,$*),,$(COMMON)); } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# STAGE NAMES
+.PHONY: synth floorplan place_global place cts route_global route finish views eco
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+place_global: $(B)/3_1_global.odb
+place: $(B)/3_place.odb
+cts: $(B)/4_cts.odb
+route_global: $(B)/5_1_groute.odb
+route: $(B)/5_route.odb
+finish: $(B)/6_final.odb
+views: $(B)/views/$(LEVEL).lef
+eco: $(B)/7_eco.odb
+
+# CI
+# The tile through global placement, held to its constraints, macros and supplies.
+ci-place:
+	$(MAKE) LEVEL=dbf_tile place_global
+	LEVEL=dbf_tile BUILD_DIR=$(BUILD)/dbf_tile NUM_CORES=$(NUM_CORES) $(OPENROAD) flow/stages/checks.tcl \
+	  > $(BUILD)/dbf_tile/logs/checks.log 2>&1 || { cat $(BUILD)/dbf_tile/logs/checks.log | grep -v "^\[INFO" | tail -40; exit 1; }
+	@grep "^check" $(BUILD)/dbf_tile/logs/checks.log
+
+FORCE:

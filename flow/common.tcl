@@ -1,0 +1,88 @@
+# SESSION
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set kit $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(NUM_CORES)
+file mkdir $build/reports
+
+# KIT FILES
+set tech_lef $kit/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set cell_gds [list \
+  $kit/gds/asap7sc7p5t_28_L_220121a.gds \
+  $kit/gds/asap7sc7p5t_28_R_220121a.gds \
+  $kit/gds/asap7sc7p5t_28_SL_220121a.gds]
+set corner_code {slow SS typical TT fast FF}
+
+# Cell libraries of one corner, every flavour.
+proc cell_libs {corner} {
+  set code [dict get $::corner_code $corner]
+  set dir $::kit/lib/NLDM
+  set libs {}
+  foreach vt {LVT RVT SLVT} {
+    lappend libs \
+      $dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz \
+      $dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz \
+      $dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz \
+      $dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
+      $dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+  }
+  return $libs
+}
+
+# BLOCK SETTINGS
+source flow/$level/setup.tcl
+
+# Liberty for every corner named, kit cells first, then the block's macros.
+proc read_corners {corners} {
+  source $::kit/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [cell_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach lib [dict get $::macro_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Parasitic estimates before extraction. The kit's clock wire figure (51 ohm/um)
+# is replaced by M5, where the tree is routed.
+proc set_estimates {} {
+  source $::kit/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+proc read_constraints {} {
+  set ::flow_free_scan_en 1
+  read_sdc $::sdc
+}
+
+# Open a stage's input: the netlist for the first physical stage, a database after it.
+proc open_stage {input {corners {slow fast}}} {
+  read_corners $corners
+  if {[file extension $input] eq ".v"} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] {
+      read_lef $lef
+    }
+    read_verilog $input
+    link_design $::level
+  } else {
+    read_db $input
+    set_routing_layers -signal $::min_layer-$::max_layer -clock $::clock_layers
+  }
+  read_constraints
+  set_estimates
+  set_dont_use $::dont_use
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+}
+
+source flow/reports.tcl

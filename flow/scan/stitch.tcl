@@ -1,0 +1,158 @@
+# Stitch the scan flops into chains by location, after global placement.
+# Chains never mix clock domains. SDFH has only QN, so every cell of a chain
+# inverts, which the chain file records for the shift simulation.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK DOMAINS
+# The port that a clock pin reaches back to, through buffers, inverters and gates.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "scan: no clock port behind [[$iterm getInst] getName]"
+}
+
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict lappend domains [clock_source [$inst findITerm CLK]] $inst
+}
+
+# CHAINS PER DOMAIN
+# Chains go to domains in proportion to their flops, at least one each.
+set scan_ins {}
+foreach bterm [$block getBTerms] {
+  if {[string match $scan_in_pattern [$bterm getName]]} {
+    lappend scan_ins [$bterm getName]
+  }
+}
+set scan_ins [lsort -dictionary $scan_ins]
+set total 0
+dict for {clock flops} $domains {
+  incr total [llength $flops]
+}
+set chain_count [llength $scan_ins]
+if {$chain_count < [dict size $domains]} {
+  error "scan: [dict size $domains] clock domains for $chain_count scan ports"
+}
+set shares {}
+set left $chain_count
+set domains_left [dict size $domains]
+dict for {clock flops} $domains {
+  incr domains_left -1
+  set share [expr {max(1, min($left - $domains_left, round(double($chain_count) * [llength $flops] / $total)))}]
+  if {$domains_left == 0} {
+    set share $left
+  }
+  dict set shares $clock $share
+  incr left -$share
+}
+
+# ORDER BY LOCATION
+# Bands of ten rows, read west to east and east to west in turn, cut into
+# chains of equal length.
+set band_height [expr {round(2.7 * $dbu)}]
+proc serpentine {flops band_height} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set band [expr {$y / $band_height}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along [$inst getName] $inst]
+  }
+  set keyed [lsort -integer -index 1 [lsort -index 2 $keyed]]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap entry $keyed {lindex $entry 3}]
+}
+
+# CONNECTIONS
+set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+proc place_near_pin {inst bterm} {
+  set box [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set chain_file [open $build/scan_chains.json w]
+puts $chain_file "\{\"cell_inverts\": true, \"chains\": \["
+set port 0
+set first_chain 1
+dict for {clock flops} $domains {
+  set ordered [serpentine $flops $band_height]
+  set count [dict get $shares $clock]
+  set size [llength $ordered]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set from [expr {$chain * $size / $count}]
+    set to [expr {($chain + 1) * $size / $count - 1}]
+    set members [lrange $ordered $from $to]
+    set in_name [lindex $scan_ins $port]
+    set out_name [string map {scan_in scan_out} $in_name]
+    set in_term [$block findBTerm $in_name]
+    set out_term [$block findBTerm $out_name]
+
+    # Scan input buffer to the first flop
+    set in_buffer [odb::dbInst_create $block $buffer scan_in_buffer_$port]
+    [$in_buffer findITerm A] connect [$in_term getNet]
+    set net [odb::dbNet_create $block scan_in_buffered_$port]
+    [$in_buffer findITerm Y] connect $net
+    place_near_pin $in_buffer $in_term
+
+    foreach inst $members {
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+
+    # Last flop to the scan output, replacing the RTL's tie
+    set out_net [$out_term getNet]
+    foreach iterm [$out_net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    set out_buffer [odb::dbInst_create $block $buffer scan_out_buffer_$port]
+    [$out_buffer findITerm A] connect $net
+    [$out_buffer findITerm Y] connect $out_net
+    place_near_pin $out_buffer $out_term
+
+    set names [lmap inst $members {format "\"%s\"" [string map {\\ \\\\ \" \\\"} [$inst getName]]}]
+    if {!$first_chain} {
+      puts $chain_file ","
+    }
+    set first_chain 0
+    puts -nonewline $chain_file [format "  \{\"scan_in\": \"%s\", \"scan_out\": \"%s\", \"clock\": \"%s\", \"length\": %d,\n   \"flops\": \[%s\]\}" \
+      $in_name $out_name $clock [llength $members] [join $names ", "]]
+    puts "scan: chain $port on $clock, [llength $members] flops, $in_name to $out_name"
+    incr port
+  }
+}
+puts $chain_file "\n\]\}"
+close $chain_file
+global_connect

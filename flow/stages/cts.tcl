@@ -1,0 +1,26 @@
+source flow/common.tcl
+open_stage $build/3_place.odb
+
+source flow/$level/clock.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+
+# PORT BUDGETS ON THE TREE
+# The port delays count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree cts
+
+# TIMING REPAIR
+repair_timing -setup -hold \
+  -setup_margin $setup_margin -hold_margin $hold_margin \
+  -repair_tns 100 -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 4_cts
+save_stage 4_cts

@@ -1,0 +1,24 @@
+source flow/common.tcl
+open_stage $build/5_1_groute.odb
+
+# DETAILED ROUTE
+# ASAP7 has no antenna rules, so check_antennas runs as a record only.
+detailed_route \
+  -output_drc $build/reports/5_route_drc.rpt \
+  -bottom_routing_layer $min_layer \
+  -top_routing_layer $max_layer \
+  -droute_end_iter 64 \
+  -verbose 1
+check_antennas -report_file $build/reports/5_route_antennas.rpt
+
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after detailed routing"
+if {$violations > 0} {
+  error "route: $violations routing violations remain"
+}
+
+# Extraction drops the router's patches, so the database is written first.
+save_stage 5_route
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+report_clock_tree 5_route
+report_stage 5_route
