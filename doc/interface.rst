@@ -48,6 +48,9 @@ Core reset alone (``rst_n`` low, ``hresetn`` high):
   Data in flight is lost. Both parsers come out of reset dropping beats up to
   the next beat with ``up_first`` (``cp_first``) set, and are ready from the
   first cycle after ``rst_n`` rises.
+- After a core reset the tag macro is cleared by a sweep of 256 writes. A
+  descriptor that arrives in the first 260 cycles after ``rst_n`` rises may
+  wait at ``cp_ready`` until the sweep ends, and no PRB starts before it.
 - The beam assembly register is not reset. Its contents are undefined after a
   core reset.
 - On the fabric side, every access to a clk-side register ends with an ERROR
@@ -184,14 +187,19 @@ Order and framing:
   symbol ``s2`` is later than ``s1`` when ``(s2 - s1) mod 16`` is 1 to 7.
   ``end_of_symbol`` for symbol ``s`` has position (``s``, 511).
 - Descriptors must come in non-decreasing order of (``symbol``,
-  ``start_prb``) across all layers. A descriptor before the last one taken is
-  dropped with its weight beats and counted in ``CP_ERRORS``. So is a
-  descriptor with a bad ``num_prb`` or range.
+  ``start_prb``) across all layers. Equal positions are accepted. A
+  descriptor before the last one taken (a symbol difference of 8 to 15 counts
+  as before) is dropped with its weight beats and counted in ``CP_ERRORS``. So
+  is a descriptor with a bad ``num_prb`` or range, and an ``end_of_symbol``
+  out of order. A dropped or truncated descriptor does not move the reference
+  position.
 - A header that arrives within a descriptor's weight beats is a framing error:
   the descriptor is dropped and counted, and the new header is taken. Weight
   beats with no header are dropped and counted once per event.
 - Sections of one layer must not overlap. Where they do, the later one takes
-  over from its start PRB.
+  over from its start PRB, and the earlier one is counted in ``DISCARDS``.
+- Beats without a header after a reset, and stray weight beats, count as one
+  ``CP_ERRORS`` event up to the next header.
 
 ``cp_ready`` is low while a header waits because its layer queue is full, while
 a header waits because its slot has an AHB commit pending, and while the
@@ -269,7 +277,8 @@ order is free, the results do not depend on it.
      - The header waits at ``cp_ready`` until the commit has been written.
    * - A commit or a beam window write while a commit is pending
      - ERROR response, no effect.
-   * - A descriptor whose layer queue (32 entries) is full
+   * - A descriptor whose layer queue is full (32 entries in the section
+       table, plus the next and shadow sections held by the feeder)
      - The header waits at ``cp_ready``.
    * - A PRB of the U-plane before the C-plane for it is complete
      - The PRB waits until a descriptor with a later position, or the
@@ -281,9 +290,11 @@ order is free, the results do not depend on it.
      - They are discarded, counted in ``DISCARDS`` and their slot use released.
    * - Staging buffer read and write in one bank in one cycle
      - The read goes first. Order free, no visible effect.
-   * - Loads for several layers
-     - One at a time on the shared weight bus. Order free, no visible effect
-       on results.
+   * - Loads for several layers, C-plane writes and commits on the beam
+       cache
+     - One operation at a time, in the priority slot release, load (lowest
+       layer first), C-plane write, commit. No visible effect on results
+       beyond the rules above.
    * - A counter increment and a ``STATUS_CLEAR`` write in one cycle
      - The clear wins.
 
@@ -352,9 +363,11 @@ AHB-Lite slave (``ahb_*``)
      - 32
      - HRDATA
 
-Only word accesses (``ahb_size`` = 2) to the addresses below are legal. Any
-other access, and any access to an undefined address, ends with a two-cycle
-ERROR response and has no effect. IDLE and BUSY transfers get a zero-wait OKAY.
+Only word accesses (``ahb_size`` = 2) to the aligned addresses below, with
+the access that the table allows, are legal. Any other access (a read of a
+write-only register, a write to a read-only one, an undefined or unaligned
+address) ends with a two-cycle ERROR response and has no effect. SEQ
+transfers are taken as NONSEQ. IDLE and BUSY transfers get a zero-wait OKAY.
 Accesses to hclk-side registers complete with no wait state. Accesses to
 clk-side registers cross to ``clk`` by a request/acknowledge handshake and hold
 ``ahb_readyout`` low until it returns.
@@ -426,6 +439,10 @@ clk-side registers cross to ``clk`` by a request/acknowledge handshake and hold
      - RW
      - clk
      - the 640-bit assembly register; ``BEAMi`` is bits ``32i+31`` to ``32i``
+
+After a fabric reset, ``CORE_STATUS`` may read 0 for two ``hclk`` cycles
+while the core is in reset. A clk-side access started then still ends with
+ERROR.
 
 A ``COMMIT`` write is acknowledged at once and sets the pending bit. The commit
 then waits under the ordering rules and writes the five weight words and the
