@@ -7,7 +7,7 @@ NUM_CORES ?= 8
 BUILD ?= build
 LEVEL ?= dbf_tile
 PYTHON_EXE ?= python3
-export FLOW_HOME PDK_ROOT
+export FLOW_HOME PDK_ROOT PYTHON_EXE
 
 B := $(BUILD)/$(LEVEL)
 STAMPS := $(B)/stamps
@@ -93,7 +93,7 @@ $(B)/5_1_groute.odb: $(STAMPS)/route_global.hash
 $(B)/5_route.odb: $(STAMPS)/route.hash
 	$(call openroad_stage,route)
 $(B)/6_final.odb: $(STAMPS)/finish.hash
-	$(call openroad_stage,finish,PYTHON_EXE=$(PYTHON_EXE))
+	$(call openroad_stage,finish)
 $(B)/views/$(LEVEL).lef: $(STAMPS)/views.hash
 	$(call openroad_stage,views,CORNER=slow)
 	$(call openroad_stage,views,CORNER=typical)

@@ -134,7 +134,12 @@ Framing:
 - Payload beats after the last PRB of a section (an overlong section) are a
   framing error and are dropped up to the next header. So are beats without a
   header after a reset.
-- ``UP_ERRORS`` counts one framing error per event, not per beat.
+- ``UP_ERRORS`` counts one framing error per event, not per beat. A run of
+  beats without a header after a reset is one event.
+- A header that arrives after all 28 beats of a PRB ends the section there,
+  and only the later PRBs are processed as zero.
+- ``EXPONENT_ERRORS`` counts layers of PRBs that arrived whole. A partly
+  delivered PRB counts no exponent error.
 
 U-plane sections must come in (symbol, PRB) order. The U-plane of a symbol may
 be sent before, with, or after that symbol's C-plane. A PRB starts through the
@@ -264,7 +269,9 @@ order is free, the results do not depend on it.
    * - A section and a later write to its slot (C-plane extension or AHB
        commit)
      - The section uses the beam as it stood when its descriptor was taken.
-       The write waits until no older queued section names the slot.
+       The write waits until every older queued section that names the slot
+       has loaded. A layer loads its next section as soon as its previous one
+       has swapped in.
    * - A write to a slot while a load of the same slot is in progress
      - The write waits until the load has read all five words.
    * - A load of a slot while a write to it is in progress
@@ -422,7 +429,9 @@ clk-side registers cross to ``clk`` by a request/acknowledge handshake and hold
      - ``BEAM_MISSES``
      - RO
      - clk
-     - sections whose beam missed, 16 bits, saturating
+     - sections whose beam missed at their load, 16 bits, saturating. A
+       queued section is loaded ahead of use, so a miss counts even if the
+       section is later discarded
    * - 0x028
      - ``DISCARDS``
      - RO

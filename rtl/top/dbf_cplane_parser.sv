@@ -77,6 +77,7 @@ module dbf_cplane_parser
   logic         range_bad;
   logic         order_bad;
   logic         hold;
+  logic         buffer_ready;
   logic [3:0]   beat_index;
   logic         take_header;
   logic         collect_beat;
@@ -86,6 +87,9 @@ module dbf_cplane_parser
   // INPUT BUFFER
   // cp_ready comes from a register, so two entries absorb the beat that
   // arrives in the cycle after the buffer stops taking.
+  // Gate the registered ready with the reset itself, so that no beat is taken in
+  // the cycle where the reset is first sampled.
+  assign cp_ready = buffer_ready & rst_n;
   assign fifo_push = cp_valid && cp_ready;
   assign fifo_occupancy_next = fifo_occupancy + 2'(fifo_push) - 2'(fifo_pop);
   assign head_valid = fifo_occupancy != 2'd0;
@@ -97,7 +101,7 @@ module dbf_cplane_parser
       fifo_write_pointer <= 1'b0;
       fifo_read_pointer <= 1'b0;
       fifo_occupancy <= 2'd0;
-      cp_ready <= 1'b0;
+      buffer_ready <= 1'b1;
     end else begin
       if (fifo_push) begin
         fifo_write_pointer <= !fifo_write_pointer;
@@ -106,7 +110,7 @@ module dbf_cplane_parser
         fifo_read_pointer <= !fifo_read_pointer;
       end
       fifo_occupancy <= fifo_occupancy_next;
-      cp_ready <= fifo_occupancy_next != 2'd2;
+      buffer_ready <= fifo_occupancy_next != 2'd2;
     end
   end
 
