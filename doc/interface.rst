@@ -534,6 +534,6 @@ cycles after tile ``k - 1`` so that the partial sums meet.
 
 Reset clears the three cascade registers, so ``psum_out`` is zero from two cycles after ``rst_n`` falls
 until the first enabled cycle after the reset. The shadow and
-active weight banks are not reset, and a new section must be loaded and
-swapped in after a reset. A weight beat may arrive in the first cycle after
-``rst_n`` rises.
+active weight banks are not reset and keep their contents through it. Weight
+beats and swaps presented while the sampled ``rst_n`` is low are ignored. A
+weight beat may arrive in the first cycle after ``rst_n`` rises.
