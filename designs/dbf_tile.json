@@ -3,6 +3,8 @@
   "files": [
     "rtl/common/dbf_pkg.sv",
     "rtl/common/dbf_clock_gate.sv",
+    "rtl/tile/dbf_tile_booth_encoder.sv",
+    "rtl/tile/dbf_tile_compressor.sv",
     "rtl/tile/dbf_tile_lane.sv",
     "rtl/tile/dbf_tile.sv"
   ],

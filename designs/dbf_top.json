@@ -9,6 +9,8 @@
     "rtl/common/dbf_sram_256x64.sv",
     "rtl/common/dbf_sync.sv",
     "rtl/tile/dbf_tile.sv",
+    "rtl/tile/dbf_tile_booth_encoder.sv",
+    "rtl/tile/dbf_tile_compressor.sv",
     "rtl/tile/dbf_tile_lane.sv",
     "rtl/top/dbf_ahb_crossing.sv",
     "rtl/top/dbf_ahb_slave.sv",

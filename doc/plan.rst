@@ -81,11 +81,20 @@ weight banks next to its multipliers.
    * - S1
      - branch-group counter and a one-hot select register per lane
    * - S2
-     - registered 11-to-1 read of the active weights, per lane
-   * - S3, S4
-     - the four 16 x 10 products, then the complex combine to 27 bits
+     - 11-to-1 read of the active weights per lane, radix-4 Booth recoded
+       and registered, and the sample loaded on group 0
+   * - S3
+     - Booth rows for the I and Q parts (the ``dQ*wQ`` term subtracted by
+       negating its digits), reduced to four carry-save rows
+   * - S4
+     - 4-to-2 reduction and the 27-bit add, cleared when no group is active
    * - cascade
      - ``psum_in`` port register, add register, ``psum_out`` port register
+
+A single-cycle 16 x 10 multiplier took 1.35 to 1.55 ns at SS in the first
+synthesis, so the products are split over S2 to S4 and each stage fits the
+period. The depth from the RE start in S0 to its group 0 on ``psum_out`` is 6
+enabled cycles (``TILE_DEPTH``).
 
 The cascade latency ``L`` is 3 cycles, port registers included, within the
 specification's limit of 4. The top starts tile ``k``'s RE ``3k`` cycles after
