@@ -536,4 +536,7 @@ Reset clears the three cascade registers, so ``psum_out`` is zero from two cycle
 until the first enabled cycle after the reset. The shadow and
 active weight banks are not reset and keep their contents through it. Weight
 beats and swaps presented while the sampled ``rst_n`` is low are ignored. A
-weight beat may arrive in the first cycle after ``rst_n`` rises.
+weight beat may arrive in the first cycle after ``rst_n`` rises. A beat
+presented in the same cycle as an RE start with ``wt_swap`` is written into the
+shadow after the copy, so it belongs to the next beam and not to the swapped
+one.

@@ -18,10 +18,6 @@ module dbf_tile_tb;
   localparam longint PSUM_HIGH = PSUM_LIMIT - 1 - PRODUCT_LIMIT;
   localparam longint NEAR_SUM_LIMIT = (64'sd1 <<< 28) - PRODUCT_LIMIT;
 
-  // EXPECTED OUTPUT KINDS
-  localparam int NOT_CHECKED = -1;
-  localparam int EXACT = 3;                       // 0 to 2 are the positions defined by reset
-
   // PORTS
   logic                      clk = 1'b0;
   logic                      rst_n = 1'b0;
@@ -203,6 +199,7 @@ module dbf_tile_tb;
   bit                      first_cycle_after_reset = 1'b0;
   bit                      quiet = 1'b1;
   int                      reset_left = RESET_CYCLES;
+  int                      reset_age = 0;             // cycles since rst_n fell
   int                      reset_enable_percent = 0;  // dp_en during reset, 0 as from a top in reset
   int                      cycles_to_reset = 0;
   int                      section_left = 0;
@@ -219,9 +216,7 @@ module dbf_tile_tb;
 
   // CHECK STATE
   logic [CASCADE_WIDTH-1:0] expected = '0;
-  int                       expected_kind = NOT_CHECKED;
-  logic [CASCADE_WIDTH-1:0] reset_value [3];
-  bit                       reset_value_seen [3] = '{1'b0, 1'b0, 1'b0};
+  bit                       checking = 1'b0;          // expected holds psum_out of this cycle
   logic [CASCADE_WIDTH-1:0] marker = '0;
   int                       marker_cycle = -1;
   int                       latency = -1;
@@ -236,6 +231,15 @@ module dbf_tile_tb;
   int                       beats_after_reset = 0;    // beat in the first cycle after reset
   int                       last_beat_cycle = -10;
   int                       last_swap_cycle = -10;
+
+  // BANKS ACROSS A RESET
+  bit                       swap_in_reset = 1'b0;     // swap that would change the active bank
+  logic [BEAM_WORDS-1:0]    beats_in_reset = '0;
+  logic [BEAM_WORDS-1:0]    loaded_after_reset = '0;
+  bit                       first_start_after_reset = 1'b0;
+  bit                       first_swap_after_reset = 1'b0;
+  int                       kept_active_checks = 0;   // first RE after a reset runs on the old active bank
+  int                       kept_shadow_checks = 0;   // first swap after a reset uses beats from before it
 
   function automatic string lanes_text(logic [CASCADE_WIDTH-1:0] value);
     string text;
@@ -259,23 +263,15 @@ module dbf_tile_tb;
       latency = cycle - marker_cycle;
       $display("FIGURE cascade_latency %0d", latency);
     end
-    if (expected_kind == NOT_CHECKED)
+    if (!checking)
       return;
     if ($isunknown(psum_out)) begin
       report(cycle, $sformatf("psum_out is unknown: %h", psum_out));
       return;
     end
-    if (expected_kind == EXACT) begin
-      exact_checks++;
-      if (psum_out !== expected)
-        report(cycle, $sformatf("psum_out%s, expected%s", lanes_text(psum_out), lanes_text(expected)));
-    end else if (!reset_value_seen[expected_kind]) begin
-      reset_value[expected_kind] = psum_out;
-      reset_value_seen[expected_kind] = 1'b1;
-    end else if (psum_out !== reset_value[expected_kind]) begin
-      report(cycle, $sformatf("psum_out after reset%s differs from the first reset's%s", lanes_text(psum_out),
-                              lanes_text(reset_value[expected_kind])));
-    end
+    exact_checks++;
+    if (psum_out !== expected)
+      report(cycle, $sformatf("psum_out%s, expected%s", lanes_text(psum_out), lanes_text(expected)));
   endtask
 
   // WEIGHT LOADS
@@ -288,17 +284,37 @@ module dbf_tile_tb;
     early_swap = chance(early_percent);
   endtask
 
+  // Reset clears the three cascade registers, and no group reaches psum_out in the first
+  // enabled cycles, so the first two ticks after a reset give zero as well.
   task automatic restart_after_reset();
     tick_count = 0;
     re_count = 0;
-    section_left = 0;
+    out_model[0] = '0;
+    out_model[1] = '0;
     stalling = 1'b0;
     stall_left = 0;
     stall_armed = 1'b0;
-    plan_load(1'b1);
+
+    // Both banks unknown after power-on
+    if (resets == 0) begin
+      section_left = 0;
+      plan_load(1'b1);
+      load_delay = 0;
+      if (extreme_values)
+        next_beam = {(2 * BRANCHES){10'h200}};
+      return;
+    end
+
+    // The banks keep their contents, so the section and its load go on. A complete shadow
+    // gets one segment rewritten to have a beat in the first cycle after the reset.
+    if (load_mask == '0) begin
+      next_beam = random_beam(extreme_values);
+      load_mask = BEAM_WORDS'(1) << pick(0, BEAM_WORDS - 1);
+    end
     load_delay = 0;
-    if (extreme_values && resets == 0)
-      next_beam = {(2 * BRANCHES){10'h200}};
+    loaded_after_reset = '0;
+    first_start_after_reset = 1'b1;
+    first_swap_after_reset = 1'b1;
   endtask
 
   // RESET CYCLE
@@ -317,7 +333,18 @@ module dbf_tile_tb;
     previous_rst_n = 1'b0;
     previous_enable = 1'b0;
     previous_tick = 1'b0;
-    expected_kind = 0;
+    checking = 1'b1;
+    expected = '0;
+
+    // Banks must ignore these
+    if (resets > 0) begin
+      if (dp_en && iq_valid && wt_swap && shadow_model !== active_model)
+        swap_in_reset = 1'b1;
+      if (wt_valid)
+        beats_in_reset[wt_beat] = 1'b1;
+    end
+
+    reset_age++;
     reset_left--;
     if (reset_left == 0)
       first_cycle_after_reset = 1'b1;
@@ -355,12 +382,8 @@ module dbf_tile_tb;
         marker_cycle = cycle;
       out_model[(tick_index + 2) % HISTORY] = expected_sum(psum_in, tick_index + 2);
       tick_count++;
-      if (tick_index < 2) begin
-        expected_kind = tick_index + 1;
-      end else begin
-        expected_kind = EXACT;
-        expected = out_model[tick_index % HISTORY];
-      end
+      checking = 1'b1;
+      expected = out_model[tick_index % HISTORY];
       if (quiet && tick_count >= QUIET_TICKS)
         quiet = 1'b0;
     end
@@ -445,6 +468,13 @@ module dbf_tile_tb;
           stall_index++;
         end
       end
+      if (first_start_after_reset && !wt_swap && swap_in_reset)
+        kept_active_checks++;
+      if (first_swap_after_reset && wt_swap && (beats_in_reset & ~loaded_after_reset) != '0)
+        kept_shadow_checks++;
+      first_start_after_reset = 1'b0;
+      if (wt_swap)
+        first_swap_after_reset = 1'b0;
       slot = re_count % RE_HISTORY;
       re_start[slot] = tick_count;
       re_data[slot] = iq_data;
@@ -456,6 +486,7 @@ module dbf_tile_tb;
     if (take_beat) begin
       shadow_model[BEAM_WORD_WIDTH*segment +: BEAM_WORD_WIDTH] = wt_data;
       load_mask[segment] = 1'b0;
+      loaded_after_reset[segment] = 1'b1;
     end
 
     previous_rst_n = 1'b1;
@@ -547,9 +578,16 @@ module dbf_tile_tb;
           reset_enable_percent = (resets % 2) ? 70 : 0;
           cycles_to_reset = pick(150, 450);
           resets++;
+          reset_age = 0;
+          swap_in_reset = 1'b0;
+          beats_in_reset = '0;
         end
       end
       if (reset_left > 0) begin
+        // The edge that first samples rst_n low still moves the cascade, and the bench keeps no
+        // expected value for it. From two cycles after rst_n falls, psum_out must be zero.
+        if (reset_age != 1)
+          check_output(cycle);
         drive_reset_cycle();
       end else begin
         check_output(cycle);
@@ -566,6 +604,9 @@ module dbf_tile_tb;
     if (random_resets && (resets < 4 || beats_after_reset < resets))
       report(run_cycles, $sformatf("only %0d resets in mid-traffic, %0d with a beat right after", resets,
                                    beats_after_reset));
+    if (random_resets && (kept_active_checks == 0 || kept_shadow_checks == 0))
+      report(run_cycles, $sformatf("%0d REs on the active bank and %0d swaps of the shadow kept through a reset",
+                                   kept_active_checks, kept_shadow_checks));
     if (test_name == "swap" && (beats_after_swap == 0 || tight_swaps == 0))
       report(run_cycles, $sformatf("%0d beats right after a swap, %0d swaps right after their last beat",
                                    beats_after_swap, tight_swaps));
@@ -575,6 +616,8 @@ module dbf_tile_tb;
              test_name, seed, starts, swaps, stalled_cycles, resets, exact_checks, errors);
     $display("%0d beats right after a swap, %0d swaps right after their last beat, %0d beats right after reset",
              beats_after_swap, tight_swaps, beats_after_reset);
+    $display("%0d REs on the active bank and %0d swaps of the shadow kept through a reset", kept_active_checks,
+             kept_shadow_checks);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -278,6 +278,10 @@ module dbf_top_tb;
   end
 
   // AHB-LITE MASTER
+  // A read drives changing HWDATA, so that a read taken as a write leaves a wrong value behind. It has
+  // its own generator to keep the traffic of every run as it was.
+  logic [31:0] read_filler = 32'hA5C3_0F96;
+
   // Inputs change only at falling edges of their own clock, and outputs are read at rising edges. Verilator
   // lets a flop take a value that the bench writes at the same rising edge, so driving there would move
   // every transfer by one cycle.
@@ -314,7 +318,8 @@ module dbf_top_tb;
       @(negedge hclk);
       ahb_sel <= 1'b0;
       ahb_trans <= 2'b00;
-      ahb_wdata <= write ? write_data : 32'h0;
+      read_filler = {read_filler[30:0], read_filler[31] ^ read_filler[21] ^ read_filler[1] ^ read_filler[0]};
+      ahb_wdata <= write ? write_data : read_filler;
       @(posedge hclk);
       while (hresetn && !ahb_readyout) begin
         wait_states++;

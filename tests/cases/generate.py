@@ -9,7 +9,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from dbf_model import (ADDRESS_BEAM, ADDRESS_BEAM_MISSES, ADDRESS_COMMIT, ADDRESS_CORE_STATUS,  # noqa: E402
                        ADDRESS_CP_ERRORS, ADDRESS_DISCARDS, ADDRESS_EXPONENT_ERRORS, ADDRESS_ID,
-                       ADDRESS_STATUS, ADDRESS_STATUS_CLEAR, ADDRESS_UP_ERRORS, BEATS_PER_PRB,
+                       ADDRESS_STATUS, ADDRESS_STATUS_CLEAR, ADDRESS_UP_ERRORS, BEAM_REGISTERS, BEATS_PER_PRB,
                        DbfModel, compress_layer, cplane_header, prb_beats, uplane_header,
                        weight_beats)
 from dbf_tile_model import GROUPS, pack_beam  # noqa: E402
@@ -521,6 +521,14 @@ def errors():
     prbs[2][0] = compress_layer(0x9A, [rng.randrange(-256, 256) for _ in range(24)])
     prbs[2][1] = compress_layer(0xF7, [rng.randrange(-256, 256) for _ in range(24)])
     segment.up_section(0, 6, prbs)
+
+    # A bad header that truncates a section counts twice, and the rest of the section is still filled.
+    prbs = random_prbs(rng, 3)
+    beats = [beat for layers in prbs for beat in prb_beats(layers)]
+    segment.up_beat(True, uplane_header(0, 9, 3))
+    for beat in beats[:BEATS_PER_PRB + 5]:
+        segment.up_beat(False, beat)
+    segment.up_beat(True, uplane_header(0, 0, 0))
     segment.check_counters()
 
     # C-plane: out of order, bad range with its weights, truncated extension, stray weight beats.
@@ -551,18 +559,42 @@ def errors():
     segment.ahb_write(ADDRESS_BEAM, 0x11, RESPONSE_ERROR, size=0)
     segment.ahb_read(ADDRESS_CORE_STATUS)
 
+    # Assembly words hold through reads of themselves and through accesses to other registers.
+    for index in range(BEAM_REGISTERS):
+        segment.ahb_write(ADDRESS_BEAM + 4 * index, rng.getrandbits(32))
+        segment.ahb_read(ADDRESS_BEAM + 4 * index)
+        segment.ahb_read(COUNTER_ADDRESSES[index % len(COUNTER_ADDRESSES)])
+    segment.ahb_write(ADDRESS_STATUS_CLEAR, 0)
+    segment.ahb_read(ADDRESS_ID)
+    for index in range(BEAM_REGISTERS):
+        segment.ahb_read(ADDRESS_BEAM + 4 * index)
+
     send_sections(segment, 2, every_layer(0, 1, 0x0112) + every_layer(1, 2, 0x010D))
     segment.end_of_symbol(2)
     segment.commit(0x010D, random_beam(rng))
     segment.ahb_read(ADDRESS_STATUS, RESPONSE_OKAY, segment.model.sticky | 1)
     segment.ahb_write(ADDRESS_BEAM + 8, 0x3, RESPONSE_ERROR)
     segment.ahb_write(ADDRESS_COMMIT, 0x010D, RESPONSE_ERROR)
+    for index in range(BEAM_REGISTERS):
+        segment.ahb_read(ADDRESS_BEAM + 4 * index)
     segment.up_waits_for_cp()
     segment.up_section(2, 0, random_prbs(rng, 3))
     segment.poll_commit()
     send_sections(segment, 3, every_layer(0, 1, 0x010D))
     segment.end_of_symbol(3)
     segment.up_section(3, 0, random_prbs(rng, 1))
+    segment.check_counters()
+
+    # A truncated section whose missing PRBs fill the staging buffer while the array waits for the C-plane.
+    prbs = random_prbs(rng, 1)
+    segment.up_beat(True, uplane_header(4, 0, 16))
+    for beat in prb_beats(prbs[0])[:BEATS_PER_PRB - 3]:
+        segment.up_beat(False, beat)
+    segment.up_section(4, 16, random_prbs(rng, 1))
+    segment.cp_waits_for_up(segment.up_beats - BEATS_PER_PRB)
+    segment.idle("cp", 300)
+    send_sections(segment, 4, every_layer(0, 17, 0x010D))
+    segment.end_of_symbol(4)
     segment.check_counters()
     return [segment]
 

@@ -1,0 +1,40 @@
+# CI
+# Every landing: the bench, mutants and coverage at both levels, the model's
+# own tests, the tile through global placement with its checks, the early
+# sign-off run of each level, and the floorplan and scan targets.
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-model ci-tile-function ci-top-function ci-tile-early ci-top-early ci-floorplan
+ci: ci-model ci-tile-function ci-top-function ci-tile-early ci-top-early ci-floorplan
+	@echo "ci: $(words $^) passed, 0 failed"
+
+ci-model:
+	python3 -m pytest -q model
+	python3 tests/cases/generate.py --check
+
+ci-tile-function:
+	signoff run signoff/dbf_tile.toml --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/dbf_tile_function \
+	  | tee $(CI_OUT)/dbf_tile_function.log
+	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_OUT)/dbf_tile_function.log
+
+ci-top-function:
+	signoff run signoff/dbf_top.toml --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/dbf_top_function \
+	  | tee $(CI_OUT)/dbf_top_function.log
+	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_OUT)/dbf_top_function.log
+
+ci-tile-early: ci-place
+	signoff run signoff/dbf_tile.toml --early $(BUILD)/dbf_tile/3_1_global.odb --out $(CI_OUT)/dbf_tile_early \
+	  | tee $(CI_OUT)/dbf_tile_early.log
+	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_OUT)/dbf_tile_early.log
+
+ci-top-early:
+	$(MAKE) LEVEL=dbf_top synth
+	signoff run signoff/dbf_top.toml --early $(BUILD)/dbf_top/1_synth.v --out $(CI_OUT)/dbf_top_early \
+	  | tee $(CI_OUT)/dbf_top_early.log
+	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_OUT)/dbf_top_early.log
+
+ci-floorplan: ci-place
+	LEVEL=dbf_tile openroad -no_init -no_splash -exit scripts/check_floorplan.tcl | grep "^floorplan\|^  "
+
+$(shell mkdir -p $(CI_OUT))
