@@ -36,10 +36,19 @@ dbf_top_RTL ?= $(filter-out rtl/tile/%,$(call design_files,dbf_top))
 
 # MACROS
 # The top reads the tile by its views and the SRAMs by the kit's models.
-TILE_VIEWS := $(BUILD)/dbf_tile/views
+TILE_VIEWS ?= $(BUILD)/dbf_tile/views
 dbf_tile_MACRO_LIBS :=
 dbf_top_MACRO_LIBS := $(TILE_VIEWS)/dbf_tile_ss.lib \
   $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeram_256x64.lib $(KIT)/lib/NLDM/fakeram7_256x32.lib
+
+dbf_tile_MACRO_VIEWS :=
+dbf_top_MACRO_VIEWS := $(TILE_VIEWS)/dbf_tile.lef $(TILE_VIEWS)/dbf_tile_ss.lib \
+  $(TILE_VIEWS)/dbf_tile_tt.lib $(TILE_VIEWS)/dbf_tile_ff.lib
+
+ifeq ($(LEVEL),dbf_top)
+$(dbf_top_MACRO_VIEWS) $(BUILD)/dbf_tile/6_final.gds:
+	$(MAKE) LEVEL=dbf_tile views
+endif
 
 # SYNTHESIS
 PERIOD_PS := 813.8
@@ -59,7 +68,8 @@ $(B)/1_synth.v: $(STAMPS)/synth.hash
 # PHYSICAL STAGES
 # Each stage reads the previous stage's database and writes its own. The report
 # procedures (flow/reports.tcl) change no database and are left out of the hashes.
-COMMON := flow/common.tcl flow/$(LEVEL)/setup.tcl $(wildcard constraints/$(LEVEL)/*.sdc) /opt/signoff/sdc.tcl
+COMMON := flow/common.tcl flow/$(LEVEL)/setup.tcl $(wildcard constraints/$(LEVEL)/*.sdc) /opt/signoff/sdc.tcl \
+  $($(LEVEL)_MACRO_VIEWS)
 STAGE_SETTINGS = $(NUM_CORES)
 
 floorplan_INPUTS = $(B)/1_synth.v flow/stages/floorplan.tcl flow/scan/swap.tcl \
@@ -69,7 +79,7 @@ place_INPUTS = $(B)/3_1_global.odb flow/stages/place.tcl
 cts_INPUTS = $(B)/3_place.odb flow/stages/cts.tcl flow/$(LEVEL)/clock.tcl
 route_global_INPUTS = $(B)/4_cts.odb flow/stages/route_global.tcl
 route_INPUTS = $(B)/5_1_groute.odb flow/stages/route.tcl
-finish_INPUTS = $(B)/5_route.odb flow/stages/finish.tcl scripts/flow_gds.py
+finish_INPUTS = $(B)/5_route.odb flow/stages/finish.tcl scripts/flow_gds.py $(if $(filter dbf_top,$(LEVEL)),$(BUILD)/dbf_tile/6_final.gds)
 views_INPUTS = $(B)/6_final.odb flow/stages/views.tcl
 eco_INPUTS = $(B)/6_final.odb flow/stages/eco.tcl flow/$(LEVEL)/eco.tcl
 

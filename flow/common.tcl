@@ -34,6 +34,8 @@ proc cell_libs {corner} {
 }
 
 # BLOCK SETTINGS
+# A level with large macros may give legalization a longer reach (legalize_args).
+set legalize_args {}
 source flow/$level/setup.tcl
 
 # Liberty for every corner named, kit cells first, then the block's macros.
@@ -57,9 +59,14 @@ proc set_estimates {} {
   set_wire_rc -clock -layer M5
 }
 
+# Stages after the tree set clock_tree_built first, so that the port budgets
+# count from the propagated clocks.
 proc read_constraints {} {
   set ::flow_free_scan_en 1
   read_sdc $::sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Open a stage's input: the netlist for the first physical stage, a database after it.
@@ -81,7 +88,9 @@ proc open_stage {input {corners {slow fast}}} {
   set_dont_use $::dont_use
 }
 
+# Cells added by repair, the tree or scan join the supplies before each write.
 proc save_stage {name} {
+  global_connect
   write_db $::build/$name.odb
 }
 

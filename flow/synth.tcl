@@ -42,6 +42,7 @@ foreach pattern $::env(DONT_USE) {
 
 # ELABORATION
 read_slang -D SYNTHESIS --top $top --ignore-assertions {*}$::env(RTL_FILES)
+# Initial values are dropped, since no flop of the kit powers up to one.
 setattr -unset init
 hierarchy -check -top $top
 
@@ -54,7 +55,8 @@ chformal -remove
 opt -purge
 
 # REGISTER NAMES
-# Name each flop after the register bit it holds, for equivalence and scan.
+# Name each flop after the net that it drives, for equivalence and scan. Where
+# an assignment renames a register, the flop takes the later name.
 splitnets
 yosys rename -wire {t:$_*DFF*}
 opt_clean

@@ -1,5 +1,5 @@
 # CLOCK TREE
-# One tree from the south clock pin through the nine clock gates. Wires are
+# One tree from the south clock pin through the seven clock gates. Wires are
 # estimated on M5 (set_estimates), which is where the trunk is routed.
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \

@@ -50,14 +50,16 @@ set lanes [expr {[llength [get_ports psum_in*]] / 60}]
 set band [expr {$core_height / $lanes}]
 set pitch_m4 0.048
 set offset_m4 0.012
+set pin_length 0.192
+set inset [expr {$pin_length / 2}]                ;# pin locations are shape centres
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set bottom [expr {$core_margin + $lane * $band}]
   set step [expr {$band / 60.0}]
   for {set bit 0} {$bit < 60} {incr bit} {
     set index [expr {$lane * 60 + $bit}]
     set y [on_track [expr {$bottom + ($bit + 0.5) * $step}] $offset_m4 $pitch_m4]
-    place_pin -pin_name psum_in\[$index\] -layer M4 -location [list 0 $y] -pin_size {0.192 0.024} -placed_status
-    place_pin -pin_name psum_out\[$index\] -layer M4 -location [list $die_width $y] -pin_size {0.192 0.024} -placed_status
+    place_pin -pin_name psum_in\[$index\] -layer M4 -location [list $inset $y] -pin_size [list $pin_length 0.024] -placed_status
+    place_pin -pin_name psum_out\[$index\] -layer M4 -location [list [expr {$die_width - $inset}] $y] -pin_size [list $pin_length 0.024] -placed_status
   }
 }
 
@@ -76,14 +78,14 @@ set offset_m5 0.012
 set side_count [expr {max([llength $west_side], [llength $east_side])}]
 set spacing [expr {floor(($core_width / 2) / ($side_count + 1) / $pitch_m5) * $pitch_m5}]
 set middle [on_track [expr {$die_width / 2}] $offset_m5 $pitch_m5]
-place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.192} -placed_status
+place_pin -pin_name clk -layer M5 -location [list $middle $inset] -pin_size [list 0.024 $pin_length] -placed_status
 set index 1
 foreach name $west_side {
-  place_pin -pin_name $name -layer M5 -location [list [expr {$middle - $index * $spacing}] 0] -pin_size {0.024 0.192} -placed_status
+  place_pin -pin_name $name -layer M5 -location [list [expr {$middle - $index * $spacing}] $inset] -pin_size [list 0.024 $pin_length] -placed_status
   incr index
 }
 set index 1
 foreach name $east_side {
-  place_pin -pin_name $name -layer M5 -location [list [expr {$middle + $index * $spacing}] 0] -pin_size {0.024 0.192} -placed_status
+  place_pin -pin_name $name -layer M5 -location [list [expr {$middle + $index * $spacing}] $inset] -pin_size [list 0.024 $pin_length] -placed_status
   incr index
 }

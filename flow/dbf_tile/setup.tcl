@@ -25,7 +25,7 @@ set clock_layers M4-M6
 set place_density 0.70
 
 # SCAN
-set scan_in_pattern scan_in*          ;# eight chains, one for each scan_in bit
+set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
 
 # CLOCK
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}

@@ -2,6 +2,9 @@
 # is printed, and the session ends in an error if there is any.
 source flow/common.tcl
 set input [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/3_1_global.odb"}]
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc $::env(CHECK_SDC)
+}
 read_corners {slow}
 read_db $input
 set_estimates
@@ -41,6 +44,30 @@ foreach line [split $setup_log \n] {
   }
 }
 result constrained $problems
+
+# DRIVERS
+# Every signal net has at most one driver, an output pin or an input port.
+set problems {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    }
+  }
+  if {$drivers > 1} {
+    lappend problems "[$net getName] has $drivers drivers"
+  }
+}
+result drivers $problems
 
 # MACROS
 # Placed, inside the core, on the manufacturing grid and clear of each other.
@@ -94,9 +121,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Cells are not on their rows before detailed placement, so the grid itself is
+# checked here and each cell's connection by the loop above.
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
-    if {[catch {check_power_grid -net [$net getName]} message]} {
+    if {[catch {check_power_grid -net [$net getName] -floorplanning} message]} {
       lappend problems "[$net getName]: $message"
     }
   }

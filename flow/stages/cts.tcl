@@ -4,13 +4,12 @@ open_stage $build/3_place.odb
 source flow/$level/clock.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-detailed_placement
+detailed_placement {*}$legalize_args
 
 # PORT BUDGETS ON THE TREE
 # The port delays count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_constraints
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree cts
 
@@ -18,7 +17,7 @@ report_clock_tree cts
 repair_timing -setup -hold \
   -setup_margin $setup_margin -hold_margin $hold_margin \
   -repair_tns 100 -max_buffer_percent 40
-detailed_placement
+detailed_placement {*}$legalize_args
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -1,4 +1,5 @@
 source flow/common.tcl
+set ::clock_tree_built 1
 open_stage $build/5_route.odb
 
 # FILL
@@ -23,6 +24,14 @@ extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/6_final.spef
 report_clock_tree 6_final
 report_stage 6_final
+
+# STATIC DROP
+# Fed over the whole top supply layer, as sign-off feeds a block over its pins,
+# at the slow corner with default activity: an early look, not the sign-off figure.
+foreach net {VDD VSS} {
+  tee -file $build/reports/6_final_ir.rpt -append -quiet [list analyze_power_grid -net $net -corner slow \
+    -voltage_file $build/reports/6_final_ir_$net.csv]
+}
 
 # GDS
 exec $::env(PYTHON_EXE) scripts/flow_gds.py \

@@ -1,12 +1,11 @@
 source flow/common.tcl
+set ::clock_tree_built 1
 open_stage $build/5_1_groute.odb
 
 # DETAILED ROUTE
 # ASAP7 has no antenna rules, so check_antennas runs as a record only.
 detailed_route \
   -output_drc $build/reports/5_route_drc.rpt \
-  -bottom_routing_layer $min_layer \
-  -top_routing_layer $max_layer \
   -droute_end_iter 64 \
   -verbose 1
 check_antennas -report_file $build/reports/5_route_antennas.rpt

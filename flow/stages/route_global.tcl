@@ -1,4 +1,5 @@
 source flow/common.tcl
+set ::clock_tree_built 1
 open_stage $build/4_cts.odb
 
 # GLOBAL ROUTE
@@ -10,7 +11,7 @@ estimate_parasitics -global_routing
 # REPAIR ON ROUTED ESTIMATES
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalize_args
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -18,7 +19,7 @@ repair_timing -setup -hold \
   -setup_margin $setup_margin -hold_margin $hold_margin \
   -repair_tns 100 -max_buffer_percent 40
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalize_args
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
 check_placement -verbose
 

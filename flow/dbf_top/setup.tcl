@@ -1,0 +1,68 @@
+# CONSTRAINTS
+set sdc constraints/dbf_top/func.sdc
+
+# LIBRARIES
+# The tile is read by its views. TILE_VIEWS points a run at another set of
+# views of the same tile, for a start before the tile has been routed.
+set tile_views build/dbf_tile/views
+if {[info exists ::env(TILE_VIEWS)]} {
+  set tile_views $::env(TILE_VIEWS)
+}
+set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+set macro_lefs [list $tile_views/dbf_tile.lef]
+foreach master $sram_masters {
+  lappend macro_lefs $kit/lef/$master.lef
+}
+
+# The SRAMs have a typical view only, which stands in at every corner.
+set macro_libs {}
+foreach {corner suffix} {slow ss typical tt fast ff} {
+  set libs [list $tile_views/dbf_tile_$suffix.lib]
+  foreach master $sram_masters {
+    lappend libs $kit/lib/NLDM/$master.lib
+  }
+  dict set macro_libs $corner $libs
+}
+
+# The kit's SRAMs have no layout.
+set macro_gds [list build/dbf_tile/6_final.gds]
+set gds_allow_empty {fakeram.*}
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# FLOORPLAN
+set core_margin 2.16                ;# eight rows, on the M4 and M5 tracks
+set tile_channel 6.0                ;# between tiles and at both ends of the row
+set sram_channel 15.0               ;# in front of each pair of facing SRAM pin edges
+set south_channel 8.0               ;# between the SRAM row and the tile row
+set macro_halo 2.0
+set origin_grid_x 0.432             ;# site width and M5 pitch
+set origin_grid_y 2.160             ;# row height and M4 pitch
+
+# ROUTING
+set min_layer M2
+set max_layer M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.55
+
+# Global placement leaves a few cells over the tiles, pulled by u_tile_7's
+# psum_out pins, and repair puts buffers on the straight line between a net's
+# pins. The nearest rows can then be 60 um away, past the legalizer's default
+# reach of 27 um, so it gets 60 um across and 120 um up and down (in um).
+set legalize_args {-max_displacement {60 120}}
+
+# SCAN
+# The top's own chains. Bits 7:0 run through the tiles in the RTL.
+set scan_in_ports {scan_in[8] scan_in[9] scan_in[10]}
+set scan_clock_order {clk hclk}     ;# clk takes scan_in[9:8], hclk scan_in[10]
+set scan_end_excluded {*_sync.first_stage*}
+
+# CLOCK
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+
+# REPAIR
+set setup_margin 10                 ;# ps
+set hold_margin 12                  ;# ps
