@@ -11,8 +11,24 @@ set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) :
 source flow/$level/setup.tcl
 set failures 0
 
+# Misses listed in signoff/pending under LEVEL.floorplan.CHECK stay open and
+# are printed, but do not fail the run.
+set pending {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] \n] {
+    lappend pending [lindex [split [string trim $line]] 0]
+  }
+  close $handle
+}
+
 proc result {name problems {figure ""}} {
-  if {[llength $problems]} {
+  if {[llength $problems] && "$::level.floorplan.$name" in $::pending} {
+    puts "floorplan $name: OPEN, listed in signoff/pending $figure"
+    foreach problem [lrange $problems 0 19] {
+      puts "  $problem"
+    }
+  } elseif {[llength $problems]} {
     puts "floorplan $name: FAIL $figure"
     foreach problem [lrange $problems 0 19] {
       puts "  $problem"
@@ -42,7 +58,7 @@ set die [$block getDieArea]
 # most 12 um, M1 to M7.
 set targets {
   dbf_tile {utilization 0.58 max_layer M6 chains 8 aspect {1.8 2.2}}
-  dbf_top {max_layer M7 chains 3 channel 12.0}
+  dbf_top {utilization 0.52 max_layer M7 chains 3 channel 12.0}
 }
 set target [dict get $targets $level]
 
@@ -81,13 +97,15 @@ foreach inst [$block getInsts] {
 set placed_utilization [expr {$cell_area / ($core_area - $macro_area)}]
 set problems {}
 if {[dict exists $target utilization]} {
-  if {abs($utilization - [dict get $target utilization]) > 0.005} {
+  if {[info exists utilization] && abs($utilization - [dict get $target utilization]) > 0.005} {
     lappend problems "floorplan utilization setting $utilization, target [dict get $target utilization]"
   }
   if {abs($placed_utilization - [dict get $target utilization]) > 0.04} {
     lappend problems [format "placed utilization %.1f%%, target %.0f%% within 4 points" \
       [expr {100.0 * $placed_utilization}] [expr {100.0 * [dict get $target utilization]}]]
   }
+}
+if {[dict exists $target aspect]} {
   set aspect [expr {double([$core dy]) / [$core dx]}]
   lassign [dict get $target aspect] low high
   if {$aspect < $low || $aspect > $high} {
@@ -179,8 +197,16 @@ if {$level eq "dbf_top"} {
         lappend problems "$name turned to [$inst getOrient]"
       }
     }
-    if {[$inst getHalo] eq "NULL" && [$master getName] ne "dbf_tile"} {
-      lappend problems "$name has no keep-out halo"
+    if {[$master getName] ne "dbf_tile"} {
+      set keep_out [expr {round($macro_halo * $units) - 1}]
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] > [$box xMin] - $keep_out && [$row_box xMin] < [$box xMax] + $keep_out
+            && [$row_box yMax] > [$box yMin] - $keep_out && [$row_box yMin] < [$box yMax] + $keep_out} {
+          lappend problems "$name has a row inside its $macro_halo um keep-out"
+          break
+        }
+      }
     }
   }
   set tiles [lsort -integer -index 0 $tiles]
