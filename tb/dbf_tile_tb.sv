@@ -64,6 +64,7 @@ module dbf_tile_tb;
   int    early_percent = 0;                       // swap presented before its shadow is complete
   int    partial_percent = 0;                     // section that rewrites only some beats
   int    junk_swap_percent = 20;
+  int    swap_beat_percent = 0;                   // next beam's beat in the cycle of its swap
   int    max_load_delay = 20;
   int    min_section = 1;
   int    max_section = 6;
@@ -228,6 +229,7 @@ module dbf_tile_tb;
   int                       resets = 0;
   int                       beats_after_swap = 0;     // next section's beat in the cycle after a swap
   int                       tight_swaps = 0;          // swap right after its last beat
+  int                       beats_with_swap = 0;      // next section's beat in the cycle of the swap
   int                       beats_after_reset = 0;    // beat in the first cycle after reset
   int                       last_beat_cycle = -10;
   int                       last_swap_cycle = -10;
@@ -425,8 +427,8 @@ module dbf_tile_tb;
     if (!enable)
       stalled_cycles++;
 
-    // Weight beat. None goes in the cycle that hands a swap to the tile, because the
-    // specification leaves the order of the two open.
+    // Weight beat. A swap is taken only once its load is complete, so no beat of the
+    // swapped beam can share its cycle.
     take_beat = 1'b0;
     if (load_mask != '0) begin
       if (load_delay > 0)
@@ -458,6 +460,18 @@ module dbf_tile_tb;
         plan_load(1'b0);
         if (scheduled_stalls)
           load_delay = 0;
+
+        // The tile copies the shadow before it writes this beat, so the beat is the
+        // next section's and the swapped RE must not see it.
+        if (swap_beat_percent > 0 && load_delay == 0 && chance(swap_beat_percent)) begin
+          take_beat = 1'b1;
+          beats_with_swap++;
+          last_beat_cycle = cycle;
+          do segment = pick(0, BEAM_WORDS - 1); while (!load_mask[segment]);
+          wt_valid = 1'b1;
+          wt_beat = 3'(segment);
+          wt_data = next_beam[BEAM_WORD_WIDTH*segment +: BEAM_WORD_WIDTH];
+        end
       end else begin
         section_left--;
         if (scheduled_stalls && section_left == 0 && stall_index < STALL_OFFSETS * STALL_LENGTHS) begin
@@ -505,6 +519,7 @@ module dbf_tile_tb;
         beat_percent = 100;
         max_load_delay = 12;
         early_percent = 50;
+        swap_beat_percent = 50;
         max_section = 2;
       end
       "stall": begin
@@ -607,15 +622,15 @@ module dbf_tile_tb;
     if (random_resets && (kept_active_checks == 0 || kept_shadow_checks == 0))
       report(run_cycles, $sformatf("%0d REs on the active bank and %0d swaps of the shadow kept through a reset",
                                    kept_active_checks, kept_shadow_checks));
-    if (test_name == "swap" && (beats_after_swap == 0 || tight_swaps == 0))
-      report(run_cycles, $sformatf("%0d beats right after a swap, %0d swaps right after their last beat",
-                                   beats_after_swap, tight_swaps));
+    if (test_name == "swap" && (beats_after_swap == 0 || tight_swaps == 0 || beats_with_swap < 4 * BEAM_WORDS))
+      report(run_cycles, $sformatf("%0d beats right after a swap, %0d with one, %0d swaps right after their last beat",
+                                   beats_after_swap, beats_with_swap, tight_swaps));
     if (exact_checks < run_cycles / 2)
       report(run_cycles, $sformatf("only %0d cycles checked exactly", exact_checks));
     $display("test=%s seed=%0d: %0d starts, %0d swaps, %0d stalled cycles, %0d resets, %0d cycles checked, %0d errors",
              test_name, seed, starts, swaps, stalled_cycles, resets, exact_checks, errors);
-    $display("%0d beats right after a swap, %0d swaps right after their last beat, %0d beats right after reset",
-             beats_after_swap, tight_swaps, beats_after_reset);
+    $display("%0d beats right after a swap, %0d with one, %0d swaps right after their last beat, %0d beats right after reset",
+             beats_after_swap, beats_with_swap, tight_swaps, beats_after_reset);
     $display("%0d REs on the active bank and %0d swaps of the shadow kept through a reset", kept_active_checks,
              kept_shadow_checks);
     if (errors == 0)

@@ -1,0 +1,245 @@
+set kit $::env(FLOW_HOME)/platforms/asap7
+set script [file normalize [info script]]
+
+# INPUTS
+set top_dir build/signoff/dbf_top
+set tile_dir build/signoff/dbf_tile
+set tile_views build/dbf_tile/views
+set sdc constraints/dbf_top/func.sdc
+foreach {name variable} {FLAT_TOP_DIR top_dir FLAT_TILE_DIR tile_dir TILE_VIEWS tile_views FLAT_SDC sdc} {
+  if {[info exists ::env($name)]} {
+    set $variable $::env($name)
+  }
+}
+set corners {SS ss FF ff}
+set tile_count 8
+set agreement 10.0                  ;# ps, flat against the tile's Liberty
+set run_limit 3600                  ;# seconds for one sta run
+
+proc fail {message} {
+  puts "flat_timing: FAIL, $message"
+  exit 1
+}
+
+proc cell_libs {code} {
+  set libs {}
+  foreach vt {LVT RVT SLVT} {
+    foreach name [list AO_${vt}_${code}_nldm_211120.lib.gz INVBUF_${vt}_${code}_nldm_220122.lib.gz \
+      OA_${vt}_${code}_nldm_211120.lib.gz SIMPLE_${vt}_${code}_nldm_211120.lib.gz SEQ_${vt}_${code}_nldm_220123.lib] {
+      lappend libs $::kit/lib/NLDM/asap7sc7p5t_$name
+    }
+  }
+  # The SRAMs have a typical view only, which stands in at every corner.
+  foreach master {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+    lappend libs $::kit/lib/NLDM/$master.lib
+  }
+  return $libs
+}
+
+# Worst slack over a list of pins, or INF where no path reaches them.
+proc worst {pins property} {
+  set worst INF
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "INF" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# ONE VIEW AT ONE CORNER
+# A run prints the worst setup and hold slack of the paths through every tile
+# port. In the flat view a port is a hierarchical pin, and the paths through it
+# are those through the leaf pins of its net on the far side: the loads inside
+# the tile for an input, and the loads outside it for an output.
+if {[info exists ::env(FLAT_VIEW)]} {
+  set view $::env(FLAT_VIEW)
+  set corner $::env(FLAT_CORNER)
+  foreach lib [cell_libs $corner] {
+    read_liberty $lib
+  }
+  read_verilog $top_dir/layout/final.v
+  if {$view eq "flat"} {
+    read_verilog $tile_dir/layout/final.v
+  } else {
+    read_liberty $tile_views/dbf_tile_[dict get $corners $corner].lib
+  }
+  link_design dbf_top
+
+  set tiles [get_cells -filter "ref_name == dbf_tile"]
+  read_spef $top_dir/parasitics/$corner.spef
+  if {$view eq "flat"} {
+    foreach tile $tiles {
+      read_spef -path [get_full_name $tile] $tile_dir/parasitics/$corner.spef
+    }
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+
+  foreach tile $tiles {
+    set instance [get_full_name $tile]
+    foreach pin [get_pins $instance/*] {
+      set name [get_full_name $pin]
+      if {[lindex [split $name /] end] in {clk VDD VSS}} {
+        continue
+      }
+      set direction [get_property $pin direction]
+      set targets $pin
+      if {$view eq "flat"} {
+        set targets {}
+        set connected [$pin connected_pin_iterator]
+        while {[$connected has_next]} {
+          set other [$connected next]
+          if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+            set inside [string match $instance/* [get_full_name $other]]
+            if {$inside == ($direction eq "input")} {
+              lappend targets $other
+            }
+          }
+        }
+        $connected finish
+      }
+      puts "port $name $direction [worst $targets slack_max] [worst $targets slack_min]"
+    }
+  }
+  puts "tiles [llength $tiles]"
+  exit 0
+}
+
+# MISSING INPUTS
+set inputs [list $sdc $top_dir/layout/final.v $tile_dir/layout/final.v]
+dict for {corner suffix} $corners {
+  lappend inputs $top_dir/parasitics/$corner.spef $tile_dir/parasitics/$corner.spef \
+    $tile_views/dbf_tile_$suffix.lib {*}[cell_libs $corner]
+}
+set missing {}
+foreach path $inputs {
+  if {![file exists $path]} {
+    lappend missing $path
+  }
+}
+if {[llength $missing]} {
+  foreach path $missing {
+    puts "  missing input $path"
+  }
+  fail "missing input, [llength $missing] files"
+}
+
+# RUNS
+# Each view and corner is a session of its own. The flat view has the tile's
+# netlist, which would otherwise win over its Liberty cell at the link.
+set slack {}
+foreach view {flat liberty} {
+  foreach corner [dict keys $corners] {
+    set ::env(FLAT_VIEW) $view
+    set ::env(FLAT_CORNER) $corner
+    set started [clock seconds]
+    set status [catch {exec timeout $run_limit sta -no_init -no_splash -exit $script 2>@1} log]
+    if {$status || ![regexp -line "^tiles $tile_count\$" $log]} {
+      puts [join [lrange [split $log \n] end-20 end] \n]
+      fail "the $view run at $corner did not finish"
+    }
+
+    # Parasitics that name no object are lost without an error.
+    set lost [regexp -all -line {\.spef line \d+, .* not found} $log]
+    if {$lost} {
+      fail "$lost parasitic entries of the $view run at $corner name no object"
+    }
+    set ports 0
+    foreach {line name direction setup hold} [regexp -all -inline -line {^port (\S+) (input|output) (\S+) (\S+)$} $log] {
+      dict set slack $view $corner $name [list $direction $setup $hold]
+      incr ports
+    }
+    puts "flat_timing: $view view at $corner, $ports tile ports in [expr {[clock seconds] - $started}] s"
+    if {$ports == 0} {
+      fail "the $view run at $corner timed no tile port"
+    }
+  }
+}
+
+# GROUPS
+proc port_group {name direction} {
+  regexp {^u_tile_(\d+)/(\w+)} $name -> tile port
+  if {$port eq "psum_in"} {
+    return [expr {$tile == 0 ? "top to tile" : "cascade"}]
+  }
+  if {$port eq "psum_out"} {
+    return [expr {$tile == $::tile_count - 1 ? "tile to top" : "cascade"}]
+  }
+  return [expr {$direction eq "input" ? "south inputs" : "tile to top"}]
+}
+
+# COMPARISON
+# A path that the Liberty view lacks would be missed at the top, so it fails. A
+# path in the Liberty view alone (a scan arc that case analysis cuts in the
+# flat view) is only counted.
+set failures 0
+set reports {}
+set worst_flat {}
+set worst_difference {}
+set liberty_only 0
+dict for {corner suffix} $corners {
+  set flat [dict get $slack flat $corner]
+  set model [dict get $slack liberty $corner]
+  if {[lsort [dict keys $flat]] ne [lsort [dict keys $model]]} {
+    fail "the two views at $corner have different tile ports"
+  }
+  dict for {name values} $flat {
+    lassign $values direction flat_setup flat_hold
+    lassign [dict get $model $name] - model_setup model_hold
+    set group [port_group $name $direction]
+    foreach check {setup hold} flat_value [list $flat_setup $flat_hold] model_value [list $model_setup $model_hold] {
+      set key [list $corner $check $group]
+      if {$flat_value eq "INF" && $model_value eq "INF"} {
+        continue
+      }
+      if {$model_value eq "INF"} {
+        incr failures
+        lappend reports "$name $corner $check: flat $flat_value ps, no path on the Liberty model"
+        continue
+      }
+      if {$flat_value eq "INF"} {
+        incr liberty_only
+        continue
+      }
+      set difference [expr {$flat_value - $model_value}]
+      if {![dict exists $worst_flat $key] || $flat_value < [dict get $worst_flat $key]} {
+        dict set worst_flat $key $flat_value
+      }
+      if {![dict exists $worst_difference $key] || abs($difference) > abs([dict get $worst_difference $key])} {
+        dict set worst_difference $key $difference
+      }
+      if {abs($difference) > $agreement} {
+        incr failures
+        lappend reports [format "%s %s %s: flat %.1f ps, Liberty %.1f ps, difference %.1f ps" \
+          $name $corner $check $flat_value $model_value $difference]
+      }
+
+      # Setup is signed off at SS, hold at both corners.
+      if {$flat_value < 0 && ($check eq "hold" || $corner eq "SS")} {
+        incr failures
+        lappend reports [format "%s %s %s: flat slack %.1f ps" $name $corner $check $flat_value]
+      }
+    }
+  }
+}
+
+# REPORT
+puts [format "%-6s %-6s %-14s %12s %16s" corner check group "flat slack" "flat - Liberty"]
+foreach key [lsort [dict keys $worst_flat]] {
+  lassign $key corner check group
+  puts [format "%-6s %-6s %-14s %9.1f ps %13.1f ps" $corner $check $group \
+    [dict get $worst_flat $key] [dict get $worst_difference $key]]
+}
+if {$liberty_only} {
+  puts "flat_timing: $liberty_only port checks are timed on the Liberty model only"
+}
+foreach line [lrange $reports 0 19] {
+  puts "  $line"
+}
+if {$failures} {
+  fail "$failures tile port checks differ by more than $agreement ps or have negative flat slack"
+}
+puts "flat_timing: PASS, every tile port path within $agreement ps of the Liberty model"
