@@ -79,6 +79,7 @@ place_INPUTS = $(B)/3_1_global.odb flow/stages/place.tcl
 cts_INPUTS = $(B)/3_place.odb flow/stages/cts.tcl flow/$(LEVEL)/clock.tcl
 route_global_INPUTS = $(B)/4_cts.odb flow/stages/route_global.tcl
 route_INPUTS = $(B)/5_1_groute.odb flow/stages/route.tcl
+route_repair_INPUTS = $(B)/5_2_droute.odb flow/stages/route_repair.tcl flow/$(LEVEL)/clock.tcl
 finish_INPUTS = $(B)/5_route.odb flow/stages/finish.tcl scripts/flow_gds.py $(if $(filter dbf_top,$(LEVEL)),$(BUILD)/dbf_tile/6_final.gds)
 views_INPUTS = $(B)/6_final.odb flow/stages/views.tcl
 eco_INPUTS = $(B)/6_final.odb flow/stages/eco.tcl flow/$(LEVEL)/eco.tcl
@@ -87,7 +88,7 @@ define openroad_stage
 	@mkdir -p $(B)/logs $(B)/reports
 	LEVEL=$(LEVEL) BUILD_DIR=$(B) NUM_CORES=$(NUM_CORES) $(2) $(OPENROAD) flow/stages/$(1).tcl \
 	  > $(B)/logs/$(notdir $(basename $@)).log 2>&1 || { tail -30 $(B)/logs/$(notdir $(basename $@)).log; exit 1; }
-	@grep -h "^stage \|^floorplan:\|^clock \|^scan: [0-9]" $(B)/logs/$(notdir $(basename $@)).log || true
+	@grep -h "^stage \|^floorplan:\|^clock \|^reroute:\|^route:\|^scan: [0-9]" $(B)/logs/$(notdir $(basename $@)).log || true
 endef
 
 $(B)/2_floorplan.odb: $(STAMPS)/floorplan.hash
@@ -100,8 +101,10 @@ $(B)/4_cts.odb: $(STAMPS)/cts.hash
 	$(call openroad_stage,cts)
 $(B)/5_1_groute.odb: $(STAMPS)/route_global.hash
 	$(call openroad_stage,route_global)
-$(B)/5_route.odb: $(STAMPS)/route.hash
+$(B)/5_2_droute.odb: $(STAMPS)/route.hash
 	$(call openroad_stage,route)
+$(B)/5_route.odb: $(STAMPS)/route_repair.hash
+	$(call openroad_stage,route_repair)
 $(B)/6_final.odb: $(STAMPS)/finish.hash
 	$(call openroad_stage,finish)
 $(B)/views/$(LEVEL).lef: $(STAMPS)/views.hash
@@ -121,13 +124,14 @@ $(STAMPS)/%.hash: $$($$*_INPUTS) $$(COMMON) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # STAGE NAMES
-.PHONY: synth floorplan place_global place cts route_global route finish views eco
+.PHONY: synth floorplan place_global place cts route_global route_detail route finish views eco
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 place_global: $(B)/3_1_global.odb
 place: $(B)/3_place.odb
 cts: $(B)/4_cts.odb
 route_global: $(B)/5_1_groute.odb
+route_detail: $(B)/5_2_droute.odb
 route: $(B)/5_route.odb
 finish: $(B)/6_final.odb
 views: $(B)/views/$(LEVEL).lef
@@ -142,3 +146,4 @@ ci-place:
 	@grep "^check" $(BUILD)/dbf_tile/logs/checks.log
 
 FORCE:
+include ci.mk

@@ -28,9 +28,21 @@ ci-tile-early: ci-place
 	  | tee $(CI_OUT)/dbf_tile_early.log
 	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_OUT)/dbf_tile_early.log
 
-ci-top-early:
-	$(MAKE) LEVEL=dbf_top synth
-	signoff run signoff/dbf_top.toml --early $(BUILD)/dbf_top/1_synth.v --out $(CI_OUT)/dbf_top_early \
+# The top is held on its synthesized netlist, with the tile read by views of
+# the tile that CI has just placed.
+PLACED_VIEWS := $(BUILD)/dbf_tile/views_placed
+$(PLACED_VIEWS)/dbf_tile.lef: ci-place flow/stages/views_placed.tcl
+	$(MAKE) LEVEL=dbf_tile views-placed
+
+.PHONY: views-placed
+views-placed:
+	$(call openroad_stage,views_placed,CORNER=slow)
+	$(call openroad_stage,views_placed,CORNER=typical)
+	$(call openroad_stage,views_placed,CORNER=fast)
+
+ci-top-early: $(PLACED_VIEWS)/dbf_tile.lef
+	$(MAKE) LEVEL=dbf_top synth TILE_VIEWS=$(PLACED_VIEWS)
+	signoff run signoff/dbf_top.toml --early $(BUILD)/dbf_top/1_synth.v -D tile_views=$(PLACED_VIEWS) --out $(CI_OUT)/dbf_top_early \
 	  | tee $(CI_OUT)/dbf_top_early.log
 	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_OUT)/dbf_top_early.log
 

@@ -2,6 +2,9 @@ include = "signoff/dbf_top.limits.toml"
 design = "designs/dbf_top.json"
 patience = 4
 
+[vars]
+tile_views = "views"
+
 [files]
 synth = "build/dbf_top/1_synth.v"
 odb = "build/dbf_top/6_final.odb"
@@ -26,9 +29,9 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "dbf_tile"
-lef = "views/dbf_tile.lef"
+lef = "$tile_views/dbf_tile.lef"
 gds = "build/dbf_tile/6_final.gds"
-lib = { slow = "views/dbf_tile_ss.lib", typical = "views/dbf_tile_tt.lib", fast = "views/dbf_tile_ff.lib" }
+lib = { slow = "$tile_views/dbf_tile_ss.lib", typical = "$tile_views/dbf_tile_tt.lib", fast = "$tile_views/dbf_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -40,3 +43,28 @@ reason = "scan flops are swapped in and stitched by the flow after global placem
 scheme = "synchroniser"
 from = ["u_beam_path.*"]
 reason = "AHB request, acknowledge and core-in-reset flag between clk and hclk"
+
+# PORT BUDGETS
+# Ports that the specification gives no functional budget: the resets, the
+# clock pins and scan, held to what the SDC sets for them.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.125]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_*", "clk", "hclk"]
+modes = ["func"]
+input_ns = [0.0, 0.326]
+output_ns = [0.0, 0.326]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
