@@ -50,6 +50,18 @@ finished sums, which the output stage rounds and saturates.
 At 4 lanes an RE takes 8 cycles and a symbol 26,208 cycles, but the staging
 banks then have no spare port cycle (design review R4).
 
+Size
+~~~~
+
+``LANES`` is 3. The first synthesis of the tile in the project flow gave 28,395
+cells at 3 lanes, near the planned 27,000. A separate synthesis of the tile
+gave 12,053 cells at 3 lanes and 15,400 at 4, so 4 lanes would put the flow's
+count near 36,000. The top synthesized to 19,358 cells with the tile as a black
+box, against the 14,000 first planned, because the beam path alone needs about
+10,800 (two 640-bit weight buffers, the register read mux and the feeder's
+section registers). We take 19,400 as the planned size of the top and 28,400
+for the tile, about 246,000 cells placed in all.
+
 Number formats
 ~~~~~~~~~~~~~~
 

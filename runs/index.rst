@@ -1,0 +1,61 @@
+Runs
+====
+
+One row per run of the flow that decided something. WNS, TNS and hold are the
+flow's own figures at SS (hold at the worse of SS and FF) in ps, with 5% OCV
+and 24 ps setup uncertainty. Utilization is cells over the core (tile) or over
+the free area (top). No run has yet had a full sign-off run of ``signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area, utilization
+     - Record
+   * - tile-1
+     - ``dbf_tile``
+     - global route, stopped
+     - 9.6 (clock tree)
+     - 0
+     - 19.4
+     - not converged in 50 iterations
+     - not routed
+     - 4,426 um², 72%
+     - :doc:`tile-1`
+   * - tile-2
+     - ``dbf_tile``
+     - detailed route
+     - 36.5
+     - 0
+     - -20.2
+     - 0
+     - 0
+     - 4,076 um², 66%
+     - :doc:`tile-2`
+   * - top-1
+     - ``dbf_top``
+     - placement
+     - -21.7
+     - -29.4
+     - -14.7 (FF)
+     - not routed
+     - not routed
+     - 3,300 um² of cells, 7.2% of the free area
+     - :doc:`top-1`
+   * - top-1
+     - ``dbf_top``
+     - clock tree, failed
+     - -1,285.8
+     - -186,871
+     - -232.9
+     - not routed
+     - not routed
+     - 50,189 cells after repair
+     - :doc:`top-1`
