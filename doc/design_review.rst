@@ -25,14 +25,14 @@ testbench (``dbf_tile_tb``) select them with ``+test=``.
      - A section uses its beam as it stood when its descriptor was taken. A
        write to a slot waits while an older queued section names it, counted
        per slot in the tag word.
-     - ``dbf_top_tb`` run ``ordering`` (same-symbol and cross-symbol cases)
+     - ``dbf_top_tb`` run ``order_beams`` (same-symbol and cross-symbol cases)
    * - R2
      - 100 one-PRB sections on layer 0 fill its queue, and layer 1's only
        descriptor waits behind them at ``cp_ready``.
      - high
      - Descriptors come in position order across layers, and one out of
        order is dropped and counted.
-     - ``dbf_top_tb`` run ``ordering`` (queue limit, dropped descriptor)
+     - ``dbf_top_tb`` run ``order_queues`` (queue limit, dropped descriptor)
    * - R3
      - A status read during core reset is never acknowledged and hangs the
        fabric. A core reset just after a commit's acknowledge replays it.
@@ -40,7 +40,7 @@ testbench (``dbf_tile_tb``) select them with ``+test=``.
      - A core-in-reset flag on the fabric side ends every clk-side access
        with ERROR and drops a pending request. Minimum reset lengths cover
        the round trip.
-     - ``dbf_top_tb`` runs ``core_reset``, ``fabric_reset``, ``reset_sweep``
+     - ``dbf_top_tb`` runs ``reset_core``, ``reset_fabric``, ``reset_cross``, ``reset_min``
    * - R4
      - At 4 lanes the staging banks have no spare cycle, and tile 7 reads
        stale IQ.
@@ -54,20 +54,20 @@ testbench (``dbf_tile_tb``) select them with ``+test=``.
      - high
      - The active bank loads only when ``wt_swap`` and ``dp_en`` are both
        high in the tile's port registers.
-     - ``dbf_tile_tb`` run ``stall_swap``, ``dbf_top_tb`` run
+     - ``dbf_tile_tb`` run ``swap_stall``, ``dbf_top_tb`` run
        ``backpressure``
    * - R6
      - An AHB commit to slot 7 lands in the middle of a load of slot 7, and
        the tile gets two old and three new words.
      - medium
      - A write to a slot waits while a load of that slot is in progress.
-     - ``dbf_top_tb`` run ``ordering``
+     - ``dbf_top_tb`` run ``order_beams``
    * - R7
      - A load that waits on a write in flight misses its swap RE.
      - medium
      - The PRB waits until every shadow that swaps in it is complete, with
        empty RE slots meanwhile.
-     - ``dbf_top_tb`` run ``ordering``
+     - ``dbf_top_tb`` run ``order_beams``
    * - R8
      - A core reset in mid-section makes the parser take a payload beat as a
        header.
@@ -75,7 +75,7 @@ testbench (``dbf_tile_tb``) select them with ``+test=``.
      - ``up_first`` and ``cp_first`` mark headers. Beats are dropped up to
        the next header after a reset or a count mismatch, and missing PRBs
        are processed as zero.
-     - ``dbf_top_tb`` runs ``errors`` and ``core_reset``
+     - ``dbf_top_tb`` runs ``errors`` and ``reset_core``
    * - R9
      - The macros leave about 29,500 um² of free area for about 2,000 um² of
        top cells, so 52% utilization of the free area cannot be reached.
@@ -99,7 +99,7 @@ testbench (``dbf_tile_tb``) select them with ``+test=``.
      - The sum of eight extreme products reaches exactly 2^28, not less.
      - low
      - The bound is stated as at most 2^28 in magnitude, which 30 bits hold.
-     - ``dbf_tile_tb`` run ``extreme``, ``dbf_top_tb`` run ``ordering``
+     - ``dbf_tile_tb`` run ``extreme``, ``dbf_top_tb`` run ``extremes``
    * - S1
      - A load late because of an extension with gaps between its beats
        stalls the array, and the frozen feeder never finishes the load.
@@ -107,14 +107,14 @@ testbench (``dbf_tile_tb``) select them with ``+test=``.
      - Weight beats, the tile's weight port registers and the shadow are
        never frozen. Only RE starts and swaps wait for the enable, and a
        layer's next load starts after its swap has executed.
-     - ``dbf_top_tb`` run ``ordering`` (gapped extension)
+     - ``dbf_top_tb`` run ``order_beams`` (gapped extension)
    * - S2
      - When no RE is ready the enable falls, so the last REs of a symbol stay
        in the array until new U-plane data arrives.
      - high
      - The sequencer runs empty RE slots of exactly 11 cycles while no RE
        is ready. The enable falls only for output backpressure.
-     - ``dbf_top_tb`` run ``drain``
+     - ``dbf_top_tb`` run ``order_queues`` (end of traffic)
    * - S3
      - Three sections of one layer use beams 1, 5 and 5 with new weights.
        The third write waits on the second section's load, which waits on
@@ -124,7 +124,7 @@ testbench (``dbf_tile_tb``) select them with ``+test=``.
      - The U-plane may run ahead of the C-plane. A PRB starts only when a
        descriptor beyond it, or the ``end_of_symbol`` marker of its symbol,
        has been taken.
-     - ``dbf_top_tb`` run ``ordering`` (beam update within a symbol)
+     - ``dbf_top_tb`` run ``order_beams`` (beam update within a symbol)
    * - S4
      - An AHB commit to a beam used in every symbol waits forever, because
        newer sections keep the slot count above zero, and holds the bus.
@@ -132,11 +132,11 @@ testbench (``dbf_tile_tb``) select them with ``+test=``.
      - ``COMMIT`` is acknowledged at once and shows as pending. Window writes
        and further commits get ERROR while it is pending, and new
        descriptors naming its slot wait at ``cp_ready``.
-     - ``dbf_top_tb`` run ``ordering`` (commit under constant use)
+     - ``dbf_top_tb`` run ``order_queues`` (commit under constant use)
    * - S5
      - The header of symbol N+1 is lost, so its sections never swap in and
        block their layers for every later symbol.
      - medium
      - Before a PRB starts, queued and prefetched sections that end before it
        are discarded, counted and their slot use released.
-     - ``dbf_top_tb`` run ``errors`` (lost symbol)
+     - ``dbf_top_tb`` run ``order_queues`` (lost header)
