@@ -94,4 +94,49 @@ proc save_stage {name} {
   write_db $::build/$name.odb
 }
 
+# ROUTED EDITS
+# Master and place of every instance, to find what an edit changed.
+proc instance_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $state
+}
+
+# Route again the given nets and those of every cell that an edit added, resized
+# or moved since the state taken before it. The edit runs between
+# global_route -start_incremental and this.
+proc reroute_changes {before nets report} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach net $nets {
+    dict set touched [$net getName] $net
+  }
+  dict for {name state} [instance_state] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "reroute: [dict size $touched] nets"
+  global_route -end_incremental -congestion_report_file $::build/reports/${report}_congestion.rpt
+  detailed_route -output_drc $::build/reports/${report}_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    error "reroute: $violations routing violations remain"
+  }
+}
+
 source flow/reports.tcl

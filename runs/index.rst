@@ -59,3 +59,13 @@ the free area (top). No run has yet had a full sign-off run of ``signoff``.
      - not routed
      - 50,189 cells after repair
      - :doc:`top-1`
+   * - top-1
+     - ``dbf_top``
+     - clock tree, second build
+     - -21.8
+     - -47.3
+     - -2.3
+     - not routed
+     - not routed
+     - 30,474 cells
+     - :doc:`top-1`

@@ -28,4 +28,34 @@ tree builder balanced the top's flops against the insertion delay that the
 tile views report at their clock pins, so the next run builds the tree without
 that balancing and checks the tile pins' latency against the plan's budget.
 
+A second tree, built with the SRAM clock pins taken off the net and hung on the
+register tree afterwards inside one procedure of ``flow/dbf_top/clock.tcl``,
+kept the timing of placement::
+
+    stage 4_cts: cells 30474 flops 5164 | slow wns -21.8 tns -47.3 hold 12.2 | fast wns 49.9 tns 0.0 hold -2.3
+
+Its clock still misses the plan. The flow's report gives 343.4 to 622.6 ps of
+network latency at the top's registers, 279.3 ps of skew, against 595 ps from
+the root to any flip-flop and 100 ps of skew. The tile pins' latency has not
+been measured against the plan's 295 ps yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - first tree
+     - second tree
+   * - cells
+     - 50,189
+     - 30,474
+   * - WNS at SS
+     - -1,285.8 ps
+     - -21.8 ps
+   * - hold, worse corner
+     - -232.9 ps
+     - -2.3 ps
+   * - latency at the top's registers
+     - about 4 ns
+     - 343 to 623 ps
+
 Not run: routing, GDS and ``signoff`` of the top.

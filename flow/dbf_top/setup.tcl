@@ -62,6 +62,7 @@ set scan_end_excluded {*_sync.first_stage*}
 # CLOCK
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_buffer BUFx4f_ASAP7_75t_L
 
 # REPAIR
 set setup_margin 10                 ;# ps

@@ -2,6 +2,7 @@ source flow/common.tcl
 open_stage $build/3_place.odb
 
 source flow/$level/clock.tcl
+build_clock_tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement {*}$legalize_args

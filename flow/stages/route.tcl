@@ -5,10 +5,10 @@ open_stage $build/5_1_groute.odb
 # DETAILED ROUTE
 # ASAP7 has no antenna rules, so check_antennas runs as a record only.
 detailed_route \
-  -output_drc $build/reports/5_route_drc.rpt \
+  -output_drc $build/reports/5_2_droute_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
-check_antennas -report_file $build/reports/5_route_antennas.rpt
+check_antennas -report_file $build/reports/5_2_droute_antennas.rpt
 
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
@@ -16,8 +16,11 @@ if {$violations > 0} {
   error "route: $violations routing violations remain"
 }
 
-# Extraction drops the router's patches, so the database is written first.
-save_stage 5_route
+# EXTRACTION
+# Extraction drops the router's patches, so the database is written first and
+# the repair stage works from the SPEF.
+save_stage 5_2_droute
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-report_clock_tree 5_route
-report_stage 5_route
+write_spef $build/5_2_droute.spef
+report_clock_tree 5_2_droute
+report_stage 5_2_droute

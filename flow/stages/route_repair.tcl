@@ -1,0 +1,43 @@
+# Clock balance and timing repair on the extracted routes, then the block is
+# routed again from the repaired placement.
+source flow/common.tcl
+set ::clock_tree_built 1
+open_stage $build/5_2_droute.odb
+read_spef $build/5_2_droute.spef
+
+# CLOCK BALANCE
+source flow/$level/clock.tcl
+balance_routed_tree
+
+# TIMING REPAIR
+repair_timing -setup -hold \
+  -setup_margin 0 -hold_margin $hold_margin \
+  -repair_tns 100 -max_buffer_percent 10
+detailed_placement {*}$legalize_args
+check_placement -verbose
+
+# FULL REROUTE
+# Incremental global routing on this database stopped with GRT-0232, so every
+# signal wire is taken up and the block is routed again.
+foreach net [[ord::get_db_block] getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+pin_access
+global_route -congestion_report_file $build/reports/5_route_congestion.rpt
+detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after the second routing"
+if {$violations > 0} {
+  error "route: $violations routing violations remain"
+}
+check_antennas -report_file $build/reports/5_route_antennas.rpt
+
+# Extraction drops the router's patches, so the database is written first.
+save_stage 5_route
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+report_clock_tree 5_route
+report_stage 5_route

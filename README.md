@@ -14,9 +14,9 @@ weight feeder, the AHB-Lite slave and the output stage.
 *`dbf_tile` after detailed routing, run tile-2 (55.6 x 111.2 um core).*
 
 **Status: not signed off.** The tile is routed with setup met and hold still
-open. The top is placed; its clock tree failed and it is not routed. No level
+open. The top has its clock tree but misses the clock limits, and it is not routed. No level
 has had a full `signoff` run yet. The figures below come from commit
-`1f43918` and the runs named, and `signoff/pending` lists every miss.
+`0135833` and later, and the runs named, and `signoff/pending` lists every miss.
 
 ## Targets
 
@@ -24,12 +24,12 @@ has had a full `signoff` run yet. The figures below come from commit
 |---|---|---|---|
 | Tile setup at SS, 5% OCV | WNS >= 0 | +36.5 ps (flow, after detailed routing) | run tile-2 |
 | Tile hold at SS and FF | >= 0 | -15.1 ps SS, -20.2 ps FF | run tile-2, open |
-| Top setup at SS | WNS >= 0 | -21.7 ps placed; clock tree failed | run top-1, open |
+| Top setup at SS | WNS >= 0 | -21.8 ps after the clock tree, hold -2.3 ps at FF | run top-1, open |
 | Tile cascade latency | at most 4 cycles | 3 | `dbf_tile_tb`, `FIGURE cascade_latency` |
 | Symbol cycles, 273 PRBs | at most 43,840 | 38,057 | `dbf_top_tb` run `workload` |
 | Tile clock insertion at SS | at most 350 ps | 246.9 ps | `scripts/check_clock.tcl`, run tile-2 |
 | Tile clock skew | at most 80 ps | 52.3 ps | `scripts/check_clock.tcl`, run tile-2 |
-| Top clock insertion, root to any flop | at most 595 ps | about 4 ns | run top-1, open |
+| Top clock insertion, root to any flop | at most 595 ps | 343 to 623 ps at the top's registers, skew 279 ps | run top-1, open |
 | Tile utilization | 58% | 66% | `scripts/check_floorplan.tcl`, run tile-2, open |
 | Top utilization of the free area | 52% | 7.2% | run top-1, open (design review R9) |
 | Top channels | at most 12 um | 6.2 um | `scripts/check_floorplan.tcl`, run top-1 |
@@ -84,7 +84,7 @@ the placed tile to its floorplan and scan targets.
 - `make signoff`, which rebuilds both levels to GDS and runs `signoff` and the
   own scripts, is not written yet, and no full `signoff` run has been made.
 - The tile's hold ECO, SLVT recovery and the utilization target are open.
-- The top's clock tree, routing, grid analysis and flat timing are open.
+- The top's clock insertion and skew, routing, grid analysis and flat timing are open.
 - The tile's hand-off views (LEF, Liberty at SS, TT and FF, pin order) are
   built by `make LEVEL=dbf_tile views` but not committed yet.
 - RTL freeze has not been declared.
