@@ -30,3 +30,10 @@ Not run: fill, GDS, the tile views, and the tile's ``signoff`` run.
 
 The layout picture in the README (``doc/images/dbf_tile_route.png``) is this
 run's routed database, drawn by ``scripts/layout_picture.py``.
+
+This run was made from the working tree between commits ``b0c9fa1`` and
+``c498953``, with the synthesis settings of that time. The flow at the head of
+the branch synthesizes the tile to 17,622 cells with 2,910 flip-flops (CI's
+placement of the same RTL) and has been taken only through global placement
+there, so the routed figures above are not yet reproduced by the committed
+flow.

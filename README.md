@@ -16,7 +16,10 @@ weight feeder, the AHB-Lite slave and the output stage.
 **Status: not signed off.** The tile is routed with setup met and hold still
 open. The top has its clock tree but misses the clock limits, and it is not routed. No level
 has had a full `signoff` run yet. The figures below come from commit
-`0135833` and later, and the runs named, and `signoff/pending` lists every miss.
+`0135833` and later, and the runs named, and `signoff/pending` lists every miss. The routed tile (run tile-2) was made with
+synthesis settings older than the committed flow, which now gives 17,622 cells
+for the tile at synthesis; the committed flow has been run through global
+placement only.
 
 ## Targets
 
