@@ -62,6 +62,13 @@ box, against the 14,000 first planned, because the beam path alone needs about
 section registers). We take 19,400 as the planned size of the top and 28,400
 for the tile, about 246,000 cells placed in all.
 
+The committed flow's later synthesis settings give 17,622 cells for the tile
+at 3 lanes, which would put 4 lanes (about 22,600 by the same ratio) nearer
+27,000. The choice of 3 lanes rests on the first synthesis and is open until
+the synthesis settings are frozen. At 4 lanes the staging buffer also needs the
+per-RE readiness of design review R4, and the test vectors are made for 3
+lanes only.
+
 Number formats
 ~~~~~~~~~~~~~~
 
