@@ -31,10 +31,10 @@ the free area (top). No run has yet had a full sign-off run of ``signoff``.
      - :doc:`tile-1`
    * - tile-2
      - ``dbf_tile``
-     - detailed route
+     - final database and GDS
      - 36.5
      - 0
-     - -20.2
+     - -20.7
      - 0
      - 0
      - 4,076 um², 66%

@@ -18,10 +18,11 @@ iterations without removing the overflow::
     [INFO GRT-0101] Running extra iterations to remove overflow.
     [INFO GRT-0102] Start extra iteration 48/50
 
-A separate synthesis of the lane showed the single-cycle multiply at 1.35 to
-1.55 ns at SS with ideal wires, so its slack in this run rested on heavy
-upsizing. We split the products over three stages with Booth recoding (tile-2)
-and sized the core again from the new netlist.
+We sized the core again from the scan netlist rather than the synthesized
+one, with the same RTL (tile-2). A separate synthesis of the lane showed the
+single-cycle multiply at 1.35 to 1.55 ns at SS with ideal wires, so the
+products were later split over three stages with Booth recoding (commit
+``b0c9fa1``), which has not been routed yet.
 
 .. list-table::
    :header-rows: 1

@@ -3,9 +3,12 @@ set ::clock_tree_built 1
 open_stage $build/5_route.odb
 
 # FILL
+# Every flavour in use needs fill of its own implant.
 set fill_cells {}
-foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells ${size}_ASAP7_75t_L
+foreach vt {L R SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${size}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_cells
 global_connect
@@ -28,6 +31,7 @@ report_stage 6_final
 # STATIC DROP
 # Fed over the whole top supply layer, as sign-off feeds a block over its pins,
 # at the slow corner with default activity: an early look, not the sign-off figure.
+file delete $build/reports/6_final_ir.rpt
 foreach net {VDD VSS} {
   tee -file $build/reports/6_final_ir.rpt -append -quiet [list analyze_power_grid -net $net -corner slow \
     -voltage_file $build/reports/6_final_ir_$net.csv]

@@ -36,8 +36,6 @@ if {$violations > 0} {
 }
 check_antennas -report_file $build/reports/5_route_antennas.rpt
 
-# Extraction drops the router's patches, so the database is written first.
+# The SPEF read above would mix with a new extraction in this session, so the
+# routed block is timed afresh by the finishing stage.
 save_stage 5_route
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-report_clock_tree 5_route
-report_stage 5_route

@@ -13,20 +13,19 @@ weight feeder, the AHB-Lite slave and the output stage.
 
 *`dbf_tile` after detailed routing, run tile-2 (55.6 x 111.2 um core).*
 
-**Status: not signed off.** The tile is routed with setup met and hold still
+**Status: not signed off.** The tile is routed to GDS with setup met and hold still
 open. The top has its clock tree but misses the clock limits, and it is not routed. No level
 has had a full `signoff` run yet. The figures below come from commit
-`0135833` and later, and the runs named, and `signoff/pending` lists every miss. The routed tile (run tile-2) was made with
-synthesis settings older than the committed flow, which now gives 17,622 cells
-for the tile at synthesis; the committed flow has been run through global
-placement only.
+`0135833` and later, and the runs named, and `signoff/pending` lists every miss. The routed tile (run tile-2) is the RTL before
+the three-stage Booth products; the committed RTL and flow (17,622 tile cells
+at synthesis) have been run through global placement only.
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Tile setup at SS, 5% OCV | WNS >= 0 | +36.5 ps (flow, after detailed routing) | run tile-2 |
-| Tile hold at SS and FF | >= 0 | -15.1 ps SS, -20.2 ps FF | run tile-2, open |
+| Tile hold at SS and FF | >= 0 | -20.7 ps SS, -12.4 ps FF (final database) | run tile-2, open |
 | Top setup at SS | WNS >= 0 | -21.8 ps after the clock tree, hold -2.3 ps at FF | run top-1, open |
 | Tile cascade latency | at most 4 cycles | 3 | `dbf_tile_tb`, `FIGURE cascade_latency` |
 | Symbol cycles, 273 PRBs | at most 43,840 | 38,057 | `dbf_top_tb` run `workload` |
@@ -36,8 +35,8 @@ placement only.
 | Tile utilization | 58% | 66% | `scripts/check_floorplan.tcl`, run tile-2, open |
 | Top utilization of the free area | 52% | 7.2% | run top-1, open (design review R9) |
 | Top channels | at most 12 um | 6.2 um | `scripts/check_floorplan.tcl`, run top-1 |
-| SLVT share | at most 25% | tile 25.9%, top 1.2% (placed) | `scripts/check_vt_share.tcl`, open at the tile |
-| Static IR drop | tile 1.0%, top 2.0% | not measured | open |
+| SLVT share | at most 25% | tile 26.2% (final), top 1.2% (placed) | `scripts/check_vt_share.tcl`, open at the tile |
+| Static IR drop | tile 1.0%, top 2.0% | tile 1.50% VDD, 1.54% VSS (flow estimate, not sign-off's) | run tile-2, open |
 | Tile Liberty against flat timing | within 10 ps | not measured | `scripts/flat_timing.tcl`, open |
 | Tile DRC after routing | 0 | 0 router violations, 0 antenna | run tile-2 |
 | Bench, coverage, mutants | pass | pass at both levels, 50 of 50 mutants caught | `make ci` |
