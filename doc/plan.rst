@@ -110,9 +110,10 @@ weight banks next to its multipliers.
    * - cascade
      - ``psum_in`` port register, add register, ``psum_out`` port register
 
-A single-cycle 16 x 10 multiplier took 1.35 to 1.55 ns at SS in the first
-synthesis, so the products are split over S2 to S4 and each stage fits the
-period. The depth from the RE start in S0 to its group 0 on ``psum_out`` is 6
+With a single-cycle 16 x 10 multiplier, the placed tile missed by 31.7 ps at
+SS on that path (about 25 logic levels), and a separate synthesis of the lane
+with ABC's default mapping gave 1.35 to 1.55 ns. The products are therefore
+split over S2 to S4. The depth from the RE start in S0 to its group 0 on ``psum_out`` is 6
 enabled cycles (``TILE_DEPTH``).
 
 The cascade latency ``L`` is 3 cycles, port registers included, within the
