@@ -88,6 +88,18 @@ proc open_stage {input {corners {slow fast}}} {
   set_dont_use $::dont_use
 }
 
+# Fill and decap of every flavour, because each flavour in use needs fill of
+# its own implant.
+proc fill_cells {} {
+  set cells {}
+  foreach vt {L R SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend cells ${size}_ASAP7_75t_$vt
+    }
+  }
+  return $cells
+}
+
 # Cells added by repair, the tree or scan join the supplies before each write.
 proc save_stage {name} {
   global_connect

@@ -3,14 +3,7 @@ set ::clock_tree_built 1
 open_stage $build/5_route.odb
 
 # FILL
-# Every flavour in use needs fill of its own implant.
-set fill_cells {}
-foreach vt {L R SL} {
-  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${size}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
+filler_placement [fill_cells]
 global_connect
 check_placement -verbose
 
