@@ -21,7 +21,7 @@ tile:
 	$(MAKE) LEVEL=dbf_tile views
 
 top:
-	$(MAKE) LEVEL=dbf_top finish
+	$(MAKE) LEVEL=dbf_top eco
 
 # Level and stage, for example dbf_tile-place
 dbf_tile-% dbf_top-%: FORCE
@@ -46,7 +46,7 @@ dbf_top_MACRO_VIEWS := $(TILE_VIEWS)/dbf_tile.lef $(TILE_VIEWS)/dbf_tile_ss.lib 
   $(TILE_VIEWS)/dbf_tile_tt.lib $(TILE_VIEWS)/dbf_tile_ff.lib
 
 ifeq ($(LEVEL),dbf_top)
-$(dbf_top_MACRO_VIEWS) $(BUILD)/dbf_tile/6_final.gds:
+$(dbf_top_MACRO_VIEWS) $(BUILD)/dbf_tile/7_eco.gds:
 	$(MAKE) LEVEL=dbf_tile views
 endif
 
@@ -80,15 +80,17 @@ cts_INPUTS = $(B)/3_place.odb flow/stages/cts.tcl flow/$(LEVEL)/clock.tcl
 route_global_INPUTS = $(B)/4_cts.odb flow/stages/route_global.tcl
 route_INPUTS = $(B)/5_1_groute.odb flow/stages/route.tcl
 route_repair_INPUTS = $(B)/5_2_droute.odb flow/stages/route_repair.tcl flow/$(LEVEL)/clock.tcl
-finish_INPUTS = $(B)/5_route.odb flow/stages/finish.tcl scripts/flow_gds.py $(if $(filter dbf_top,$(LEVEL)),$(BUILD)/dbf_tile/6_final.gds)
-views_INPUTS = $(B)/6_final.odb flow/stages/views.tcl
-eco_INPUTS = $(B)/6_final.odb flow/stages/eco.tcl flow/$(LEVEL)/eco.tcl
+finish_INPUTS = $(B)/5_route.odb flow/stages/finish.tcl flow/stages/extract.tcl scripts/flow_gds.py \
+  $(if $(filter dbf_top,$(LEVEL)),$(BUILD)/dbf_tile/7_eco.gds)
+eco_INPUTS = $(B)/6_final.odb flow/stages/eco.tcl flow/$(LEVEL)/eco.tcl flow/stages/extract.tcl
+views_INPUTS = $(B)/7_eco.odb flow/stages/views.tcl
 
+# A stage's log is named after its database, or after the third argument.
 define openroad_stage
 	@mkdir -p $(B)/logs $(B)/reports
 	LEVEL=$(LEVEL) BUILD_DIR=$(B) NUM_CORES=$(NUM_CORES) $(2) $(OPENROAD) flow/stages/$(1).tcl \
-	  > $(B)/logs/$(notdir $(basename $@)).log 2>&1 || { tail -30 $(B)/logs/$(notdir $(basename $@)).log; exit 1; }
-	@grep -h "^stage \|^floorplan:\|^clock \|^reroute:\|^route:\|^scan: [0-9]" $(B)/logs/$(notdir $(basename $@)).log || true
+	  > $(B)/logs/$(or $(3),$(notdir $(basename $@))).log 2>&1 || { tail -30 $(B)/logs/$(or $(3),$(notdir $(basename $@))).log; exit 1; }
+	@grep -h "^stage \|^floorplan:\|^clock \|^reroute:\|^route:\|^scan: [0-9]\|^vt:" $(B)/logs/$(or $(3),$(notdir $(basename $@))).log || true
 endef
 
 $(B)/2_floorplan.odb: $(STAMPS)/floorplan.hash
@@ -107,12 +109,28 @@ $(B)/5_route.odb: $(STAMPS)/route_repair.hash
 	$(call openroad_stage,route_repair)
 $(B)/6_final.odb: $(STAMPS)/finish.hash
 	$(call openroad_stage,finish)
+	$(call openroad_stage,extract,STAGE=6_final,6_final_extract)
 $(B)/views/$(LEVEL).lef: $(STAMPS)/views.hash
-	$(call openroad_stage,views,CORNER=slow)
-	$(call openroad_stage,views,CORNER=typical)
-	$(call openroad_stage,views,CORNER=fast)
+	$(call openroad_stage,views,CORNER=slow,views_ss)
+	$(call openroad_stage,views,CORNER=typical,views_tt)
+	$(call openroad_stage,views,CORNER=fast,views_ff)
+	cp $(B)/7_eco.gds $(B)/views/$(LEVEL).gds
+	cp $(B)/7_eco.spef $(B)/views/$(LEVEL).spef
+	cp $(B)/7_eco.sdc $(B)/views/$(LEVEL).sdc
+
+# HAND-OFF
+# The top reads the committed abstract, Liberty and pin order of the tile
+# (views/), which signoff holds to a fresh build. GDS, netlist, SPEF and SDC
+# stay in the build folder.
+COMMITTED_VIEWS := dbf_tile.lef dbf_tile_ss.lib dbf_tile_tt.lib dbf_tile_ff.lib dbf_tile_pins.txt
+.PHONY: handoff
+handoff:
+	$(MAKE) LEVEL=dbf_tile views
+	mkdir -p views
+	cp $(addprefix $(BUILD)/dbf_tile/views/,$(COMMITTED_VIEWS)) views/
 $(B)/7_eco.odb: $(STAMPS)/eco.hash
 	$(call openroad_stage,eco)
+	$(call openroad_stage,extract,STAGE=7_eco,7_eco_extract)
 
 # CONTENT STAMPS
 # A stamp holds the hash of its stage's inputs and settings. It is rewritten only
@@ -147,3 +165,4 @@ ci-place:
 
 FORCE:
 include ci.mk
+include signoff.mk

@@ -249,6 +249,17 @@ tile, which leaves about 295 ps for the top tree to reach the tile clock pins
 flip-flops' arrival, and the SRAM clock pins are fed about 60 ps early to pay
 their 50 ps hold time (design review R11).
 
+The top's clock has two trees from the ``clk`` pin. The tile pins get a trunk
+of their own: one buffer at the pin drives a wire north to the middle of the
+tile row, where it splits into two, four and eight branches of equal length
+just below the row, one leaf buffer for each pair of tiles. The tree builder
+clocks the top's registers and clock gates alone, and the SRAM clock pins hang
+on that tree afterwards. The faster of the two trees then gets delay buffers
+at its root until the top's registers meet the tile registers, that is the
+tile pin's arrival plus the middle of the insertion range that the tile view
+gives. With the tile pins on the tree builder's macro tree, their arrivals
+spread over 96 ps in a trial placement; the trunk puts them within 1 ps.
+
 Floorplan
 ---------
 

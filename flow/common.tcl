@@ -116,6 +116,65 @@ proc instance_state {} {
   return $state
 }
 
+# The kit's flavours of a cell share one layout but for the implant, so a
+# swap between them in place keeps every wire.
+proc same_footprint {before after} {
+  lassign $before master_before location_before
+  lassign $after master_after location_after
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_before {} base_before
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_after {} base_after
+  return [expr {$base_before eq $base_after && $location_before eq $location_after}]
+}
+
+# SLVT cells go back to LVT, most slack first, while the path through each
+# keeps the margin at the slow corner, until the share of SLVT reaches the goal.
+proc recover_slvt {goal margin} {
+  set block [ord::get_db_block]
+  set total 0
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isFiller] || [string match TAPCELL* $master] || [string match DECAP* $master]} {
+      continue
+    }
+    incr total
+    if {[string match *_ASAP7_75t_SL $master]} {
+      set slack [worst_pin_slack $inst]
+      lappend candidates [list $slack [$inst getName] $master]
+    }
+  }
+  set slvt [llength $candidates]
+  set swapped 0
+  foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    lassign $entry slack name master
+    if {$slvt <= $goal * $total || $slack < $margin} {
+      break
+    }
+    set lvt [regsub {_SL$} $master {_L}]
+    replace_cell $name $lvt
+    set inst [$block findInst $name]
+    if {[worst_pin_slack $inst] < $margin} {
+      replace_cell $name $master
+      continue
+    }
+    incr slvt -1
+    incr swapped
+  }
+  puts [format "vt: %d cells back to LVT, SLVT %d of %d (%.1f%%)" $swapped $slvt $total [expr {100.0 * $slvt / $total}]]
+}
+
+# Worst setup slack through an instance's pins, in ps.
+proc worst_pin_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Route again the given nets and those of every cell that an edit added, resized
 # or moved since the state taken before it. The edit runs between
 # global_route -start_incremental and this.
@@ -126,7 +185,7 @@ proc reroute_changes {before nets report} {
     dict set touched [$net getName] $net
   }
   dict for {name state} [instance_state] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    if {[dict exists $before $name] && [same_footprint [dict get $before $name] $state]} {
       continue
     }
     foreach iterm [[$block findInst $name] getITerms] {

@@ -43,7 +43,7 @@ if {$database eq "" || ![file exists $database]} {
 # its flip-flops is measured on the tile's routed database in a session of its
 # own, before the top is read.
 if {$level eq "dbf_top"} {
-  set tile_db build/dbf_tile/6_final.odb
+  set tile_db build/dbf_tile/7_eco.odb
   if {[info exists ::env(TILE_DB)]} {
     set tile_db $::env(TILE_DB)
   }

@@ -100,9 +100,14 @@ if {[dict exists $target utilization]} {
   if {[info exists utilization] && abs($utilization - [dict get $target utilization]) > 0.005} {
     lappend problems "floorplan utilization setting $utilization, target [dict get $target utilization]"
   }
-  if {abs($placed_utilization - [dict get $target utilization]) > 0.04} {
-    lappend problems [format "placed utilization %.1f%%, target %.0f%% within 4 points" \
-      [expr {100.0 * $placed_utilization}] [expr {100.0 * [dict get $target utilization]}]]
+  # Before the tree the target is the final one less the level's growth allowance.
+  set expected [dict get $target utilization]
+  if {[info exists growth] && [regexp {/[23]_[^/]*$} $database]} {
+    set expected [expr {$expected / $growth}]
+  }
+  if {abs($placed_utilization - $expected) > 0.04} {
+    lappend problems [format "placed utilization %.1f%%, expected %.1f%% within 4 points" \
+      [expr {100.0 * $placed_utilization}] [expr {100.0 * $expected}]]
   }
 }
 if {[dict exists $target aspect]} {

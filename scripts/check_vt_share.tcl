@@ -1,6 +1,6 @@
 set level $::env(LEVEL)
 set kit $::env(FLOW_HOME)/platforms/asap7
-set database build/$level/6_final.odb
+set database build/$level/7_eco.odb
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
 }

@@ -67,6 +67,10 @@ def macro_models(design, work):
         corrected = re.sub(r"mem\[addr_in\]\s*<=\s*\(wd_in\)\s*\|\s*\(mem\[addr_in\]\);", "mem[addr_in] <= wd_in;", text)
         if corrected == text:
             fail(f"write of {model} not recognised")
+        # Icarus rejects the model's edge paths, and a zero-delay run needs none of its specify block.
+        corrected, blocks = re.subn(r"^\s*specify\b.*?^\s*endspecify\b", "", corrected, flags=re.S | re.M)
+        if blocks != 1:
+            fail(f"specify block of {model} not found")
         copy = work / model.name
         copy.write_text(corrected)
         macros.append({"name": name, "liberty": liberty, "model": copy})

@@ -3,8 +3,8 @@ design = "designs/dbf_tile.json"
 
 [files]
 synth = "build/dbf_tile/1_synth.v"
-odb = "build/dbf_tile/6_final.odb"
-gds = "build/dbf_tile/6_final.gds"
+odb = "build/dbf_tile/7_eco.odb"
+gds = "build/dbf_tile/7_eco.gds"
 
 [[mode]]
 name = "func"

@@ -7,8 +7,8 @@ tile_views = "views"
 
 [files]
 synth = "build/dbf_top/1_synth.v"
-odb = "build/dbf_top/6_final.odb"
-gds = "build/dbf_top/6_final.gds"
+odb = "build/dbf_top/7_eco.odb"
+gds = "build/dbf_top/7_eco.gds"
 
 [[mode]]
 name = "func"
@@ -30,7 +30,7 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "dbf_tile"
 lef = "$tile_views/dbf_tile.lef"
-gds = "build/dbf_tile/6_final.gds"
+gds = "build/dbf_tile/7_eco.gds"
 lib = { slow = "$tile_views/dbf_tile_ss.lib", typical = "$tile_views/dbf_tile_tt.lib", fast = "$tile_views/dbf_tile_ff.lib" }
 
 [[inserted]]
@@ -39,10 +39,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after global placement"
 
+# AHB-LITE CROSSING
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_beam_path.*"]
-reason = "AHB request, acknowledge and core-in-reset flag between clk and hclk"
+from = ["u_beam_path.u_ahb_slave.request", "u_beam_path.u_ahb_crossing.acknowledge", "u_beam_path.u_ahb_crossing.core_in_reset"]
+reason = "request into clk, acknowledge and the core-in-reset flag into hclk, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_beam_path.u_ahb_slave.held_index", "u_beam_path.u_ahb_slave.held_write", "u_beam_path.u_ahb_slave.held_wdata"]
+reason = "index and write data held while the request is up, taken in clk under the gate that the synchronised request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_beam_path.u_ahb_crossing.response_rdata", "u_beam_path.u_ahb_crossing.response_error"]
+reason = "read data and error held while the acknowledge is up, taken in hclk once the synchronised acknowledge is seen"
 
 # PORT BUDGETS
 # Ports that the specification gives no functional budget: the resets, the

@@ -1,5 +1,6 @@
 # CORE SIZE
-# The core holds the scan netlist at the planned utilization, twice as tall as wide.
+# The core holds the final cells at the planned utilization, twice as tall as
+# wide. Repair, the tree and hold buffers are allowed for by the growth figure.
 set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -11,7 +12,7 @@ set cell_area [expr {$cell_area / $dbu / $dbu}]
 
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {sqrt($cell_area / $utilization / $aspect_ratio)}]
+set core_width [expr {sqrt($cell_area * $growth / $utilization / $aspect_ratio)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($aspect_ratio * $core_width / $row_height / 2) * 2 * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -12,7 +12,8 @@ set gds_allow_empty {}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # FLOORPLAN
-set utilization 0.58
+set utilization 0.58                ;# of the core, on the final database
+set growth 1.13                     ;# repair, tree and hold buffers after the scan netlist (run tile-2)
 set aspect_ratio 2.0                ;# height over width
 set core_margin 1.08                ;# four rows, room for the edge pins
 

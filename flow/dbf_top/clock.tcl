@@ -1,18 +1,27 @@
 # CLOCK TREE
-# One tree from the south clock pin to the tile clock pins and the top's
-# registers. Wires are estimated on M5 (set_estimates), where the trunk runs.
-# The tree builder would put the SRAMs on the macro tree with the tiles, well
-# ahead of the registers, so their clock pins are taken off the clock net
-# first and hung on the register tree after it is built.
+# The tile clock pins get a trunk of their own, a binary tree of equal branches
+# along the south edge of the tile row, since the tree builder spread them over
+# about 100 ps. The tree builder then clocks only the top's registers and clock
+# gates. The SRAM clock pins are hung on the register tree after it is built,
+# because the builder would put them on a macro tree well ahead of the registers.
+# Last, the faster of the two trees is delayed, so that the top's registers
+# meet the tile registers (the tile pin plus the view's insertion delay).
 proc build_clock_tree {} {
+  set block [ord::get_db_block]
+  set clock_net [[$block findBTerm clk] getNet]
   set sram_clocks {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $::sram_masters} {
-      continue
+  set tile_pins {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $::sram_masters} {
+      set pin [$inst findITerm clk]
+      lappend sram_clocks $inst [$pin getNet]
+      $pin disconnect
+    } elseif {$master eq "dbf_tile"} {
+      set pin [$inst findITerm clk]
+      lappend tile_pins $pin
+      $pin disconnect
     }
-    set pin [$inst findITerm clk]
-    lappend sram_clocks $inst [$pin getNet]
-    $pin disconnect
   }
 
   clock_tree_synthesis \
@@ -29,7 +38,123 @@ proc build_clock_tree {} {
     incr index
   }
 
-  trim_register_delay
+  build_tile_trunk $clock_net $tile_pins
+  balance_trees $clock_net
+}
+
+# TILE TRUNK
+# A buffer at the clock pin drives the trunk north to the middle of the tile row,
+# where it splits into two, four and eight equal branches, one per tile pin.
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $dbu - [[$inst getMaster] getWidth] / 2)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc pin_center {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Pins in order from west to east, halved at each level.
+proc trunk_branch {name pins y input} {
+  set xs [lmap pin $pins {lindex [pin_center $pin] 0}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  if {[llength $pins] == 2} {
+    set net [clock_buffer $name $::tile_leaf_buffer $x $y $input]
+    foreach pin $pins {
+      $pin connect $net
+    }
+    return
+  }
+  set net [clock_buffer $name $::tile_trunk_buffer $x $y $input]
+  set half [expr {[llength $pins] / 2}]
+  trunk_branch ${name}_0 [lrange $pins 0 [expr {$half - 1}]] $y $net
+  trunk_branch ${name}_1 [lrange $pins $half end] $y $net
+}
+
+proc build_tile_trunk {clock_net tile_pins} {
+  set ordered [lsort -real -index 1 [lmap pin $tile_pins {list $pin [lindex [pin_center $pin] 0]}]]
+  set pins [lmap entry $ordered {lindex $entry 0}]
+  lassign [pin_center [lindex $pins 0]] - pin_y
+  set y [expr {$pin_y - $::tile_trunk_offset}]
+  set port_box [[lindex [[[ord::get_db_block] findBTerm clk] getBPins] 0] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+  set root [clock_buffer tile_clock_root $::tile_trunk_buffer $port_x $::core_margin $clock_net]
+  trunk_branch tile_clock $pins $y $root
+  puts "clock: trunk to [llength $pins] tile pins at y = [format %.1f $y] um"
+}
+
+# BALANCE
+# Mean arrivals at SS on placement estimates. The tile registers are the tile
+# pins plus the middle of the view's insertion range.
+proc balance_trees {clock_net} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set registers {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend registers $pin
+    }
+  }
+  set tiles [get_pins -of_objects [get_cells -filter "ref_name == dbf_tile"] -filter "name == clk"]
+  set gap [tree_gap $registers $tiles]
+  puts [format "clock: top registers %.1f ps after the tile registers" $gap]
+
+  # The slower tree sets the pace. Delay buffers go in at the root of the other,
+  # one at a time, until one more would overshoot.
+  if {$gap > 0} {
+    set root [[$block findInst tile_clock_root] findITerm A]
+  } else {
+    foreach iterm [$clock_net getITerms] {
+      if {[[$iterm getInst] getName] ne "tile_clock_root"} {
+        set root $iterm
+      }
+    }
+  }
+  set master [[ord::get_db] findMaster $::clock_delay_buffer]
+  lassign [[$root getInst] getLocation] x y
+  set added 0
+  set step $::clock_delay_step
+  set sign [expr {$gap > 0 ? 1 : -1}]
+  while {$sign * $gap > $step / 2} {
+    if {$added >= 40} {
+      error "clock: 40 delay buffers did not balance the trees, gap $gap ps"
+    }
+    set name clock_delay_$added
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set input [$root getNet]
+    $root disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $root connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+    set previous $gap
+    set gap [tree_gap $registers $tiles]
+    set step [expr {abs($previous - $gap)}]
+    puts [format "clock: delay buffer %d, gap %.1f ps" $added $gap]
+  }
+  puts [format "clock: %d delay buffers at %s, top registers now %.1f ps after the tile registers" \
+    $added [[$root getInst] getName] $gap]
+}
+
+proc tree_gap {registers tiles} {
+  estimate_parasitics -placement
+  return [expr {[mean_arrival $registers] - [mean_arrival $tiles] - [tile_insertion]}]
 }
 
 # Buffers of the tree that drive registers directly.
@@ -118,12 +243,8 @@ proc hang_sram_clock {inst root_net index} {
     $index [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
-# REGISTERS AGAINST THE TILES
-# The tree builder delays the register tree to meet the insertion that the tile
-# view gives at its clock pin, and overshoots it. The top's registers must meet
-# the tile registers, that is the tile pin's arrival plus the middle of the
-# view's insertion range, so delay buffers come off the head of the register
-# tree while their delay fits within the gap.
+# TILE INSERTION
+# The middle of the insertion range that the tile view gives at its clock pin.
 proc tile_insertion {} {
   set file [open [lindex [dict get $::macro_libs slow] 0]]
   set text [read $file]
@@ -144,49 +265,6 @@ proc mean_arrival {pins} {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
-}
-
-proc trim_register_delay {} {
-  set block [ord::get_db_block]
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set registers {}
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend registers $pin
-    }
-  }
-  set tiles [get_pins -of_objects [get_cells -filter "ref_name == dbf_tile"] -filter "name == clk"]
-  set gap [expr {[mean_arrival $registers] - [mean_arrival $tiles] - [tile_insertion]}]
-  puts [format "clock: top registers %.1f ps after the tile registers" $gap]
-
-  set head [$block findInst clkbuf_regs_0_clk]
-  if {$head eq "NULL"} {
-    return
-  }
-  set removed 0.0
-  while {1} {
-    set buffer [input_driver $head]
-    if {$buffer eq "" || ![string match delaybuf* [$buffer getName]]} {
-      break
-    }
-    set delay [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] -
-                     [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
-    if {$removed + $delay > $gap} {
-      break
-    }
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    set loads [lsearch -all -inline -not -exact [$output getITerms] [$buffer findITerm Y]]
-    odb::dbInst_destroy $buffer
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $input
-    }
-    odb::dbNet_destroy $output
-    set removed [expr {$removed + $delay}]
-  }
-  puts [format "clock: %.1f ps of delay taken off the register tree" $removed]
 }
 
 # ROUTED BALANCE

@@ -25,7 +25,7 @@ foreach {corner suffix} {slow ss typical tt fast ff} {
 }
 
 # The kit's SRAMs have no layout.
-set macro_gds [list build/dbf_tile/6_final.gds]
+set macro_gds [list build/dbf_tile/7_eco.gds]
 set gds_allow_empty {fakeram.*}
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -63,6 +63,11 @@ set scan_end_excluded {*_sync.first_stage*}
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set sram_clock_buffer BUFx4f_ASAP7_75t_L
+set tile_trunk_buffer BUFx12f_ASAP7_75t_L
+set tile_leaf_buffer BUFx8_ASAP7_75t_L
+set tile_trunk_offset 4.0           ;# um below the tile pins
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+set clock_delay_step 21.0           ;# ps of one delay buffer at SS, placement estimate
 
 # REPAIR
 set setup_margin 10                 ;# ps

@@ -6,8 +6,8 @@ set corner $::env(CORNER)
 set suffix [dict get {slow ss typical tt fast ff} $corner]
 set ::timing_model 1
 set ::clock_tree_built 1
-open_stage $build/6_final.odb [list $corner]
-read_spef $build/6_final.spef
+open_stage $build/7_eco.odb [list $corner]
+read_spef $build/7_eco.spef
 set_propagated_clock [all_clocks]
 
 file mkdir $build/views

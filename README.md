@@ -68,12 +68,23 @@ Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before a long run. Then:
 
     make ci                        # the test command: what CI runs on every landing
-    make LEVEL=dbf_tile views      # tile to routed database and hand-off views
-    make LEVEL=dbf_top finish      # top to routed database and GDS
+    make LEVEL=dbf_tile views      # tile to its ECO database and hand-off views
+    make handoff                   # copy the tile's LEF, Liberty and pin order into views/
+    make LEVEL=dbf_top eco         # top to its ECO database and GDS
     make dbf_tile-place            # one level up to one stage
+    make signoff                   # both levels from scratch, signoff and the own checks
 
 Stages rerun when the content of their inputs changes. Each stage writes its
-database to `build/LEVEL/` with its logs and reports.
+database to `build/LEVEL/` with its logs and reports. The last stage of each
+level is a scripted ECO on the routed database (`flow/LEVEL/eco.tcl`: hold and
+setup repair on extracted parasitics, then SLVT cells back to LVT where slack
+allows); `7_eco.odb` and `7_eco.gds` are what `signoff` judges.
+
+`make signoff` runs for hours and stays outside CI. It builds the tile, runs
+`signoff run signoff/dbf_tile.toml` and the own checks on it, then does the
+same for the top, with flat timing added, and prints one verdict per level in
+`build/verdicts/`. A level passes only on SIGNOFF PASS with every own check
+passing.
 
 `make ci` runs the model's tests, checks that the vectors are current, runs
 `signoff` with `lock,design,bench,coverage,mutants` at both levels, takes the
