@@ -258,7 +258,13 @@ on that tree afterwards. The faster of the two trees then gets delay buffers
 at its root until the top's registers meet the tile registers, that is the
 tile pin's arrival plus the middle of the insertion range that the tile view
 gives. With the tile pins on the tree builder's macro tree, their arrivals
-spread over 96 ps in a trial placement; the trunk puts them within 1 ps.
+spread over 96 ps in run top-2, and the trunk put them within 1 ps.
+
+The output stage's registers that the placer draws into the east end channel,
+beside ``u_tile_7``'s ``psum_out`` pins, sit 15 buffer levels deep in the
+register tree and came about 140 ps late. Their leaf buffers hang instead on
+a delay line fed from ``u_tile_7``'s trunk branch at the foot of the channel,
+lengthened until they meet the mean of the other registers.
 
 Floorplan
 ---------

@@ -79,3 +79,17 @@ input_ns = [0.0, 0.326]
 output_ns = [0.0, 0.326]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# TILE VIEWS
+# The committed views that the top reads are held to the ones just built.
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/dbf_tile/views/*.lib"
+
+[[rebuilt]]
+committed = "views/dbf_tile.lef"
+built = "build/dbf_tile/views/dbf_tile.lef"
+
+[[rebuilt]]
+committed = "views/dbf_tile_pins.txt"
+built = "build/dbf_tile/views/dbf_tile_pins.txt"

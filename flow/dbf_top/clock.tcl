@@ -40,6 +40,7 @@ proc build_clock_tree {} {
 
   build_tile_trunk $clock_net $tile_pins
   balance_trees $clock_net
+  feed_east_channel
 }
 
 # TILE TRUNK
@@ -150,6 +151,121 @@ proc balance_trees {clock_net} {
   }
   puts [format "clock: %d delay buffers at %s, top registers now %.1f ps after the tile registers" \
     $added [[$root getInst] getName] $gap]
+}
+
+# EAST END CHANNEL
+# The output stage's registers beside u_tile_7's psum_out pins lie 15 buffer
+# levels deep in the register tree and came about 140 ps after the rest (run
+# top-2), which broke hold on their scan inputs. Their leaf buffers are fed
+# instead from the trunk leaf of u_tile_7 through a delay line at the foot of
+# the channel, lengthened until they meet the mean of the other registers.
+proc feed_east_channel {} {
+  set block [ord::get_db_block]
+  set tile [$block findInst u_tile_7]
+  set channel_west [[$tile getBBox] xMax]
+  set channel_south [[$tile getBBox] yMin]
+
+  set leaves {}
+  set moved {}
+  set others {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set leaf [input_driver_of_pin $pin]
+    if {$x >= $channel_west && $y >= $channel_south && $leaf ne "" && [$leaf findITerm A] ne "NULL"} {
+      dict set leaves [$leaf getName] $leaf
+    }
+  }
+  if {![dict size $leaves]} {
+    puts "clock: no registers in the east end channel"
+    return
+  }
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set leaf [input_driver_of_pin $pin]
+    if {$leaf ne "" && [dict exists $leaves [$leaf getName]]} {
+      lappend moved $pin
+    } else {
+      lappend others $pin
+    }
+  }
+
+  # The line hangs on the trunk net of u_tile_7's clock pin. Each new buffer
+  # goes in at its head.
+  set trunk [[$tile findITerm clk] getNet]
+  set master [[ord::get_db] findMaster $::clock_delay_buffer]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {$channel_west + round(2 * $dbu)}]
+  set y [expr {$channel_south - round($::tile_trunk_offset * $dbu)}]
+  set count 0
+  while {1} {
+    set name east_channel_clock_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    if {$count == 0} {
+      dict for {leaf_name leaf} $leaves {
+        set input [$leaf findITerm A]
+        set old [$input getNet]
+        $input disconnect
+        $input connect $net
+        remove_dead_buffer $old
+      }
+    } else {
+      $head disconnect
+      $head connect $net
+    }
+    [$buffer findITerm A] connect $trunk
+    set head [$buffer findITerm A]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival $others] - [mean_arrival $moved]}]
+    if {$gap < $::clock_delay_step / 2 || $count >= 20} {
+      break
+    }
+  }
+  puts [format "clock: %d leaves of the east end channel on a line of %d buffers, %.1f ps before the other registers" \
+    [dict size $leaves] $count $gap]
+}
+
+# A tree buffer whose output has no load left goes, and so on up the tree.
+proc remove_dead_buffer {net} {
+  while {$net ne "NULL"} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || [llength [$net getBTerms]] > 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+      return
+    }
+    set upper [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
+proc input_driver_of_pin {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 proc tree_gap {registers tiles} {

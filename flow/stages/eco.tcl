@@ -1,5 +1,5 @@
 # The last violations are mended on the finished database. The block's own
-# eco.tcl makes the edits, and only the nets that they touched are routed again.
+# eco.tcl makes the edits, and the block is routed again.
 source flow/common.tcl
 set ::clock_tree_built 1
 open_stage $build/6_final.odb
@@ -10,12 +10,29 @@ report_stage 7_eco_before
 
 # EDIT
 remove_fillers
-set before [instance_state]
-global_route -start_incremental
 source flow/$level/eco.tcl
 detailed_placement {*}$legalize_args
 check_placement -verbose
-reroute_changes $before {} 7_eco
+
+# FULL REROUTE
+# Routing only the touched nets stalled at about 560 violations after seven
+# passes on the tile (run tile-3), so every signal wire is taken up and the
+# block is routed again, as after the repair stage.
+foreach net [[ord::get_db_block] getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+pin_access
+global_route -congestion_report_file $build/reports/7_eco_congestion.rpt
+detailed_route -output_drc $build/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after the ECO routing"
+if {$violations > 0} {
+  error "eco: $violations routing violations remain"
+}
 
 # FILL
 filler_placement [fill_cells]

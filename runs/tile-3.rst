@@ -1,0 +1,40 @@
+tile-3: the committed RTL routed, with the ECO stage
+====================================================
+
+First run of the committed tile RTL (three-stage Booth products, 17,622 cells
+and 2,910 flip-flops at synthesis) beyond global placement. The core is now
+sized for 58% on the final database: the scan netlist's 2,628 um² times a
+growth allowance of 1.13 (taken from run tile-2) gives 50.598 x 101.520 um of
+core, against 55.620 x 111.240 um in run tile-2. The flow's stage lines::
+
+    stage 3_place:    cells 18509 flops 2910 | slow wns 18.6 tns 0.0 hold 7.5 | fast wns 174.4 hold -0.6
+    stage 4_cts:      cells 21733 flops 2910 | slow wns -4.7 tns -5.1 hold 20.9 | fast wns 153.1 hold 11.5
+    stage 5_1_groute: cells 21904 flops 2910 | slow wns 9.9 tns 0.0 hold 21.1 | fast wns 150.5 hold 11.8
+    stage 5_2_droute: cells 21904 flops 2910 | slow wns 29.4 tns 0.0 hold -22.1 | fast wns 144.8 hold -27.0
+    route: 0 violations after the second routing
+    stage 6_final:    cells 22043 flops 2910 | slow wns 29.4 tns 0.0 hold -22.1 | fast wns 144.8 hold -27.0
+
+The products no longer limit setup (the worst placed path of run tile-2 was
+-31.7 ps in the single-cycle multiply). The tree added 2,888 hold buffers, most
+of them on scan shift paths, since the flow leaves ``scan_en`` free.
+
+After routing, hold is again short on shift paths from lane 0's ``iq_s1`` to
+the ``iq_data_s0`` input registers (-27.0 ps at FF), which the repair after
+detailed routing did not reach. The ECO stage now repairs them on the
+extracted parasitics of the final database (32 endpoints, 32 buffers). Its
+first form rerouted only the nets of changed cells; the router stalled at
+about 560 violations after seven passes and was stopped::
+
+    [INFO DRT-0199]   Number of violations = 603.
+    [INFO DRT-0199]   Number of violations = 569.
+    [INFO DRT-0199]   Number of violations = 561.
+
+The stage now takes up every signal wire and routes the block again, as the
+repair stage after detailed routing does.
+
+SLVT is no longer a problem: synthesis maps to LVT only, and repair chose 73
+SLVT cells of 22,075 (0.3%), so the ECO's SLVT recovery had nothing to do.
+The flow's static drop estimate on the final database is 0.58% on VDD and
+0.64% on VSS, against the tile's 1.0% share. ``scripts/check_clock.tcl`` on
+the final database: insertion 275.7 ps and skew 49.2 ps at SS. Utilization is
+60% of the core (3,060 um², flow report).
