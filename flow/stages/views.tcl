@@ -15,44 +15,42 @@ write_timing_model -library_name ${level}_$suffix -cell_name $level $build/views
 report_clock_tree views_$suffix [list $corner]
 
 # Abstract, netlist and pin order are written once, in the slow session.
-if {$corner ne "slow"} {
-  return
-}
+if {$corner eq "slow"} {
+  # ABSTRACT, NETLIST AND PIN ORDER
+  write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+  write_verilog $build/views/$level.v
 
-# ABSTRACT, NETLIST AND PIN ORDER
-write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
-write_verilog $build/views/$level.v
-
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-set pins {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    set box [$bpin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
-    if {$x <= [$die xMin] + $dbu} {
-      set edge west
-      set along $y
-    } elseif {$x >= [$die xMax] - $dbu} {
-      set edge east
-      set along $y
-    } elseif {$y <= [$die yMin] + $dbu} {
-      set edge south
-      set along $x
-    } else {
-      set edge north
-      set along $x
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+      if {$x <= [$die xMin] + $dbu} {
+        set edge west
+        set along $y
+      } elseif {$x >= [$die xMax] - $dbu} {
+        set edge east
+        set along $y
+      } elseif {$y <= [$die yMin] + $dbu} {
+        set edge south
+        set along $x
+      } else {
+        set edge north
+        set along $x
+      }
+      lappend pins [list $edge $along [$bterm getName] $layer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
-    lappend pins [list $edge $along [$bterm getName] $layer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
+  set out [open $build/views/${level}_pins.txt w]
+  puts $out "# edge name layer x_um y_um, in order along each edge"
+  foreach entry [lsort -index 0 [lsort -integer -index 1 $pins]] {
+    lassign $entry edge along name layer x y
+    puts $out [format "%s %s %s %.3f %.3f" $edge $name $layer $x $y]
+  }
+  close $out
 }
-set out [open $build/views/${level}_pins.txt w]
-puts $out "# edge name layer x_um y_um, in order along each edge"
-foreach entry [lsort -index 0 [lsort -integer -index 1 $pins]] {
-  lassign $entry edge along name layer x y
-  puts $out [format "%s %s %s %.3f %.3f" $edge $name $layer $x $y]
-}
-close $out
