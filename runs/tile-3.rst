@@ -38,3 +38,42 @@ The flow's static drop estimate on the final database is 0.58% on VDD and
 0.64% on VSS, against the tile's 1.0% share. ``scripts/check_clock.tcl`` on
 the final database: insertion 275.7 ps and skew 49.2 ps at SS. Utilization is
 60% of the core (3,060 um², flow report).
+
+First full ``signoff`` run on the ECO database (7_eco, before the slew fix
+below). Every check passed but for the rows that the pending list still held
+for the old layout, and one clock pin::
+
+    OPEN  clocks       8 of 10 items passed, 228 s
+            fail slew/func/TT: 61.189 ps (at most 60), g_lane[0].u_lane.cascade_in[9]$_SDFF_PN0_/CLK; 1 of 2910 pins over
+    figures: ... setup_slack_ns=0.026672 hold_slack_ns=0.009918 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff)
+     - value
+   * - setup slack, SS
+     - +26.7 ps
+   * - hold slack, worst corner (FF)
+     - +9.9 ps
+   * - clock latency (mean, SS), skew, port skew
+     - 235.5 ps, 52.6 ps, 30.5 ps
+   * - clock pin slew at TT
+     - 61.2 ps against 60 ps
+   * - static drop
+     - 0.24% against the 1.0% share
+   * - DRC, LVS, antenna, router violations
+     - 0 DRC, LVS pass, antenna pass, 0
+   * - utilization
+     - 59.6%
+   * - power on the workload (TT)
+     - 14.9 mW
+
+The flow's own hold figure after extraction (-27.0 ps at FF) is far from
+signoff's (+9.9 ps). The flow's extraction stage reads both corners in one
+session; the ECO stage, which reads the SPEF per corner, reported +5.8 ps,
+near signoff's.
+
+The slow pin is one register at the west edge, 15 ps of wire from its leaf
+buffer (BUFx8, nine sinks); every other clock pin is under 33 ps at TT. The
+ECO stage now upsizes a leaf buffer when one of its sinks exceeds 60 ps at SS.
