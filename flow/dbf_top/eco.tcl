@@ -1,7 +1,22 @@
-# TIMING CLEAN-UP
-repair_timing -setup -hold \
-  -setup_margin 0 -hold_margin $hold_margin \
-  -max_buffer_percent 5
+# NET NAMES
+# SPEF writes a net's nodes as NET:N and an instance's pins as INST:PIN, so a
+# net that shares its name with an instance loses its parasitics on reading
+# (STA-1652). The clock procedures name a buffer and its output net alike.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from their instances"
+
+# HOLD CLEAN-UP
+# Setup repair is left out here as at the tile: on a routed database it
+# rebuilds nets from global routes that the detailed router has replaced.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
 # SLVT SHARE
 recover_slvt 0.22 15

@@ -10,9 +10,10 @@ source flow/$level/clock.tcl
 balance_routed_tree
 
 # TIMING REPAIR
-repair_timing -setup -hold \
-  -setup_margin 0 -hold_margin $hold_margin \
-  -repair_tns 100 -max_buffer_percent 10
+# Hold only. Setup moves on a detailed-routed database rebuild nets from the
+# global router, and repair_timing crashed there on the top (signal 11 in
+# getPinGridPositions, run top-3). Setup is repaired up to global routing.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 detailed_placement {*}$legalize_args
 check_placement -verbose
 

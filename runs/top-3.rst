@@ -1,0 +1,39 @@
+top-3: the top routed, with its own clock trunk
+===============================================
+
+The committed top RTL was taken through the flow with views of the tile's
+final database before its ECO (run tile-3, ``6_final``); the ECO changed only
+hold buffers and one leaf clock buffer inside the tile. The clock structure is
+the trunk of run top-2 plus the delay line for the east end channel. The
+flow's stage lines::
+
+    stage 3_place:    cells 21969 flops 5164 | slow wns 2.0 tns 0.0 hold 11.7 | fast wns 76.7 hold -14.5
+    clock: top registers 5.8 ps after the tile registers
+    clock: 3 leaves of the east end channel on a line of 7 buffers, -5.5 ps before the other registers
+    stage 4_cts:      cells 30537 flops 5164 | slow wns 9.3 tns 0.0 hold 13.5 | fast wns 76.6 hold -29.7
+    stage 5_1_groute: cells 31299 flops 5164 | slow wns -45.1 tns -242.2 hold 12.4 | fast wns 56.6 hold 6.7
+    route: 0 violations after detailed routing
+    stage 5_2_droute: cells 31299 flops 5164 | slow wns 6.0 tns 0.0 hold -56.9 | fast wns 190.8 hold -41.5
+
+Before the delay line, the same placement gave hold of -77.7 ps at FF after
+the tree, on scan shift paths from the output stage's skid registers (clocked
+at about 242 ps at FF) to its ``rounded_data`` registers in the east end
+channel (about 370 ps). With the line the worst was -29.7 ps.
+
+At global routing the worst setup paths run from ``out_ready`` to the clock
+gates of the output stage's skid registers (-45.1 ps). The port budget counts
+from the mean register arrival, while a clock gate sits about 80 ps up its own
+branch, so the enable has that much less time. After detailed routing the
+flow read +6.0 ps on the same paths.
+
+The repair stage after detailed routing crashed in its setup repair::
+
+    [INFO RSZ-0094] Found 51 endpoints with setup violations.
+    Signal 11 received
+     2# grt::GlobalRouter::getPinGridPositions(odb::dbNet*)
+
+The tile's ECO stage had met the same fault (and RSZ-0074 with an incremental
+global-routing session open). Setup moves on a detailed-routed database
+rebuild nets from the global router, whose routes the detailed router has
+replaced. Both stages now repair hold only; setup is repaired up to global
+routing and judged by signoff.
