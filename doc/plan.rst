@@ -298,3 +298,20 @@ Power
 The static IR drop limit of 3% per rail is shared between the levels: 1.0%
 inside the tile and 2.0% in the top, so that the sum stays within 3%. The top's
 analysis uses the SRAM powers of the specification and each tile's own run.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b0c9fa1`` (``rtl/`` as of that commit; the
+testbenches as of ``f0234a8``). Coverage at freeze is 100% of lines and
+branches in the tile and 99.6% of lines and 99.1% of branches in the top, and
+CI runs the coverage check on every landing. From here on an RTL change needs
+a reason from a report, a review finding or a failing test, named in its
+commit.
+
+Two findings of run top-3 may call for such a change. The output stage rounds
+and saturates ``u_tile_7``'s ``psum_out`` in the cycle it arrives, about 610 ps
+of logic against the 529 ps that the tile's output budget leaves, and it meets
+timing only while its registers are clocked late or placed beside the tile
+(run top-2). ``out_ready`` drives the enables of the skid buffers' clock gates
+directly, and a clock gate's early clock leaves that path short.

@@ -2,9 +2,9 @@ Runs
 ====
 
 One row per run of the flow that decided something. WNS, TNS and hold are the
-flow's own figures at SS (hold at the worse of SS and FF) in ps, with 5% OCV
+flow's own figures at SS (hold at the worse of SS and FF) in ps unless marked, with 5% OCV
 and 24 ps setup uncertainty. Utilization is cells over the core (tile) or over
-the free area (top). No run has yet had a full sign-off run of ``signoff``.
+the free area (top). Run tile-3 is the first with a full run of ``signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +69,33 @@ the free area (top). No run has yet had a full sign-off run of ``signoff``.
      - not routed
      - 30,474 cells
      - :doc:`top-1`
+   * - tile-3
+     - ``dbf_tile``
+     - ECO database, full ``signoff``
+     - 28.9 (signoff)
+     - 0
+     - 10.0 (signoff, FF)
+     - 0
+     - 0
+     - 3,030 um², 59.6%
+     - :doc:`tile-3`
+   * - top-2
+     - ``dbf_top``
+     - clock trials on a placement
+     - -9.7 (placement)
+     - -13.9
+     - not repaired
+     - not routed
+     - not routed
+     - 21,968 cells
+     - :doc:`top-2`
+   * - top-3
+     - ``dbf_top``
+     - final database, ECO by hand
+     - -20.4 (flow, 6_final)
+     - -20.4
+     - -41.3 (flow, FF)
+     - 0
+     - 0
+     - 32,595 cells, 7.3% of the free area
+     - :doc:`top-3`

@@ -1,14 +1,14 @@
 name,figure,value
 dbf_tile,bench_cascade_latency,3
-dbf_tile,cell_area_um2,3029.84
+dbf_tile,cell_area_um2,3029.52
 dbf_tile,core_area_um2,5136.71
 dbf_tile,die_area_um2,5469.95
 dbf_tile,excepted_endpoints,0
 dbf_tile,exceptions,2
-dbf_tile,hold_slack_ns,0.006056
+dbf_tile,hold_slack_ns,0.009974
 dbf_tile,period_ns,0.8138
-dbf_tile,power_mw,14.9395
-dbf_tile,setup_slack_ns,0.020043
+dbf_tile,power_mw,14.9303
+dbf_tile,setup_slack_ns,0.0289
 dbf_tile,synth_cells,17622
 dbf_tile,timed_endpoints,12030
-dbf_tile,wire_length_um,102515
+dbf_tile,wire_length_um,102318

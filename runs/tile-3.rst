@@ -77,3 +77,12 @@ near signoff's.
 The slow pin is one register at the west edge, 15 ps of wire from its leaf
 buffer (BUFx8, nine sinks); every other clock pin is under 33 ps at TT. The
 ECO stage now upsizes a leaf buffer when one of its sinks exceeds 60 ps at SS.
+
+The register with the slow clock pin then got a buffer of its own (ECO,
+``clock_slew_0``). The final run of ``signoff`` on that database passed every
+check; the pending row for the clock pin was then removed::
+
+    figures: ... setup_slack_ns=0.0289 hold_slack_ns=0.009974 ...
+
+Setup +28.9 ps and hold +10.0 ps at FF. Flat timing at the top has not been
+run on these views.

@@ -37,3 +37,21 @@ global-routing session open). Setup moves on a detailed-routed database
 rebuild nets from the global router, whose routes the detailed router has
 replaced. Both stages now repair hold only; setup is repaired up to global
 routing and judged by signoff.
+
+After the repair stage and fill (flow figures, extraction with both corners in
+one session, which read hold 37 ps worse than signoff at the tile)::
+
+    route: 0 violations after the second routing
+    stage 6_final: cells 32595 flops 5164 | slow wns -20.4 tns -20.4 hold -33.3 | fast wns 190.8 hold -41.3
+
+The one setup miss is the rounding path from ``u_tile_7`` to
+``rounded_data[12]``; the hold misses are the weight SRAMs' inputs (design
+review R11). The flow's drop estimate is 1.04% on VDD and 1.46% on VSS against
+the top's 2.0% share.
+
+The ECO stage of the top renames the nets that share an instance's name and
+runs the SLVT step; it adds no cell, so it keeps the routing. A change of the
+thread count between runs (``NUM_CORES`` is part of every stage's stamp)
+started the top again from its floorplan, so the ECO and its extraction were
+run directly with ``flow/stages/eco.tcl`` and ``flow/stages/extract.tcl`` on
+``6_final`` of this run rather than through make.

@@ -13,10 +13,10 @@ foreach net [$block getNets] {
 }
 puts "eco: $renamed nets renamed apart from their instances"
 
-# HOLD CLEAN-UP
-# Setup repair is left out here as at the tile: on a routed database it
-# rebuilds nets from global routes that the detailed router has replaced.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+# Hold was repaired by the repair stage after routing, and a repair here would
+# cost the top a second full reroute (about 35 minutes). Setup repair is left
+# out as at the tile: on a routed database it rebuilds nets from global routes
+# that the detailed router has replaced.
 
 # SLVT SHARE
 recover_slvt 0.22 15

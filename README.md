@@ -11,35 +11,39 @@ weight feeder, the AHB-Lite slave and the output stage.
 
 <img src="doc/images/dbf_tile_route.png" width="240" alt="Routed dbf_tile, run tile-2">
 
-*`dbf_tile` after detailed routing, run tile-2 (55.6 x 111.2 um core).*
+*`dbf_tile` after detailed routing, run tile-2 (55.6 x 111.2 um core; the
+picture has not been redrawn for run tile-3).*
 
-**Status: not signed off.** The tile is routed to GDS with setup met and hold still
-open. The top has its clock tree but misses the clock limits, and it is not routed. No level
-has had a full `signoff` run yet. The figures below come from commit
-`0135833` and later, and the runs named, and `signoff/pending` lists every miss. The routed tile (run tile-2) is the RTL before
-the three-stage Booth products; the committed RTL and flow (17,622 tile cells
-at synthesis) have been run through global placement only.
+**Status: not signed off.** `dbf_tile` (run tile-3, after its ECO) passes
+every `signoff` check; the top (run top-3) is routed but its full `signoff`
+run and the flat own checks had not finished when this was written, so the top
+is open and the design is not signed off. `signoff/pending` lists every open
+item. RTL freeze is declared at commit `b0c9fa1` (see the plan).
 
 ## Targets
 
+Figures are `signoff`'s where the source says so, else the flow's or an own
+script's, from the run named.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Tile setup at SS, 5% OCV | WNS >= 0 | +36.5 ps (flow, after detailed routing) | run tile-2 |
-| Tile hold at SS and FF | >= 0 | -20.7 ps SS, -12.4 ps FF (final database) | run tile-2, open |
-| Top setup at SS | WNS >= 0 | -21.8 ps after the clock tree, hold -2.3 ps at FF | run top-1, open |
-| Tile cascade latency | at most 4 cycles | 3 | `dbf_tile_tb`, `FIGURE cascade_latency` |
+| Tile setup at SS, 5% OCV | >= 0 | +28.9 ps | `signoff`, run tile-3 |
+| Tile hold at SS and FF | >= 0 | +10.0 ps (FF) | `signoff`, run tile-3 |
+| Tile clock insertion at SS | at most 350 ps | 275.7 ps | `scripts/check_clock.tcl`, run tile-3 (6_final) |
+| Tile clock skew | at most 80 ps | 49.2 ps | `scripts/check_clock.tcl`, run tile-3 (6_final) |
+| Tile clock pin slew at TT | at most 60 ps | under 60 ps (61.2 ps before the ECO) | `signoff`, run tile-3 |
+| Tile utilization | 58% | 59.6% | `signoff` and `scripts/check_floorplan.tcl`, run tile-3 |
+| Tile cascade latency | at most 4 cycles | 3 | `signoff` bench, `FIGURE cascade_latency` |
+| SLVT share | at most 25% | tile 0.3% | flow report, run tile-3 |
+| Static IR drop | tile 1.0%, top 2.0% | tile 0.24% (`signoff`); top 1.04% VDD, 1.46% VSS (flow estimate) | runs tile-3, top-3 |
+| Tile DRC, LVS | clean | 0 DRC, LVS pass | `signoff`, run tile-3 |
+| Top setup at SS | >= 0 | -20.4 ps on the rounding path from `u_tile_7` (flow, 6_final) | run top-3, open |
+| Top hold | >= 0 | -41.3 ps at FF into weight SRAM 2 (flow figure; the flow's hold read 37 ps worse than signoff's at the tile) | run top-3, open |
+| Top clock, root to any flop | at most 595 ps | tile pins within 7 ps; top registers 405.9 to 563.8 ps at placement | run top-3, open until measured on the routed top |
+| Top utilization of the free area | 52% | 7.3% | run top-3, open (design review R9) |
 | Symbol cycles, 273 PRBs | at most 43,840 | 38,057 | `dbf_top_tb` run `workload` |
-| Tile clock insertion at SS | at most 350 ps | 246.9 ps | `scripts/check_clock.tcl`, run tile-2 |
-| Tile clock skew | at most 80 ps | 52.3 ps | `scripts/check_clock.tcl`, run tile-2 |
-| Top clock insertion, root to any flop | at most 595 ps | 343 to 623 ps at the top's registers, skew 279 ps | run top-1, open |
-| Tile utilization | 58% | 66% | `scripts/check_floorplan.tcl`, run tile-2, open |
-| Top utilization of the free area | 52% | 7.2% | run top-1, open (design review R9) |
-| Top channels | at most 12 um | 6.2 um | `scripts/check_floorplan.tcl`, run top-1 |
-| SLVT share | at most 25% | tile 26.2% (final), top 1.2% (placed) | `scripts/check_vt_share.tcl`, open at the tile |
-| Static IR drop | tile 1.0%, top 2.0% | tile 1.50% VDD, 1.54% VSS (flow estimate, not sign-off's) | run tile-2, open |
+| Bench, coverage, mutants | pass, 90% coverage | pass; tile 100% lines and branches, top 99.6% and 99.1%; 50 of 50 mutants | `signoff` in `make ci` |
 | Tile Liberty against flat timing | within 10 ps | not measured | `scripts/flat_timing.tcl`, open |
-| Tile DRC after routing | 0 | 0 router violations, 0 antenna | run tile-2 |
-| Bench, coverage, mutants | pass | pass at both levels, 50 of 50 mutants caught | `make ci` |
 
 ## Layout of the repository
 
@@ -94,10 +98,12 @@ the placed tile to its floorplan and scan targets.
 
 ## Open
 
-- `make signoff`, which rebuilds both levels to GDS and runs `signoff` and the
-  own scripts, is not written yet, and no full `signoff` run has been made.
-- The tile's hold ECO, SLVT recovery and the utilization target are open.
-- The top's clock insertion and skew, routing, grid analysis and flat timing are open.
-- The tile's hand-off views (LEF, Liberty at SS, TT and FF, pin order) are
-  built by `make LEVEL=dbf_tile views` but not committed yet.
-- RTL freeze has not been declared.
+- The top's full `signoff` run, flat timing and the top's own clock and scan
+  checks (`make signoff` has not been run end to end from a clean checkout).
+- The top's setup on the rounding path and hold into the SRAMs, see run top-3
+  and the plan's RTL freeze section.
+- Utilization of the top's free area (design review R9, no fix within the
+  specification).
+- The run top-3 databases after routing were built with tile views from the
+  tile's database before its ECO, and its ECO and extraction were run by hand
+  with the stage scripts (run top-3).
