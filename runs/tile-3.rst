@@ -86,3 +86,17 @@ check; the pending row for the clock pin was then removed::
 
 Setup +28.9 ps and hold +10.0 ps at FF. Flat timing at the top has not been
 run on these views.
+
+Own checks on the final database (7_eco)::
+
+    clock insertion 276.5 ps, limit 350 ps: ok
+    clock skew 30.2 ps, limit 80 ps: ok
+    vt_share: PASS, SLVT 0.3% of cells, limit 25%
+    floorplan outline: ok (core 50.6 x 101.5 um, cells 3062 um2, free area 5137 um2, utilization 59.6%)
+    floorplan scan_chains: ok (chains 363 364 364 364 363 364 364 364)
+    SCAN PASS dbf_tile: 8 chains
+    XCHECK PASS dbf_tile: psum_out known after reset
+
+The four-state reset check runs on the RTL. The final run of ``signoff``::
+
+    SIGNOFF PASS dbf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

@@ -55,3 +55,20 @@ thread count between runs (``NUM_CORES`` is part of every stage's stamp)
 started the top again from its floorplan, so the ECO and its extraction were
 run directly with ``flow/stages/eco.tcl`` and ``flow/stages/extract.tcl`` on
 ``6_final`` of this run rather than through make.
+
+Own checks on the top's final database (7_eco)::
+
+    vt_share: PASS, SLVT 1.9% of cells, limit 25%
+    floorplan outline: OPEN, listed in signoff/pending (core 479.1 x 196.6 um, cells 4810 um2, free area 41643 um2, utilization 11.6%)
+    floorplan macros: ok (widest channel 6.426 um)
+    floorplan scan_chains: ok (chains 2532 2532 83)
+    clock insertion 540.9 ps, limit 595 ps: ok
+    clock skew 181.2 ps, limit 100 ps: over
+    SCAN FAIL scan inputs without a chain: scan_in[0] ... scan_in[7], chains from other ports: none
+    XCHECK PASS dbf_top: up_ready, cp_ready, out_valid, out_first, out_last, ahb_readyout, ahb_resp known after reset
+
+The clock figures are flat, tile registers included. The scan shift script
+reads the top's chain file, which lists only the top's own three chains; the
+eight chains that run through the tiles in the RTL are not traced, so the
+script fails on the top, a weakness of the script that is listed in the
+pending file.
