@@ -14,11 +14,15 @@ weight feeder, the AHB-Lite slave and the output stage.
 *`dbf_tile` after detailed routing, run tile-2 (55.6 x 111.2 um core; the
 picture has not been redrawn for run tile-3).*
 
-**Status: not signed off.** `dbf_tile` (run tile-3, after its ECO) passes
-every `signoff` check; the top (run top-3) is routed but its full `signoff`
-run and the flat own checks had not finished when this was written, so the top
-is open and the design is not signed off. `signoff/pending` lists every open
-item. RTL freeze is declared at commit `b0c9fa1` (see the plan).
+**Status: not signed off.** `dbf_tile` (run tile-3, after its ECO) gives
+SIGNOFF PASS and passes its own checks. The top (run top-3) is routed to GDS
+with 0 router violations; its first full `signoff` run leaves setup on the
+rounding path from `u_tile_7` (-67.6 ps), hold on a few scan paths (-8.5 ps),
+port skew, slew on the weight broadcast to the tiles, crossings and unread
+AHB inputs open, and its drc check had not finished when this was written.
+Flat skew (181.2 ps) and flat timing against the tile Liberty miss their
+limits. `signoff/pending` lists every open item with its figure. RTL freeze is
+declared at commit `b0c9fa1` (see the plan).
 
 ## Targets
 
@@ -34,16 +38,16 @@ script's, from the run named.
 | Tile clock pin slew at TT | at most 60 ps | under 60 ps (61.2 ps before the ECO) | `signoff`, run tile-3 |
 | Tile utilization | 58% | 59.6% | `signoff` and `scripts/check_floorplan.tcl`, run tile-3 |
 | Tile cascade latency | at most 4 cycles | 3 | `signoff` bench, `FIGURE cascade_latency` |
-| SLVT share | at most 25% | tile 0.3% | flow report, run tile-3 |
+| SLVT share | at most 25% | tile 0.3%, top 1.9% | `scripts/check_vt_share.tcl`, runs tile-3 and top-3 |
 | Static IR drop | tile 1.0%, top 2.0% | tile 0.24% (`signoff`); top 1.04% VDD, 1.46% VSS (flow estimate) | runs tile-3, top-3 |
 | Tile DRC, LVS | clean | 0 DRC, LVS pass | `signoff`, run tile-3 |
-| Top setup at SS | >= 0 | -20.4 ps on the rounding path from `u_tile_7` (flow, 6_final) | run top-3, open |
-| Top hold | >= 0 | -41.3 ps at FF into weight SRAM 2 (flow figure; the flow's hold read 37 ps worse than signoff's at the tile) | run top-3, open |
-| Top clock, root to any flop | at most 595 ps | tile pins within 7 ps; top registers 405.9 to 563.8 ps at placement | run top-3, open until measured on the routed top |
-| Top utilization of the free area | 52% | 7.3% | run top-3, open (design review R9) |
+| Top setup at SS | >= 0 | -67.6 ps, `u_tile_7/psum_out[119]` to `rounded_data[53]`, 44 endpoints | `signoff`, run top-3, open |
+| Top hold | >= 0 | -8.5 ps at FF in scan mode, 7 endpoints | `signoff`, run top-3, open |
+| Top clock, root to any flop | at most 595 ps, skew 100 ps | 540.9 ps, flat skew 181.2 ps | `scripts/check_clock.tcl`, run top-3, skew open |
+| Top utilization of the free area | 52% | 11.6% | `scripts/check_floorplan.tcl`, run top-3, open (design review R9) |
 | Symbol cycles, 273 PRBs | at most 43,840 | 38,057 | `dbf_top_tb` run `workload` |
 | Bench, coverage, mutants | pass, 90% coverage | pass; tile 100% lines and branches, top 99.6% and 99.1%; 50 of 50 mutants | `signoff` in `make ci` |
-| Tile Liberty against flat timing | within 10 ps | not measured | `scripts/flat_timing.tcl`, open |
+| Tile Liberty against flat timing | within 10 ps | 13,907 port checks over, up to tens of ps | `scripts/flat_timing.tcl`, run top-3, open |
 
 ## Layout of the repository
 
@@ -98,12 +102,14 @@ the placed tile to its floorplan and scan targets.
 
 ## Open
 
-- The top's full `signoff` run, flat timing and the top's own clock and scan
-  checks (`make signoff` has not been run end to end from a clean checkout).
-- The top's setup on the rounding path and hold into the SRAMs, see run top-3
-  and the plan's RTL freeze section.
+- The top's misses in `signoff/pending`: setup on the rounding path and the
+  `out_ready` paths to the skid clock gates (see the plan's RTL freeze
+  section), hold, port skew, slew, crossings, unread inputs, drc.
+- Flat skew and flat timing against the tile Liberty; the top was built on
+  views of the tile before its ECO, and the flat comparison has not been
+  repeated on a consistent pair.
 - Utilization of the top's free area (design review R9, no fix within the
   specification).
-- The run top-3 databases after routing were built with tile views from the
-  tile's database before its ECO, and its ECO and extraction were run by hand
-  with the stage scripts (run top-3).
+- The scan flush script does not trace the chains through the tiles.
+- `make signoff` has not been run end to end from a clean checkout. The ECO
+  and extraction of run top-3 were run by hand with the stage scripts.
