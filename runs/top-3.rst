@@ -72,3 +72,14 @@ reads the top's chain file, which lists only the top's own three chains; the
 eight chains that run through the tiles in the RTL are not traced, so the
 script fails on the top, a weakness of the script that is listed in the
 pending file.
+
+First full ``signoff`` run on the top's ECO database::
+
+    SIGNOFF FAIL dbf_top (not signed off): 9 passed; failed: gatesim, size, equiv, rtl, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, rebuilt, levels; open: structure, crossings, slack, clocks, electrical, record
+    figures: bench_symbol_cycles=38057 synth_cells=19341 ... setup_slack_ns=-0.067584 hold_slack_ns=-0.008462
+
+Every failed check above failed only on a pending row that no longer had a
+miss under it (those rows are removed now). The open misses are in the
+pending list: setup on the rounding path, scan-mode hold, port skew of the
+output stage's registers (up to 78 ps against 40.7 ps), slew on the weight
+broadcast to the tiles, 77 unlisted crossings and 8 unread AHB inputs.

@@ -19,7 +19,7 @@ SIGNOFF PASS and passes its own checks. The top (run top-3) is routed to GDS
 with 0 router violations; its first full `signoff` run leaves setup on the
 rounding path from `u_tile_7` (-67.6 ps), hold on a few scan paths (-8.5 ps),
 port skew, slew on the weight broadcast to the tiles, crossings and unread
-AHB inputs open, and its drc check had not finished when this was written.
+AHB inputs open. DRC, LVS, IR and the levels check pass.
 Flat skew (181.2 ps) and flat timing against the tile Liberty miss their
 limits. `signoff/pending` lists every open item with its figure. RTL freeze is
 declared at commit `b0c9fa1` (see the plan).
@@ -104,7 +104,7 @@ the placed tile to its floorplan and scan targets.
 
 - The top's misses in `signoff/pending`: setup on the rounding path and the
   `out_ready` paths to the skid clock gates (see the plan's RTL freeze
-  section), hold, port skew, slew, crossings, unread inputs, drc.
+  section), hold, port skew, slew, crossings, unread inputs, record.
 - Flat skew and flat timing against the tile Liberty; the top was built on
   views of the tile before its ECO, and the flat comparison has not been
   repeated on a consistent pair.
