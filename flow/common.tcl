@@ -175,38 +175,35 @@ proc worst_pin_slack {inst} {
   return $worst
 }
 
-# Route again the given nets and those of every cell that an edit added, resized
-# or moved since the state taken before it. The edit runs between
-# global_route -start_incremental and this.
-proc reroute_changes {before nets report} {
-  set block [ord::get_db_block]
-  set touched {}
-  foreach net $nets {
-    dict set touched [$net getName] $net
-  }
+# Cells added, moved or resized since the state taken before an edit.
+proc changed_cells {before} {
+  set changed 0
   dict for {name state} [instance_state] {
-    if {[dict exists $before $name] && [same_footprint [dict get $before $name] $state]} {
-      continue
-    }
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+    if {![dict exists $before $name] || ![same_footprint [dict get $before $name] $state]} {
+      incr changed
     }
   }
-  dict for {name net} $touched {
+  return $changed
+}
+
+# Every signal wire is taken up and the block is routed again. Incremental
+# routing of a routed block stopped with GRT-0232 after repair, and stalled at
+# about 560 violations after an ECO (run tile-3).
+proc reroute_all {report} {
+  foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {![$net isSpecial] && $wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "reroute: [dict size $touched] nets"
-  global_route -end_incremental -congestion_report_file $::build/reports/${report}_congestion.rpt
-  detailed_route -output_drc $::build/reports/${report}_drc.rpt -verbose 1
+  set_global_routing_layer_adjustment $::min_layer-$::max_layer 0.25
+  pin_access
+  global_route -congestion_report_file $::build/reports/${report}_congestion.rpt
+  detailed_route -output_drc $::build/reports/${report}_drc.rpt -droute_end_iter 64 -verbose 1
   set violations [detailed_route_num_drvs]
+  puts "route: $violations violations after rerouting ($report)"
   if {$violations > 0} {
-    error "reroute: $violations routing violations remain"
+    error "route: $violations routing violations remain"
   }
 }
 

@@ -49,8 +49,11 @@ The one setup miss is the rounding path from ``u_tile_7`` to
 review R11). The flow's drop estimate is 1.04% on VDD and 1.46% on VSS against
 the top's 2.0% share.
 
-The ECO stage of the top renames the nets that share an instance's name and
-runs the SLVT step; it adds no cell, so it keeps the routing. A change of the
+The ECO stage of the top renamed the 24 nets that shared an instance's name
+and ran the SLVT step; it added no cell, so it kept the routing. The clock
+procedures have since been changed to name each new net apart from its
+buffer (``NAME_net``), the names that the rename gave, so the rename has left
+the ECO. A change of the
 thread count between runs (``NUM_CORES`` is part of every stage's stamp)
 started the top again from its floorplan, so the ECO and its extraction were
 run directly with ``flow/stages/eco.tcl`` and ``flow/stages/extract.tcl`` on

@@ -47,16 +47,25 @@ proc build_clock_tree {} {
 # A buffer at the clock pin drives the trunk north to the middle of the tile row,
 # where it splits into two, four and eight equal branches, one per tile pin.
 proc clock_buffer {name master x y input} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inst [new_clock_buffer $name $master $input]
+  $inst setLocation [expr {round($x * $dbu - [[$inst getMaster] getWidth] / 2)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return [[$inst findITerm Y] getNet]
+}
+
+# A clock buffer on the given input net, driving a new clock net, not placed.
+# The net is named apart from the buffer, because SPEF writes a net's nodes
+# as NET:N and an instance's pins as INST:PIN, and a shared name loses the
+# net's parasitics on reading (STA-1652).
+proc new_clock_buffer {name master input} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
-  $inst setLocation [expr {round($x * $dbu - [[$inst getMaster] getWidth] / 2)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  return $net
+  return $inst
 }
 
 proc pin_center {iterm} {
@@ -123,7 +132,6 @@ proc balance_trees {clock_net} {
       }
     }
   }
-  set master [[ord::get_db] findMaster $::clock_delay_buffer]
   lassign [[$root getInst] getLocation] x y
   set added 0
   set step $::clock_delay_step
@@ -132,15 +140,10 @@ proc balance_trees {clock_net} {
     if {$added >= 40} {
       error "clock: 40 delay buffers did not balance the trees, gap $gap ps"
     }
-    set name clock_delay_$added
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
     set input [$root getNet]
     $root disconnect
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $net
-    $root connect $net
+    set buffer [new_clock_buffer clock_delay_$added $::clock_delay_buffer $input]
+    $root connect [[$buffer findITerm Y] getNet]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr added
@@ -165,16 +168,15 @@ proc feed_east_channel {} {
   set channel_west [[$tile getBBox] xMax]
   set channel_south [[$tile getBBox] yMin]
 
+  set registers {}
   set leaves {}
-  set moved {}
-  set others {}
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$inst getLocation] x y
     set leaf [input_driver_of_pin $pin]
+    lappend registers $pin $leaf
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
     if {$x >= $channel_west && $y >= $channel_south && $leaf ne "" && [$leaf findITerm A] ne "NULL"} {
       dict set leaves [$leaf getName] $leaf
     }
@@ -183,11 +185,9 @@ proc feed_east_channel {} {
     puts "clock: no registers in the east end channel"
     return
   }
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    set leaf [input_driver_of_pin $pin]
+  set moved {}
+  set others {}
+  foreach {pin leaf} $registers {
     if {$leaf ne "" && [dict exists $leaves [$leaf getName]]} {
       lappend moved $pin
     } else {
@@ -198,17 +198,13 @@ proc feed_east_channel {} {
   # The line hangs on the trunk net of u_tile_7's clock pin. Each new buffer
   # goes in at its head.
   set trunk [[$tile findITerm clk] getNet]
-  set master [[ord::get_db] findMaster $::clock_delay_buffer]
   set dbu [$block getDbUnitsPerMicron]
   set x [expr {$channel_west + round(2 * $dbu)}]
   set y [expr {$channel_south - round($::tile_trunk_offset * $dbu)}]
   set count 0
   while {1} {
-    set name east_channel_clock_$count
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
+    set buffer [new_clock_buffer east_channel_clock_$count $::clock_delay_buffer $trunk]
+    set net [[$buffer findITerm Y] getNet]
     if {$count == 0} {
       dict for {leaf_name leaf} $leaves {
         set input [$leaf findITerm A]
@@ -221,7 +217,6 @@ proc feed_east_channel {} {
       $head disconnect
       $head connect $net
     }
-    [$buffer findITerm A] connect $trunk
     set head [$buffer findITerm A]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -259,13 +254,7 @@ proc remove_dead_buffer {net} {
 }
 
 proc input_driver_of_pin {pin} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
+  return [net_driver [[sta::sta_to_db_pin $pin] getNet]]
 }
 
 proc tree_gap {registers tiles} {
@@ -307,7 +296,11 @@ proc clock_leaves {root_net} {
 }
 
 proc input_driver {inst} {
-  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+  return [net_driver [[$inst findITerm A] getNet]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
     }
@@ -347,12 +340,8 @@ proc hang_sram_clock {inst root_net index} {
   }
   set feed [[$feed_buffer findITerm A] getNet]
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_clock_buffer] sram_clock_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
+  set buffer [new_clock_buffer sram_clock_$index $::sram_clock_buffer $feed]
+  [$inst findITerm clk] connect [[$buffer findITerm Y] getNet]
   $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
   puts [format "clock: %s on %s through sram_clock_%d, leaf %s %.1f um away" $name [$feed getName] \

@@ -18,23 +18,7 @@ detailed_placement {*}$legalize_args
 check_placement -verbose
 
 # FULL REROUTE
-# Incremental global routing on this database stopped with GRT-0232, so every
-# signal wire is taken up and the block is routed again.
-foreach net [[ord::get_db_block] getNets] {
-  set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
-pin_access
-global_route -congestion_report_file $build/reports/5_route_congestion.rpt
-detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
-puts "route: $violations violations after the second routing"
-if {$violations > 0} {
-  error "route: $violations routing violations remain"
-}
+reroute_all 5_route
 check_antennas -report_file $build/reports/5_route_antennas.rpt
 
 # The SPEF read above would mix with a new extraction in this session, so the
