@@ -99,3 +99,23 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0
      - 32,595 cells, 7.3% of the free area
      - :doc:`top-3`
+   * - tile-4
+     - ``dbf_tile``
+     - ECO database by make, full ``signoff``
+     - 28.9 (signoff)
+     - 0
+     - 10.0 (signoff, FF)
+     - 0
+     - 0
+     - 3,030 um², 59.6%
+     - :doc:`tile-4`
+   * - top-4
+     - ``dbf_top``
+     - ECO database by make, full ``signoff``
+     - -7.9 (signoff)
+     - -38.9 (signoff)
+     - -1.0 (signoff, FF)
+     - 0
+     - 0
+     - 32,362 cells, 11.5% of the free area
+     - :doc:`top-4`

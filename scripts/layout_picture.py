@@ -21,6 +21,8 @@ def main():
     view.load_layout(definition, options, True)
     view.max_hier()
     view.zoom_fit()
-    view.save_image(picture, 480, 800)
+    box = view.active_cellview().layout().top_cell().dbbox()
+    scale = 800 / max(box.width(), box.height())
+    view.save_image(picture, round(box.width() * scale), round(box.height() * scale))
 
 main()

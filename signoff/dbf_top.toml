@@ -42,18 +42,27 @@ reason = "scan flops are swapped in and stitched by the flow after global placem
 # AHB-LITE CROSSING
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_beam_path.u_ahb_slave.request", "u_beam_path.u_ahb_crossing.acknowledge", "u_beam_path.u_ahb_crossing.core_in_reset"]
+from = ["u_beam_path.request", "u_beam_path.acknowledge", "u_beam_path.core_in_reset"]
 reason = "request into clk, acknowledge and the core-in-reset flag into hclk, each a level held until the other side answers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_beam_path.u_ahb_slave.held_index", "u_beam_path.u_ahb_slave.held_write", "u_beam_path.u_ahb_slave.held_wdata"]
+from = ["u_beam_path.held_index", "u_beam_path.held_write", "u_beam_path.held_wdata"]
 reason = "index and write data held while the request is up, taken in clk under the gate that the synchronised request opens"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_beam_path.u_ahb_crossing.response_rdata", "u_beam_path.u_ahb_crossing.response_error"]
+from = ["u_beam_path.response_rdata", "u_beam_path.response_error"]
 reason = "read data and error held while the acknowledge is up, taken in hclk once the synchronised acknowledge is seen"
+
+# UNREAD INPUTS
+# The AHB-Lite slave answers single word transfers: HBURST and HPROT carry
+# nothing that it acts on, and NONSEQ and SEQ are handled alike, so only
+# HTRANS[1] is read (interface description, AHB-Lite slave).
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_trans[0]"]
+reason = "HBURST and HPROT are ignored and NONSEQ and SEQ are handled alike, as the interface description of the AHB-Lite slave gives"
 
 # PORT BUDGETS
 # Ports that the specification gives no functional budget: the resets, the

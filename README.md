@@ -9,20 +9,27 @@ copies of `dbf_tile` (one per layer, three MAC lanes each) in a row under
 `dbf_top`, which holds the nine SRAMs, the U-plane and C-plane units, the
 weight feeder, the AHB-Lite slave and the output stage.
 
-<img src="doc/images/dbf_tile_route.png" width="240" alt="Routed dbf_tile, run tile-2">
+<img src="doc/images/dbf_top_route.png" width="640" alt="dbf_top after its ECO stage, run top-4">
 
-*`dbf_tile` after detailed routing, run tile-2 (55.6 x 111.2 um core; the
-picture has not been redrawn for run tile-3).*
+*`dbf_top` after its ECO stage, run top-4 (479.1 x 196.6 um core): the eight
+tiles in a row along the north edge, the SRAM row and the top's logic below.*
 
-**Status: not signed off.** `dbf_tile` (run tile-3, after its ECO) gives
-SIGNOFF PASS and passes its own checks. The top (run top-3) is routed to GDS
-with 0 router violations; its first full `signoff` run leaves setup on the
-rounding path from `u_tile_7` (-67.6 ps), hold on a few scan paths (-8.5 ps),
-port skew, slew on the weight broadcast to the tiles, crossings and unread
-AHB inputs open. DRC, LVS, IR and the levels check pass.
-Flat skew (181.2 ps) and flat timing against the tile Liberty miss their
-limits. `signoff/pending` lists every open item with its figure. RTL freeze is
-declared at commit `b0c9fa1` (see the plan).
+<img src="doc/images/dbf_tile_route.png" width="200" alt="dbf_tile after its ECO stage, run tile-4">
+
+*`dbf_tile` after its ECO stage, run tile-4 (55.6 x 111.2 um core). Both
+pictures are drawn from the final DEF by `scripts/layout_picture.py`.*
+
+**Status: not signed off.** `dbf_tile` gives SIGNOFF PASS (run tile-4, built
+by make from the committed flow) and passes its own checks. The top (run
+top-4, on the tile's final views) is routed to GDS with 0 router violations
+and passes DRC, LVS, IR, equivalence, crossings, structure and the levels
+check. Still open: setup -7.9 ps on 8 endpoints of the AHB read path, hold
+-1.0 ps on one `out_ready` path, port skew of the output stage (78 ps against
+40.7 ps), clock pin slew at TT on 19 pins, and slew on the weight broadcast
+to the tiles. Flat skew (181.0 ps) and flat timing against the tile Liberty
+miss their limits, and flat timing shows setup and hold misses on tile ports
+that the view hides. `signoff/pending` lists every open item with its figure.
+RTL freeze is declared at commit `b0c9fa1` (see the plan).
 
 ## Targets
 
@@ -31,23 +38,23 @@ script's, from the run named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Tile setup at SS, 5% OCV | >= 0 | +28.9 ps | `signoff`, run tile-3 |
-| Tile hold at SS and FF | >= 0 | +10.0 ps (FF) | `signoff`, run tile-3 |
+| Tile setup at SS, 5% OCV | >= 0 | +28.9 ps | `signoff`, runs tile-3 and tile-4 |
+| Tile hold at SS and FF | >= 0 | +10.0 ps (FF) | `signoff`, runs tile-3 and tile-4 |
 | Tile clock insertion at SS | at most 350 ps | 275.7 ps | `scripts/check_clock.tcl`, run tile-3 (6_final) |
 | Tile clock skew | at most 80 ps | 49.2 ps | `scripts/check_clock.tcl`, run tile-3 (6_final) |
 | Tile clock pin slew at TT | at most 60 ps | under 60 ps (61.2 ps before the ECO) | `signoff`, run tile-3 |
 | Tile utilization | 58% | 59.6% | `signoff` and `scripts/check_floorplan.tcl`, run tile-3 |
 | Tile cascade latency | at most 4 cycles | 3 | `signoff` bench, `FIGURE cascade_latency` |
-| SLVT share | at most 25% | tile 0.3%, top 1.9% | `scripts/check_vt_share.tcl`, runs tile-3 and top-3 |
-| Static IR drop | tile 1.0%, top 2.0% | tile 0.24% (`signoff`); top 1.04% VDD, 1.46% VSS (flow estimate) | runs tile-3, top-3 |
+| SLVT share | at most 25% | tile 0.3%, top 1.8% | `scripts/check_vt_share.tcl`, runs tile-3 and top-4 |
+| Static IR drop | tile 1.0%, top 2.0% | tile 0.24%, top 1.00% | `signoff`, runs tile-3 and top-4 |
 | Tile DRC, LVS | clean | 0 DRC, LVS pass | `signoff`, run tile-3 |
-| Top setup at SS | >= 0 | -67.6 ps, `u_tile_7/psum_out[119]` to `rounded_data[53]`, 44 endpoints | `signoff`, run top-3, open |
-| Top hold | >= 0 | -8.5 ps at FF in scan mode, 7 endpoints | `signoff`, run top-3, open |
-| Top clock, root to any flop | at most 595 ps, skew 100 ps | 540.9 ps, flat skew 181.2 ps | `scripts/check_clock.tcl`, run top-3, skew open |
-| Top utilization of the free area | 52% | 11.6% | `scripts/check_floorplan.tcl`, run top-3, open (design review R9) |
+| Top setup at SS | >= 0 | -7.9 ps, `access_index[0]` to `access_rdata[4]`, 8 endpoints | `signoff`, run top-4, open |
+| Top hold | >= 0 | -1.0 ps at FF, `out_ready` to `skid_count[2]` | `signoff`, run top-4, open |
+| Top clock, root to any flop | at most 595 ps, skew 100 ps | 549.3 ps, flat skew 181.0 ps | `scripts/check_clock.tcl`, run top-4, skew open |
+| Top utilization of the free area | 52% | 11.5% | `scripts/check_floorplan.tcl`, run top-4, open (design review R9) |
 | Symbol cycles, 273 PRBs | at most 43,840 | 38,057 | `dbf_top_tb` run `workload` |
 | Bench, coverage, mutants | pass, 90% coverage | pass; tile 100% lines and branches, top 99.6% and 99.1%; 50 of 50 mutants | `signoff` in `make ci` |
-| Tile Liberty against flat timing | within 10 ps | 13,907 port checks over, up to tens of ps | `scripts/flat_timing.tcl`, run top-3, open |
+| Tile Liberty against flat timing | within 10 ps | 13,508 port checks over, up to 94 ps; flat setup -45.4 ps | `scripts/flat_timing.tcl`, run top-4, open |
 
 ## Layout of the repository
 
@@ -102,14 +109,15 @@ the placed tile to its floorplan and scan targets.
 
 ## Open
 
-- The top's misses in `signoff/pending`: setup on the rounding path and the
-  `out_ready` paths to the skid clock gates (see the plan's RTL freeze
-  section), hold, port skew, slew, crossings, unread inputs, record.
-- Flat skew and flat timing against the tile Liberty; the top was built on
-  views of the tile before its ECO, and the flat comparison has not been
-  repeated on a consistent pair.
+- The top's misses in `signoff/pending`: setup on the AHB read path, hold on
+  one `out_ready` path, port skew of the output stage, clock pin slew and the
+  weight broadcast's slew. The top's register tree is 10 to 16 buffers deep
+  and spreads its arrivals over about 180 ps (run top-4), which is the common
+  cause of the port skew, the clock slew and the flat skew.
+- Flat timing against the tile Liberty, now on a consistent pair of
+  databases (run top-4), shows misses on tile ports that the view hides.
 - Utilization of the top's free area (design review R9, no fix within the
   specification).
-- The scan flush script does not trace the chains through the tiles.
-- `make signoff` has not been run end to end from a clean checkout. The ECO
-  and extraction of run top-3 were run by hand with the stage scripts.
+- `make signoff` has not been run from a clean checkout. Both levels were
+  rebuilt by make from the committed files in runs tile-4 and top-4, and
+  `signoff` and the own scripts were run on them one by one.
