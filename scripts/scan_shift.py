@@ -36,7 +36,7 @@ def run(command, log):
 
 # Chains exist from global placement on. A database is written out as Verilog first.
 def find_netlist(folder, work):
-    candidates = [path for path in folder.glob("*.v") if path.name != "1_synth.v"]
+    candidates = [path for path in folder.glob("*.v") if path.name != "1_synth.v" and not path.name.endswith("_pg.v")]
     candidates += [path for path in folder.glob("*.odb") if not path.name.startswith(("1_", "2_"))]
     if not candidates:
         fail(f"no scan-inserted netlist or database in {folder}")
@@ -67,6 +67,27 @@ def cell_models(netlist_text, work):
             copy.write_text(text)
             models.append(copy)
     return models
+
+
+# The kit's SRAM models do not parse. In shift every flop takes its scan input,
+# so each SRAM is a stub with the ports of its LEF.
+def sram_stubs(design, work):
+    stubs = []
+    for name in design.get("macros", []):
+        if (ROOT / "designs" / f"{name}.json").exists():
+            continue
+        lef = KIT / "lef" / f"{name}.lef"
+        if not lef.exists():
+            fail(f"{lef} is missing")
+        widths = {}
+        for pin in re.findall(r"^\s*PIN\s+(\S+)", lef.read_text(), re.M):
+            base, _, index = pin.partition("[")
+            widths[base] = max(widths.get(base, 0), int(index.rstrip("]")) + 1 if index else 1)
+        declarations = "".join(f"  inout [{width - 1}:0] {base};\n" for base, width in widths.items())
+        stub = work / f"{name}_stub.v"
+        stub.write_text(f"module {name} ({', '.join(widths)});\n{declarations}endmodule\n")
+        stubs.append(stub)
+    return stubs
 
 
 def module_ports(netlist_text, top):
@@ -106,6 +127,7 @@ def main():
     parser.add_argument("design", nargs="?", default="dbf_tile", help="design name, or the path of its design file")
     parser.add_argument("--netlist", nargs="+", help="scan-inserted netlist, then the netlists of its blocks")
     parser.add_argument("--chains", help="chain file written by the scan stitching")
+    parser.add_argument("--blocks", nargs="*", help="blocks whose chains run through the level (default: the design's macros that have a build folder with chains)")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     os.chdir(ROOT)
@@ -119,6 +141,9 @@ def main():
     if not chain_path.exists():
         fail(f"{chain_path} does not exist")
     chain_file = json.loads(chain_path.read_text())
+    if args.blocks is None:
+        args.blocks = [name for name in design.get("macros", []) if isinstance(name, str)
+                       and (ROOT / "designs" / f"{name}.json").exists()]
     chains = chain_file["chains"]
     inverts = bool(chain_file.get("cell_inverts", False))
     if not chains:
@@ -130,6 +155,31 @@ def main():
         if not path.exists():
             fail(f"{path} does not exist")
     netlist_text = "\n".join(path.read_text() for path in netlists)
+    top_text = netlists[0].read_text()
+
+    # CHAINS THROUGH BLOCKS
+    # A block's chain N is threaded through every instance of the block in turn,
+    # from the level's scan_in[N] to its scan_out[N]. The block's netlist joins
+    # the simulation, and its flops are checked at the chain's end only.
+    for block in args.blocks or []:
+        block_folder = ROOT / "build" / block
+        block_chain_path = block_folder / "scan_chains.json"
+        block_netlist = block_folder / "7_eco.v"
+        for path in (block_chain_path, block_netlist):
+            if not path.exists():
+                fail(f"{path} does not exist")
+        block_chain_file = json.loads(block_chain_path.read_text())
+        if bool(block_chain_file.get("cell_inverts", False)) != inverts:
+            fail(f"{block} chains and {design['top']} chains differ in inversion")
+        instances = len(re.findall(rf"^\s*{re.escape(block)}\s+\S+\s*\(", top_text, re.M))
+        if not instances:
+            fail(f"no instance of {block} in {netlists[0]}")
+        for chain in block_chain_file["chains"]:
+            chains.append({"scan_in": chain["scan_in"], "scan_out": chain["scan_out"], "clock": chain["clock"],
+                           "length": instances * chain["length"], "block": block})
+        netlists.append(block_netlist)
+        netlist_text += "\n" + block_netlist.read_text()
+        print(f"{len(block_chain_file['chains'])} chains through {instances} instances of {block}")
 
     # CHAINS AGAINST THE NETLIST
     ports = module_ports(netlist_text, design["top"])
@@ -149,13 +199,14 @@ def main():
         for end in (chain["scan_in"], chain["scan_out"]):
             if end.split("[")[0] not in port_names:
                 fail(f"chain end {end} is not a port of {design['top']}")
-    check_order = all("flops" in chain for chain in chains) and len(netlists) == 1
+    own = [chain for chain in chains if "block" not in chain]
+    check_order = all("flops" in chain for chain in own) and (len(netlists) == 1 or args.blocks)
     if check_order:
-        for chain in chains:
+        for chain in own:
             if len(chain["flops"]) != chain["length"]:
                 fail(f"chain {chain['scan_in']} lists {len(chain['flops'])} flops for length {chain['length']}")
-        flop_count = check_flop_set(chains, netlist_text)
-        print(f"{flop_count} scan flops in the netlist, all on the {len(chains)} chains")
+        flop_count = check_flop_set(own, top_text)
+        print(f"{flop_count} scan flops in the netlist, all on the {len(own)} chains of {design['top']}")
     else:
         print("note: flop membership not checked, the chain file or netlist set does not allow it")
 
@@ -184,7 +235,7 @@ def main():
         lines.append("  task snapshot;")
         lines.append("    begin")
         for index, chain in enumerate(chains):
-            for position, flop in enumerate(chain["flops"]):
+            for position, flop in enumerate(chain.get("flops", [])):
                 lines.append(f"      $display(\"FLOP {index} {position} %0d %b\", cycle, dut.{verilog_name(flop)}.{pin});")
         lines.append("    end")
         lines.append("  endtask")
@@ -220,6 +271,7 @@ def main():
 
     # SIMULATION
     models = cell_models(netlist_text, work)
+    models += sram_stubs(design, work)
     run(["iverilog", "-g2012", "-o", str(work / "sim.vvp"), "-s", "scan_shift_tb", "-y", str(KIT / "verilog"),
          "-Y", ".v", str(bench), *map(str, netlists), *map(str, models)], work / "iverilog.log")
     output = run(["vvp", "-n", str(work / "sim.vvp")], work / "vvp.log")
