@@ -80,3 +80,28 @@ the tile Liberty on every group. Setup on the south inputs of the tiles is
 top -6.3 ps, and hold on the south inputs -10.7 ps at FF. The view therefore
 hides real misses at the top, and these stay open in the pending list. The
 cause has not been found.
+
+Flavour ECO
+-----------
+
+The ECO stage of the top then mended the last setup misses without touching
+a wire. Cells on paths under 6 ps at SS go to SLVT, except those whose own
+hold slack is under 10 ps, and on paths under 4 ps of hold the last LVT cell
+with 40 ps of setup to spare goes to RVT. The first version swapped cells on
+the ``out_ready`` paths as well and took hold at FF from -1.0 to -3.9 ps, hence
+the hold guard. The stage lines (``flow/dbf_top/eco.tcl``)::
+
+    eco: 76 cells to SLVT on paths under 6 ps
+    eco: 8 cells to RVT on hold paths under 4 ps
+    vt: 0 cells back to LVT, SLVT 666 of 32362 (2.1%)
+    eco: 0 cells added, moved or resized
+
+``signoff --only slack`` on the result::
+
+    fail setup/func/SS: -0.002872 ns (at least 0), out_ready to u_output_stage.g_skid[2].u_gate.u_icg/ENA; 1 of 13892 endpoints miss
+    fail hold/func/FF: -0.001032 ns (at least 0), out_ready to u_output_stage.skid_count[2]$_SDFF_PN0_/D; 1 of 13854 endpoints miss
+
+Both remaining misses start at ``out_ready``. Its input budget counts from the
+mean register arrival, while the output stage's clock gates and registers sit
+on branches that arrive up to 78 ps off that mean, so the window closes from
+both ends. They go with the port skew of the same registers.

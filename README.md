@@ -23,8 +23,8 @@ pictures are drawn from the final DEF by `scripts/layout_picture.py`.*
 by make from the committed flow) and passes its own checks. The top (run
 top-4, on the tile's final views) is routed to GDS with 0 router violations
 and passes DRC, LVS, IR, equivalence, crossings, structure and the levels
-check. Still open: setup -7.9 ps on 8 endpoints of the AHB read path, hold
--1.0 ps on one `out_ready` path, port skew of the output stage (78 ps against
+check. Still open: setup -2.9 ps and hold -1.0 ps, each on one `out_ready`
+path, port skew of the output stage (78 ps against
 40.7 ps), clock pin slew at TT on 19 pins, and slew on the weight broadcast
 to the tiles. Flat skew (181.0 ps) and flat timing against the tile Liberty
 miss their limits, and flat timing shows setup and hold misses on tile ports
@@ -48,7 +48,7 @@ script's, from the run named.
 | SLVT share | at most 25% | tile 0.3%, top 1.8% | `scripts/check_vt_share.tcl`, runs tile-3 and top-4 |
 | Static IR drop | tile 1.0%, top 2.0% | tile 0.24%, top 1.00% | `signoff`, runs tile-3 and top-4 |
 | Tile DRC, LVS | clean | 0 DRC, LVS pass | `signoff`, run tile-3 |
-| Top setup at SS | >= 0 | -7.9 ps, `access_index[0]` to `access_rdata[4]`, 8 endpoints | `signoff`, run top-4, open |
+| Top setup at SS | >= 0 | -2.9 ps, `out_ready` to a skid clock gate, 1 endpoint (-7.9 ps on 8 before the flavour ECO) | `signoff --only slack`, run top-4, open |
 | Top hold | >= 0 | -1.0 ps at FF, `out_ready` to `skid_count[2]` | `signoff`, run top-4, open |
 | Top clock, root to any flop | at most 595 ps, skew 100 ps | 549.3 ps, flat skew 181.0 ps | `scripts/check_clock.tcl`, run top-4, skew open |
 | Top utilization of the free area | 52% | 11.5% | `scripts/check_floorplan.tcl`, run top-4, open (design review R9) |
@@ -109,8 +109,8 @@ the placed tile to its floorplan and scan targets.
 
 ## Open
 
-- The top's misses in `signoff/pending`: setup on the AHB read path, hold on
-  one `out_ready` path, port skew of the output stage, clock pin slew and the
+- The top's misses in `signoff/pending`: setup and hold on one `out_ready`
+  path each, port skew of the output stage, clock pin slew and the
   weight broadcast's slew. The top's register tree is 10 to 16 buffers deep
   and spreads its arrivals over about 180 ps (run top-4), which is the common
   cause of the port skew, the clock slew and the flat skew.
