@@ -112,8 +112,8 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
    * - top-4
      - ``dbf_top``
      - ECO database by make, full ``signoff``
-     - -7.9 (signoff)
-     - -38.9 (signoff)
+     - -2.9 (signoff, after the flavour ECO; -7.9 before)
+     - -2.9 (signoff)
      - -1.0 (signoff, FF)
      - 0
      - 0

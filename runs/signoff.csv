@@ -21,8 +21,8 @@ dbf_top,exceptions,10
 dbf_top,hold_slack_ns,-0.001032
 dbf_top,max_delays_ns,10.8138
 dbf_top,period_ns,0.8138
-dbf_top,power_mw,68.586
-dbf_top,setup_slack_ns,-0.007895
+dbf_top,power_mw,188.029
+dbf_top,setup_slack_ns,-0.002872
 dbf_top,synth_cells,19341
 dbf_top,timed_endpoints,28076
 dbf_top,wire_length_um,337134

@@ -105,3 +105,16 @@ Both remaining misses start at ``out_ready``. Its input budget counts from the
 mean register arrival, while the output stage's clock gates and registers sit
 on branches that arrive up to 78 ps off that mean, so the window closes from
 both ends. They go with the port skew of the same registers.
+
+The full ``signoff`` run with ``--record`` on the ECO database::
+
+    SIGNOFF OPEN dbf_top (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, faults, record
+    figures: ... power_mw=188.03 period_ns=0.8138 setup_slack_ns=-0.002872 hold_slack_ns=-0.001032 timed_endpoints=28076
+
+Every miss is now on a pending row. Power read 188.0 mW here against 68.6 mW
+in the run before the ECO, with the whole difference in the macros' power
+(177.4 against 57.9 mW) and the same workload. The swaps touch no macro, so
+the cause lies elsewhere and has not been found.
+
+The own checks above were run on the ECO database before the flavour swaps,
+and have not been repeated on it.

@@ -19,7 +19,8 @@ tiles in a row along the north edge, the SRAM row and the top's logic below.*
 *`dbf_tile` after its ECO stage, run tile-4 (55.6 x 111.2 um core). Both
 pictures are drawn from the final DEF by `scripts/layout_picture.py`.*
 
-**Status: not signed off.** `dbf_tile` gives SIGNOFF PASS (run tile-4, built
+**Status: not signed off.** `signoff` gives SIGNOFF OPEN on the top, with
+every miss on a pending row. `dbf_tile` gives SIGNOFF PASS (run tile-4, built
 by make from the committed flow) and passes its own checks. The top (run
 top-4, on the tile's final views) is routed to GDS with 0 router violations
 and passes DRC, LVS, IR, equivalence, crossings, structure and the levels
@@ -45,10 +46,10 @@ script's, from the run named.
 | Tile clock pin slew at TT | at most 60 ps | under 60 ps (61.2 ps before the ECO) | `signoff`, run tile-3 |
 | Tile utilization | 58% | 59.6% | `signoff` and `scripts/check_floorplan.tcl`, run tile-3 |
 | Tile cascade latency | at most 4 cycles | 3 | `signoff` bench, `FIGURE cascade_latency` |
-| SLVT share | at most 25% | tile 0.3%, top 1.8% | `scripts/check_vt_share.tcl`, runs tile-3 and top-4 |
+| SLVT share | at most 25% | tile 0.3%, top 2.1% | `scripts/check_vt_share.tcl`, runs tile-3 and top-4 |
 | Static IR drop | tile 1.0%, top 2.0% | tile 0.24%, top 1.00% | `signoff`, runs tile-3 and top-4 |
 | Tile DRC, LVS | clean | 0 DRC, LVS pass | `signoff`, run tile-3 |
-| Top setup at SS | >= 0 | -2.9 ps, `out_ready` to a skid clock gate, 1 endpoint (-7.9 ps on 8 before the flavour ECO) | `signoff --only slack`, run top-4, open |
+| Top setup at SS | >= 0 | -2.9 ps, `out_ready` to a skid clock gate, 1 endpoint (-7.9 ps on 8 before the flavour ECO) | `signoff`, run top-4, open |
 | Top hold | >= 0 | -1.0 ps at FF, `out_ready` to `skid_count[2]` | `signoff`, run top-4, open |
 | Top clock, root to any flop | at most 595 ps, skew 100 ps | 549.3 ps, flat skew 181.0 ps | `scripts/check_clock.tcl`, run top-4, skew open |
 | Top utilization of the free area | 52% | 11.5% | `scripts/check_floorplan.tcl`, run top-4, open (design review R9) |
