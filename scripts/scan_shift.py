@@ -69,12 +69,17 @@ def cell_models(netlist_text, work):
     return models
 
 
+# A macro with a design file of its own is one of the project's blocks.
+def is_block(name):
+    return (ROOT / "designs" / f"{name}.json").exists()
+
+
 # The kit's SRAM models do not parse. In shift every flop takes its scan input,
 # so each SRAM is a stub with the ports of its LEF.
 def sram_stubs(design, work):
     stubs = []
     for name in design.get("macros", []):
-        if (ROOT / "designs" / f"{name}.json").exists():
+        if is_block(name):
             continue
         lef = KIT / "lef" / f"{name}.lef"
         if not lef.exists():
@@ -142,8 +147,7 @@ def main():
         fail(f"{chain_path} does not exist")
     chain_file = json.loads(chain_path.read_text())
     if args.blocks is None:
-        args.blocks = [name for name in design.get("macros", []) if isinstance(name, str)
-                       and (ROOT / "designs" / f"{name}.json").exists()]
+        args.blocks = [name for name in design.get("macros", []) if is_block(name)]
     chains = chain_file["chains"]
     inverts = bool(chain_file.get("cell_inverts", False))
     if not chains:
@@ -154,8 +158,9 @@ def main():
     for path in netlists:
         if not path.exists():
             fail(f"{path} does not exist")
-    netlist_text = "\n".join(path.read_text() for path in netlists)
-    top_text = netlists[0].read_text()
+    texts = [path.read_text() for path in netlists]
+    top_text = texts[0]
+    netlist_text = "\n".join(texts)
 
     # CHAINS THROUGH BLOCKS
     # A block's chain N is threaded through every instance of the block in turn,
@@ -164,10 +169,11 @@ def main():
     for block in args.blocks or []:
         block_folder = ROOT / "build" / block
         block_chain_path = block_folder / "scan_chains.json"
-        block_netlist = block_folder / "7_eco.v"
-        for path in (block_chain_path, block_netlist):
-            if not path.exists():
-                fail(f"{path} does not exist")
+        if not block_chain_path.exists():
+            fail(f"{block_chain_path} does not exist")
+        block_work = work / block
+        block_work.mkdir(exist_ok=True)
+        block_netlist = find_netlist(block_folder, block_work)
         block_chain_file = json.loads(block_chain_path.read_text())
         if bool(block_chain_file.get("cell_inverts", False)) != inverts:
             fail(f"{block} chains and {design['top']} chains differ in inversion")

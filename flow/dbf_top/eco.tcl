@@ -4,6 +4,20 @@
 # nets from global routes that the detailed router has replaced. The last
 # misses are mended by flavour swaps instead, which keep every wire.
 
+# PATH PINS
+# Output pins along a path, launch to capture. A swap or a timing query in
+# the other direction invalidates the paths found, so callers keep the pins.
+proc path_outputs_of {path} {
+  set pins {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # SETUP BY FLAVOUR
 # Cells on paths under the margin at SS go to SLVT, a few rounds, since each
 # swap moves the worst path. Cells whose hold slack is short stay, because the
@@ -11,16 +25,9 @@
 proc speed_up_paths {margin hold_spare rounds} {
   set swapped 0
   for {set round 0} {$round < $rounds} {incr round} {
-    # A swap or a hold query invalidates the paths found, so their pins are
-    # collected first.
     set pins {}
     foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output"} {
-          lappend pins $pin
-        }
-      }
+      lappend pins {*}[path_outputs_of $path]
     }
     set cells {}
     foreach pin [lsort -unique $pins] {
@@ -50,14 +57,7 @@ proc speed_up_paths {margin hold_spare rounds} {
 proc slow_down_paths {margin setup_spare} {
   set paths {}
   foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max $margin] {
-    set names {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output"} {
-        lappend names [get_full_name [get_cells -of_objects $pin]]
-      }
-    }
-    lappend paths [lreverse $names]
+    lappend paths [lreverse [lmap pin [path_outputs_of $path] {get_full_name [get_cells -of_objects $pin]}]]
   }
   set swapped 0
   foreach names $paths {
