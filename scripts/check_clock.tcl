@@ -121,9 +121,10 @@ proc late_arrival {pin} {
   return $arrival
 }
 
+# By the database's own instance, since a name with an index (g_weight[3]) is
+# stored escaped and findInst misses it.
 proc is_macro {instance} {
-  set inst [$::block findInst [get_full_name $instance]]
-  return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}]
+  return [[[sta::sta_to_db_inst $instance] getMaster] isBlock]
 }
 
 set flop_arrivals {}
