@@ -46,7 +46,7 @@ dbf_top_MACRO_VIEWS := $(TILE_VIEWS)/dbf_tile.lef $(TILE_VIEWS)/dbf_tile_ss.lib 
   $(TILE_VIEWS)/dbf_tile_tt.lib $(TILE_VIEWS)/dbf_tile_ff.lib
 
 ifeq ($(LEVEL),dbf_top)
-$(dbf_top_MACRO_VIEWS) $(BUILD)/dbf_tile/7_eco.gds:
+$(dbf_top_MACRO_VIEWS) $(BUILD)/dbf_tile/7_eco.gds $(BUILD)/dbf_tile/7_eco.odb:
 	$(MAKE) LEVEL=dbf_tile views
 endif
 
@@ -82,7 +82,8 @@ route_INPUTS = $(B)/5_1_groute.odb flow/stages/route.tcl
 route_repair_INPUTS = $(B)/5_2_droute.odb flow/stages/route_repair.tcl flow/$(LEVEL)/clock.tcl
 finish_INPUTS = $(B)/5_route.odb flow/stages/finish.tcl flow/stages/extract.tcl scripts/flow_gds.py \
   $(if $(filter dbf_top,$(LEVEL)),$(BUILD)/dbf_tile/7_eco.gds)
-eco_INPUTS = $(B)/6_final.odb flow/stages/eco.tcl flow/$(LEVEL)/eco.tcl flow/stages/extract.tcl
+eco_INPUTS = $(B)/6_final.odb flow/stages/eco.tcl flow/$(LEVEL)/eco.tcl flow/stages/extract.tcl \
+  $(if $(filter dbf_top,$(LEVEL)),flow/dbf_top/clock.tcl scripts/check_clock.tcl $(BUILD)/dbf_tile/7_eco.odb)
 views_INPUTS = $(B)/7_eco.odb flow/stages/views.tcl
 
 # A stage's log is named after its database, or after the third argument.

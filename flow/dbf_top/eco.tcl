@@ -1,8 +1,10 @@
-# The ECO works on the finished block with its extracted parasitics. Slew is
-# repaired on them and hold after it, and those new buffers route the block
-# again (about 35 minutes). Setup repair is left out as at the tile: on a
-# routed database it rebuilds nets from global routes that the detailed router
-# has replaced. The last setup and hold misses are mended by flavour swaps.
+# The ECO works on the finished block with its extracted parasitics. Clock leaf
+# slew and wire slew are repaired on them and hold after it. This level then
+# routes the block again itself (about 35 minutes), extracts it, and mends the
+# last setup and hold misses on the routed wires by flavour swaps, which keep
+# every wire. Setup repair by buffering is left out as at the tile: on a routed
+# database it rebuilds nets from global routes that the detailed router has
+# replaced.
 
 # PATH PINS
 # Output pins along a path, launch to capture. A swap or a timing query in
@@ -77,16 +79,125 @@ proc slow_down_paths {margin setup_spare} {
   puts "eco: $swapped cells to RVT on hold paths under $margin ps"
 }
 
+# The clock tree's procedures: leaves, drivers and delay buffers.
+source flow/$level/clock.tcl
+
+# LEAF CLOCK SLEW
+# The tree builder left one leaf of a gated tree 35 um west of its 13 registers
+# (g_layer[5].next_stored), and their clock pins reached 65.5 ps of slew at TT
+# against 60 (run top-5, SS on the flow's extraction 62 to 67 ps). A leaf buffer
+# that drives only registers, one of whose clock pins reads over the limit at
+# SS, moves to the middle of its registers: its input wire grows by as much as
+# its output wire shrinks, and its registers keep their arrival within a few ps.
+proc move_far_leaves {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      dict set nets [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+    }
+  }
+  set moved 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set leaf [net_driver $net]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]] || ![drives_registers_only $net]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    lassign [$leaf getLocation] x0 y0
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    incr moved
+    puts [format "eco: clock leaf %s moved %.1f um to its %d registers" [$leaf getName] \
+      [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}] [llength $xs]]
+  }
+  puts "eco: $moved clock leaves moved to their registers"
+}
+
+move_far_leaves 55.0
+
+# FLAT SKEW
+# The requirement bounds the spread of clk arrivals over every flip-flop of the
+# top, tile flip-flops included, at 100 ps. In run top-5 the tile flip-flops
+# came 525.5 to 581.7 ps and the top's from 470.2 ps, on the leaves of the IQ
+# sequencer's last port and a few output-stage leaves. The tile's own range is
+# measured on its routed database by the project's clock check, in a session of
+# its own as that check does, and each top leaf whose earliest register lies
+# more than the limit less the margin ahead of the latest tile register gets
+# delay buffers at its input, a measured 17 to 19 ps each at SS once routed.
+proc tile_register_range {} {
+  set tile_db [file dirname $::build]/dbf_tile/7_eco.odb
+  catch {exec timeout 1800 env LEVEL=dbf_tile BUILD_DIR=[file dirname $tile_db] CHECK_DB=$tile_db \
+    NUM_CORES=$::env(NUM_CORES) openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    scripts/check_clock.tcl 2>@1} log
+  if {![regexp -line {^clock sinks clk \d+ min (\S+) max (\S+)$} $log -> low high]} {
+    puts $log
+    error "eco: no register range from the tile's clock check on $tile_db"
+  }
+  return [list $low $high]
+}
+
+proc raise_early_leaves {skew_limit margin step} {
+  set block [ord::get_db_block]
+  lassign [tile_register_range] tile_low tile_high
+  set latest 0.0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == dbf_tile"] -filter "name == clk"] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise] + $tile_high)}]
+  }
+  set floor [expr {$latest - $skew_limit + $margin}]
+  set raised 0
+  set buffers 0
+  set left 0
+  dict for {net_name pins} [register_leaves] {
+    set earliest [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    if {$earliest >= $floor} {
+      continue
+    }
+    set net [$block findNet $net_name]
+    set leaf [net_driver $net]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]] || ![drives_registers_only $net]} {
+      incr left
+      continue
+    }
+    set count [expr {int(ceil(($floor - $earliest) / $step))}]
+    for {set i 0} {$i < $count} {incr i} {
+      delay_input [$leaf findITerm A] 1 eco_clock_delay_$buffers
+      incr buffers
+    }
+    incr raised
+  }
+  puts [format "eco: tile registers up to %.1f ps, floor %.1f ps; %d leaves raised by %d buffers, %d early leaves left as they are" \
+    $latest $floor $raised $buffers $left]
+}
+
+raise_early_leaves 100.0 8.0 18.0
+
 # SLEW ON EXTRACTED WIRES
 # One buffer drives some bits of the weight broadcast up to 190 um to a pair of
 # tiles, and their slew reached 0.337 ns at sign-off against 0.25 (run top-4).
 # repair_design counts them but leaves them (run top-5 at global route: up to
 # 0.74 ns on estimates after the routing stage's repair). With a longest wire
-# of 120 um it buffers them, and on the global-route database of run top-5 no
-# slew miss was left for 2.7 ps of setup. The block is repaired here on its own
-# parasitics, hold again after it, and the stage then routes it again.
+# of 120 um it buffers them. In run top-5 it chose BUFx2 and BUFx3 there, which
+# took 47 to 56 ps each on those wires and left the broadcast 49.7 ps short at
+# sign-off, so the smaller buffers are barred while it runs.
 set longest_wire 120                ;# um
+set weak_buffers [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_*}]
+set_dont_use $weak_buffers
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $longest_wire
+unset_dont_use $weak_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
 speed_up_paths 6 10 3
@@ -94,5 +205,28 @@ slow_down_paths 4 40
 
 # SLVT SHARE
 recover_slvt 0.22 15
+
+# ROUTED PASS
+# New buffers have no parasitics until they are routed, and the swaps above
+# read +10.4 ps on the broadcast where sign-off read -49.7 (run top-5). The
+# block is routed again here and extracted, and the swaps repeat on its own
+# wires. The SPEF is read back because the session times only what it reads,
+# and the flow's extraction gave the same setup slack as sign-off's on run
+# top-5. Swaps keep the footprint, so no wire changes after the extraction.
+detailed_placement {*}$legalize_args
+reroute_all 7_eco
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/7_eco_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/7_eco_routed.spef
+}
 report_worst_slack -max
 report_worst_slack -min
+speed_up_paths 4 10 4
+slow_down_paths 4 30
+report_worst_slack -max
+report_worst_slack -min
+
+# The block is routed: the stage's own reroute, which follows any edit, is not
+# needed, so the stage compares with the state after the routed pass.
+set before [instance_state]
