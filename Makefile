@@ -21,7 +21,7 @@ tile:
 	$(MAKE) LEVEL=dbf_tile views
 
 top:
-	$(MAKE) LEVEL=dbf_top eco
+	$(MAKE) LEVEL=dbf_top eco gds
 
 # Level and stage, for example dbf_tile-place
 dbf_tile-% dbf_top-%: FORCE
@@ -85,6 +85,10 @@ finish_INPUTS = $(B)/5_route.odb flow/stages/finish.tcl flow/stages/extract.tcl 
 eco_INPUTS = $(B)/6_final.odb flow/stages/eco.tcl flow/$(LEVEL)/eco.tcl flow/stages/extract.tcl \
   $(if $(filter dbf_top,$(LEVEL)),flow/dbf_top/clock.tcl scripts/check_clock.tcl $(BUILD)/dbf_tile/7_eco.odb)
 views_INPUTS = $(B)/7_eco.odb flow/stages/views.tcl
+# The top's GDS is streamed again from its DEF with short end segments folded.
+# The eco stamp is an input, so that a new ECO always gets a new GDS.
+gds_INPUTS = $(STAMPS)/eco.hash $(B)/7_eco.def flow/stages/gds.tcl scripts/def_short_ends.py scripts/flow_gds.py \
+  $(BUILD)/dbf_tile/7_eco.gds
 
 # A stage's log is named after its database, or after the third argument.
 define openroad_stage
@@ -132,6 +136,9 @@ handoff:
 $(B)/7_eco.odb: $(STAMPS)/eco.hash
 	$(call openroad_stage,eco)
 	$(call openroad_stage,extract,STAGE=7_eco,7_eco_extract)
+$(B)/7_eco.def: $(B)/7_eco.odb ;
+$(B)/7_eco_gds.def: $(STAMPS)/gds.hash
+	$(call openroad_stage,gds,STAGE=7_eco,7_eco_gds)
 
 # CONTENT STAMPS
 # A stamp holds the hash of its stage's inputs and settings. It is rewritten only
@@ -143,7 +150,7 @@ $(STAMPS)/%.hash: $$($$*_INPUTS) $$(COMMON) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # STAGE NAMES
-.PHONY: synth floorplan place_global place cts route_global route_detail route finish views eco
+.PHONY: synth floorplan place_global place cts route_global route_detail route finish views eco gds
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 place_global: $(B)/3_1_global.odb
@@ -155,6 +162,7 @@ route: $(B)/5_route.odb
 finish: $(B)/6_final.odb
 views: $(B)/views/$(LEVEL).lef
 eco: $(B)/7_eco.odb
+gds: $(B)/7_eco_gds.def
 
 # CI
 # The tile through global placement, held to its constraints, macros and supplies.

@@ -37,7 +37,7 @@ signoff-dbf_tile:
 
 signoff-dbf_top: LEVEL_NAME := dbf_top
 signoff-dbf_top: signoff-dbf_tile
-	$(MAKE) LEVEL=dbf_top eco
+	$(MAKE) LEVEL=dbf_top eco gds
 	$(signoff_level)
 	$(call own_check,flat_timing,openroad -no_init -exit scripts/flat_timing.tcl | tee /dev/stderr | ! grep -q FAIL)
 	@{ grep -q "^signoff: SIGNOFF PASS" $(VERDICTS)/dbf_top.txt && ! grep -q FAIL $(VERDICTS)/dbf_top.txt \

@@ -82,6 +82,14 @@ proc slow_down_paths {margin setup_spare} {
 # The clock tree's procedures: leaves, drivers and delay buffers.
 source flow/$level/clock.tcl
 
+# PORT BUDGETS
+# The core ports' delays count from the register nearest the clock's mean
+# arrival, chosen when the SDC is read. The stage reads it before the SPEF,
+# so the choice fell on arrivals without wires: on run top-6's ECO database
+# rst_n to u_uplane_feeder.stash_bits[1] read -0.8 ps so and -15.4 ps with the
+# SDC read after the SPEF, as sign-off reads it. The SDC is read again here.
+read_constraints
+
 # LEAF CLOCK SLEW
 # The tree builder left one leaf of a gated tree 35 um west of its 13 registers
 # (g_layer[5].next_stored), and their clock pins reached 65.5 ps of slew at TT
@@ -220,9 +228,13 @@ write_spef $build/7_eco_routed.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/7_eco_routed.spef
 }
+read_constraints
 report_worst_slack -max
 report_worst_slack -min
-speed_up_paths 4 10 4
+# Sign-off reads one corner a session. With both loaded here the same database
+# read setup 3.8 ps better at SS (run top-6, -11.5 against -15.4 ps), so the
+# swaps keep a margin of 12 ps.
+speed_up_paths 12 10 6
 slow_down_paths 4 30
 report_worst_slack -max
 report_worst_slack -min
