@@ -278,6 +278,16 @@ leaves' mean arrivals, and everything is brought to it:
 - the SRAM clock pins are delayed to 60 ps ahead of the target where they are
   earlier still.
 
+Once routed, the tile flip-flops came after the top's rather than 25 ps ahead
+(run top-5), and the spread over all flip-flops, tile flip-flops included,
+read 111.5 ps. From run top-6 on, the top's ECO stage finishes the balance on
+the extracted database: it measures the tile's own register range on the
+tile's routed database, and each top leaf whose earliest register lies more
+than 92 ps (the 100 ps limit less 8 ps) ahead of the latest tile register gets
+delay buffers at its input, about 18 ps each. The same stage moves a leaf
+buffer that sits far from its registers to their middle when a clock pin
+reads over 55 ps of slew at SS.
+
 Floorplan
 ---------
 

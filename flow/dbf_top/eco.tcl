@@ -221,10 +221,22 @@ recover_slvt 0.22 15
 # wires. The SPEF is read back because the session times only what it reads,
 # and the flow's extraction gave the same setup slack as sign-off's on run
 # top-5. Swaps keep the footprint, so no wire changes after the extraction.
+# The extraction runs in a session of its own on a copy of the routed block:
+# extract_parasitics orders every wire again and drops the router's patches,
+# and a database saved after it had 15,935 M2 min-area and 1,763 M3 corner
+# spacing misses at sign-off (run top-6).
 detailed_placement {*}$legalize_args
 reroute_all 7_eco
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/7_eco_routed.spef
+write_db $build/7_eco_routed.odb
+set script [open $build/7_eco_routed_extract.tcl w]
+puts $script [join [list \
+  "source flow/common.tcl" \
+  "read_db $build/7_eco_routed.odb" \
+  "extract_parasitics -ext_model_file $kit/rcx_patterns.rules" \
+  "write_spef $build/7_eco_routed.spef"] \n]
+close $script
+exec env LEVEL=$level BUILD_DIR=$build NUM_CORES=$::env(NUM_CORES) openroad -no_init -no_splash -exit \
+  -threads $::env(NUM_CORES) $build/7_eco_routed_extract.tcl > $build/logs/7_eco_routed_extract.log 2>@1
 foreach corner {slow fast} {
   read_spef -corner $corner $build/7_eco_routed.spef
 }
