@@ -129,3 +129,13 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0
      - 34,770 cells, 12.0% of the free area
      - :doc:`top-5`
+   * - top-6
+     - ``dbf_top``
+     - ECO database by make, full ``signoff``
+     - 3.6 (signoff)
+     - 0 (signoff)
+     - 1.9 (signoff, FF)
+     - 0
+     - 0
+     - 34,589 cells, 12.0% of the free area
+     - :doc:`top-6`
