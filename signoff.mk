@@ -2,43 +2,56 @@
 # Both levels from the committed files to GDS, ECO included, then the signoff
 # command and the own checks at each level. A level's verdict is PASS only when
 # signoff says SIGNOFF PASS and every own check passes. Runs for hours.
+#
+# Each check is a target of its own, so that `make -j4 signoff` runs the tile's
+# checks while the top is built, and the top's checks side by side. The stages
+# themselves are built one at a time (-j1): their thread count is NUM_CORES.
 VERDICTS := $(BUILD)/verdicts
+OWN_CHECKS := floorplan vt_share clock scan_shift reset_xcheck
+dbf_tile_CHECKS := signoff $(OWN_CHECKS)
+dbf_top_CHECKS := signoff $(OWN_CHECKS) flat_timing
 
-.PHONY: signoff signoff-dbf_tile signoff-dbf_top
+# The command of each check, by level. A check that cannot run fails.
+check_signoff = signoff run signoff/$(1).toml
+check_floorplan = LEVEL=$(1) CHECK_DB=$(BUILD)/$(1)/7_eco.odb openroad -no_init -exit scripts/check_floorplan.tcl \
+  | tee /dev/stderr | ! grep -q FAIL
+check_vt_share = LEVEL=$(1) openroad -no_init -exit scripts/check_vt_share.tcl | tee /dev/stderr | ! grep -q FAIL
+check_clock = LEVEL=$(1) CHECK_DB=$(BUILD)/$(1)/7_eco.odb openroad -no_init -exit scripts/check_clock.tcl \
+  | tee /dev/stderr | ! grep -q FAIL
+check_scan_shift = python3 scripts/scan_shift.py $(1)
+check_reset_xcheck = python3 scripts/reset_xcheck.py designs/$(1).json
+check_flat_timing = openroad -no_init -exit scripts/flat_timing.tcl | tee /dev/stderr | ! grep -q FAIL
+
+.PHONY: signoff signoff-dbf_tile signoff-dbf_top build-dbf_tile build-dbf_top
 signoff: signoff-dbf_tile signoff-dbf_top
 	@cat $(VERDICTS)/dbf_tile.txt $(VERDICTS)/dbf_top.txt
-	@! grep -q "^level .*: \(FAIL\|OPEN\)" $(VERDICTS)/dbf_tile.txt $(VERDICTS)/dbf_top.txt
+	@! grep -q "^level .*: OPEN" $(VERDICTS)/dbf_tile.txt $(VERDICTS)/dbf_top.txt
 
-# One command and its outcome a line. A check that cannot run fails.
-define own_check
-	@{ $(2) ; } > $(VERDICTS)/$(LEVEL_NAME)_$(1).log 2>&1 \
-	  && echo "$(1): pass" >> $(VERDICTS)/$(LEVEL_NAME).txt \
-	  || echo "$(1): FAIL, see $(VERDICTS)/$(LEVEL_NAME)_$(1).log" >> $(VERDICTS)/$(LEVEL_NAME).txt
+build-dbf_tile:
+	$(MAKE) -j1 LEVEL=dbf_tile views
+build-dbf_top: build-dbf_tile
+	$(MAKE) -j1 LEVEL=dbf_top eco gds
+
+# The top's signoff reads the tile's run (levels), and flat timing reads both
+# levels' sign-off layouts and parasitics.
+check-dbf_top-signoff: check-dbf_tile-signoff
+check-dbf_top-flat_timing: check-dbf_top-signoff check-dbf_tile-signoff
+
+# One check: its log and a one-line outcome in VERDICTS/LEVEL/. The signoff
+# line carries the command's own last line (SIGNOFF PASS, OPEN or FAIL).
+define level_checks
+check-$(1)-%: build-$(1)
+	@mkdir -p $(VERDICTS)/$(1)
+	@rm -f $(VERDICTS)/$(1)/$$*.txt
+	@if { $$(call check_$$*,$(1)) ; } > $(VERDICTS)/$(1)/$$*.log 2>&1; then outcome=pass; \
+	  else outcome="FAIL, see $(VERDICTS)/$(1)/$$*.log"; fi; \
+	  if [ "$$*" = signoff ]; then outcome=$$$$(tail -1 $(VERDICTS)/$(1)/$$*.log); fi; \
+	  echo "$$*: $$$$outcome" | tee $(VERDICTS)/$(1)/$$*.txt
+
+signoff-$(1): $(addprefix check-$(1)-,$($(1)_CHECKS))
+	@cat $(addprefix $(VERDICTS)/$(1)/,$(addsuffix .txt,$($(1)_CHECKS))) > $(VERDICTS)/$(1).txt
+	@{ grep -q "^signoff: SIGNOFF PASS" $(VERDICTS)/$(1).txt && ! grep -q ": FAIL" $(VERDICTS)/$(1).txt \
+	  && echo "level $(1): PASS" || echo "level $(1): OPEN"; } | tee -a $(VERDICTS)/$(1).txt
 endef
-
-define signoff_level
-	@mkdir -p $(VERDICTS)
-	@rm -f $(VERDICTS)/$(LEVEL_NAME).txt
-	signoff run signoff/$(LEVEL_NAME).toml > $(VERDICTS)/$(LEVEL_NAME)_signoff.log 2>&1 || true
-	@echo "signoff: $$(tail -1 $(VERDICTS)/$(LEVEL_NAME)_signoff.log)" >> $(VERDICTS)/$(LEVEL_NAME).txt
-	$(call own_check,floorplan,LEVEL=$(LEVEL_NAME) CHECK_DB=$(BUILD)/$(LEVEL_NAME)/7_eco.odb openroad -no_init -exit scripts/check_floorplan.tcl | tee /dev/stderr | ! grep -q FAIL)
-	$(call own_check,vt_share,LEVEL=$(LEVEL_NAME) openroad -no_init -exit scripts/check_vt_share.tcl | tee /dev/stderr | ! grep -q FAIL)
-	$(call own_check,clock,LEVEL=$(LEVEL_NAME) CHECK_DB=$(BUILD)/$(LEVEL_NAME)/7_eco.odb openroad -no_init -exit scripts/check_clock.tcl | tee /dev/stderr | ! grep -q FAIL)
-	$(call own_check,scan_shift,python3 scripts/scan_shift.py $(LEVEL_NAME))
-	$(call own_check,reset_xcheck,python3 scripts/reset_xcheck.py designs/$(LEVEL_NAME).json)
-endef
-
-signoff-dbf_tile: LEVEL_NAME := dbf_tile
-signoff-dbf_tile:
-	$(MAKE) LEVEL=dbf_tile views
-	$(signoff_level)
-	@{ grep -q "^signoff: SIGNOFF PASS" $(VERDICTS)/dbf_tile.txt && ! grep -q FAIL $(VERDICTS)/dbf_tile.txt \
-	  && echo "level dbf_tile: PASS" || echo "level dbf_tile: OPEN"; } | tee -a $(VERDICTS)/dbf_tile.txt
-
-signoff-dbf_top: LEVEL_NAME := dbf_top
-signoff-dbf_top: signoff-dbf_tile
-	$(MAKE) LEVEL=dbf_top eco gds
-	$(signoff_level)
-	$(call own_check,flat_timing,openroad -no_init -exit scripts/flat_timing.tcl | tee /dev/stderr | ! grep -q FAIL)
-	@{ grep -q "^signoff: SIGNOFF PASS" $(VERDICTS)/dbf_top.txt && ! grep -q FAIL $(VERDICTS)/dbf_top.txt \
-	  && echo "level dbf_top: PASS" || echo "level dbf_top: OPEN"; } | tee -a $(VERDICTS)/dbf_top.txt
+$(eval $(call level_checks,dbf_tile))
+$(eval $(call level_checks,dbf_top))

@@ -87,7 +87,7 @@ Make `build/` a link to a folder outside the checkout (for example under
     make handoff                   # copy the tile's LEF, Liberty and pin order into views/
     make top                       # top to its ECO database and GDS
     make dbf_tile-place            # one level up to one stage
-    make signoff                   # both levels from scratch, signoff and the own checks
+    make -j4 signoff               # both levels from scratch, signoff and the own checks
 
 Stages rerun when the content of their inputs changes. Each stage writes its
 database to `build/LEVEL/` with its logs and reports. The last stage of each
@@ -102,7 +102,9 @@ are folded (`flow/stages/gds.tcl`). `7_eco.odb` and `7_eco.gds` are what `signof
 `signoff run signoff/dbf_tile.toml` and the own checks on it, then does the
 same for the top, with flat timing added, and prints one verdict per level in
 `build/verdicts/`. A level passes only on SIGNOFF PASS with every own check
-passing.
+passing. Each check is a make target of its own: with `-j4` the tile's checks
+run while the top is built, and the top's checks run side by side. The stages
+are still built one at a time.
 
 `make ci` runs the model's tests, checks that the vectors are current, runs
 `signoff` with `lock,design,bench,coverage,mutants` at both levels, takes the
