@@ -84,7 +84,7 @@ finish_INPUTS = $(B)/5_route.odb flow/stages/finish.tcl flow/stages/extract.tcl 
   $(if $(filter dbf_top,$(LEVEL)),$(BUILD)/dbf_tile/7_eco.gds)
 eco_INPUTS = $(B)/6_final.odb flow/stages/eco.tcl flow/$(LEVEL)/eco.tcl flow/stages/extract.tcl \
   $(if $(filter dbf_top,$(LEVEL)),flow/dbf_top/clock.tcl scripts/check_clock.tcl $(BUILD)/dbf_tile/7_eco.odb)
-views_INPUTS = $(B)/7_eco.odb flow/stages/views.tcl
+views_INPUTS = $(B)/7_eco.odb flow/stages/views.tcl scripts/view_tables.py
 # The top's GDS is streamed again from its DEF with short end segments folded.
 # The eco stamp is an input, so that a new ECO always gets a new GDS.
 gds_INPUTS = $(STAMPS)/eco.hash $(B)/7_eco.def flow/stages/gds.tcl scripts/def_short_ends.py scripts/flow_gds.py \

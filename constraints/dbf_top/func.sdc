@@ -14,6 +14,17 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
+# The tile's view has one table an arc, taken from the late path. Its early
+# clock-to-output is 0.931 of the late one at SS and 0.943 at FF (medians over
+# outputs, loads and clock slews; the tile's clock tree is faster on its early
+# path by the cells' capacitance ranges), as scripts/view_tables.py prints when
+# the view is written. 0.88 is 0.95 times 0.926, a little below both, so that the
+# early side never reads later than the tile. A flat netlist has no such cell.
+set tile_views [get_lib_cells -quiet */dbf_tile]
+if {[llength $tile_views]} {
+  set_timing_derate -early -cell_delay 0.88 $tile_views
+}
+
 # TEST MODE
 # Scan enable is held low in the functional mode. The flow leaves it free, so that
 # shift paths get hold repair alongside the functional ones.

@@ -1,6 +1,12 @@
 # One corner a session, because with several loaded every view gets the slow
 # corner's clock-to-output. The SDC is read without its driving cells, which the
 # model would otherwise count into every arc.
+#
+# write_timing_model gives the view its pins, buses and clock tree paths. Its
+# setup and hold constraints are scalars taken at no input slew and without the
+# SDC's derates, and its clock-to-output ignores the clock's slew. The port
+# tables at the end of this script measure them again, and
+# scripts/view_tables.py writes them into the view.
 source flow/common.tcl
 set corner $::env(CORNER)
 set suffix [dict get {slow ss typical tt fast ff} $corner]
@@ -11,7 +17,7 @@ read_spef $build/7_eco.spef
 set_propagated_clock [all_clocks]
 
 file mkdir $build/views
-write_timing_model -library_name ${level}_$suffix -cell_name $level $build/views/${level}_$suffix.lib
+write_timing_model -library_name ${level}_$suffix -cell_name $level $build/views/${level}_$suffix.model.lib
 report_clock_tree views_$suffix [list $corner]
 
 # Abstract, netlist and pin order are written once, in the slow session.
@@ -54,3 +60,79 @@ if {$corner eq "slow"} {
   }
   close $out
 }
+
+# PORT TABLES
+# Every data input is given an input delay of 0 against the clock port, every
+# output an output delay of 0, and the clock no uncertainty, so that each port's
+# slack gives its constraint or its clock-to-output. Checks are measured with the
+# SDC's derates, as the tile sees them inside the top, over data slew and clock
+# slew. Clock-to-output is measured without derates, since the top derates the
+# view's arcs itself, over clock slew and load. A reduced parasitic network keeps
+# the load that it was reduced with, so the parasitics are read again after each
+# new load.
+set clock_slews {10 40 80}
+set data_slews {5 20 40 80 160 250}
+set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+
+proc port_value {port property} {
+  set value [get_property $port $property]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return NA
+  }
+  return [format %.4f $value]
+}
+
+set clock_port [get_ports clk]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ne "clk"} {
+    lappend data_inputs $port
+  }
+}
+set outputs [all_outputs]
+unset_clock_uncertainty -setup -hold [get_clocks clk]
+unset_input_delay $data_inputs
+set_input_delay 0 -clock clk $data_inputs
+unset_output_delay $outputs
+set_output_delay 0 -clock clk $outputs
+
+set out [open $build/views/${level}_$suffix.ports w]
+puts $out "# Port timing of $level at $corner, written by flow/stages/views.tcl."
+puts $out "period [get_property [get_clocks clk] period]"
+puts $out "clock_slews $clock_slews"
+puts $out "data_slews $data_slews"
+puts $out "loads $loads"
+# in PORT CLOCK_SLEW DATA_SLEW slack: max rise, max fall, min rise, min fall
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew $clock_port
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew $data_inputs
+    foreach port $data_inputs {
+      puts $out [join [list in [get_full_name $port] $clock_slew $data_slew \
+        [port_value $port slack_max_rise] [port_value $port slack_max_fall] \
+        [port_value $port slack_min_rise] [port_value $port slack_min_fall]]]
+    }
+  }
+}
+# out PORT CLOCK_SLEW LOAD slack: max rise, max fall, min rise, min fall;
+# slew: max rise, max fall, min rise, min fall
+unset_timing_derate
+set_input_transition 20 $data_inputs
+foreach load $loads {
+  set_load $load $outputs
+  read_spef $build/7_eco.spef
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_port
+    foreach port $outputs {
+      puts $out [join [list out [get_full_name $port] $clock_slew $load \
+        [port_value $port slack_max_rise] [port_value $port slack_max_fall] \
+        [port_value $port slack_min_rise] [port_value $port slack_min_fall] \
+        [port_value $port slew_max_rise] [port_value $port slew_max_fall] \
+        [port_value $port slew_min_rise] [port_value $port slew_min_fall]]]
+    }
+  }
+}
+close $out
+
+exec python3 scripts/view_tables.py $build/views/${level}_$suffix.model.lib $build/views/${level}_$suffix.ports \
+  $build/views/${level}_$suffix.lib >@ stdout 2>@ stderr

@@ -10,3 +10,25 @@ fresh build (`[[rebuilt]]` in `signoff/dbf_top.toml`).
 | `dbf_tile.lef` | abstract |
 | `dbf_tile_ss.lib`, `dbf_tile_tt.lib`, `dbf_tile_ff.lib` | timing models at SS, TT and FF, one corner a session |
 | `dbf_tile_pins.txt` | pin order: edge, name, layer and location |
+
+## How the timing models are made
+
+`write_timing_model` gives each model its pins, buses, pin capacitances and
+clock tree paths. Its setup and hold constraints would be scalars taken at no
+input slew and without the SDC's derates, and its clock-to-output would ignore
+the clock's slew. `flow/stages/views.tcl` therefore measures every port again in
+the same session, with an input or output delay of 0 against the clock port:
+
+- each input's setup and hold constraint, rise and fall, with the SDC's 5%
+  derates, over data slew (5 to 250 ps) and clock slew (10 to 80 ps);
+- each output's clock-to-output delay and slew, without derates (the top
+  derates the arc itself), over clock slew and load (1.44 to 92.16 fF). The
+  parasitics are read again after each new load, because a reduced network
+  keeps the load that it was reduced with.
+
+`scripts/view_tables.py` writes these tables into the model. An output pin's
+capacitance is set to 0, since its internal wire is inside the measured arc.
+A Liberty arc has one table for early and late paths, and the tables hold the
+late path. The early clock-to-output is 0.931 (SS), 0.938 (TT) and 0.943 (FF)
+of the late one, medians that the script prints. The top's SDC therefore
+derates the tile cell's arcs early by 0.88, which is 0.95 times 0.926.
