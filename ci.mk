@@ -10,7 +10,7 @@ ci: ci-model ci-tile-function ci-top-function ci-tile-early ci-top-early ci-floo
 	@echo "ci: $(words $^) passed, 0 failed"
 
 ci-model:
-	python3 -m pytest -q model
+	python3 -m pytest -q model tests
 	python3 tests/cases/generate.py --check
 
 ci-tile-function:

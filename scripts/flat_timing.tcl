@@ -36,13 +36,18 @@ proc cell_libs {code} {
   return $libs
 }
 
-# Worst slack over a list of pins, or INF where no path reaches them.
-proc worst {pins property} {
+# Worst slack over the paths through a list of pins, or INF where no path
+# reaches them. The paths are searched one pin at a time: the pins' own slack
+# property read up to 17 ps better than the worst path through them in the flat
+# view (u_tile_4/psum_in[0], run top-6), where the tile's clocks pass clock gates.
+proc worst {pins delay} {
   set worst INF
   foreach pin $pins {
-    set slack [get_property $pin $property]
-    if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "INF" || $slack < $worst)} {
-      set worst $slack
+    foreach path [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "INF" || $slack < $worst)} {
+        set worst $slack
+      }
     }
   }
   return $worst
@@ -78,8 +83,14 @@ if {[info exists ::env(FLAT_VIEW)]} {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 
+  # A run may take some of the tiles (FLAT_TILES, their indices).
+  set timed 0
   foreach tile $tiles {
     set instance [get_full_name $tile]
+    if {[info exists ::env(FLAT_TILES)] && [lsearch -exact $::env(FLAT_TILES) [string map {u_tile_ ""} $instance]] < 0} {
+      continue
+    }
+    incr timed
     foreach pin [get_pins $instance/*] {
       set name [get_full_name $pin]
       if {[lindex [split $name /] end] in {clk VDD VSS}} {
@@ -101,10 +112,10 @@ if {[info exists ::env(FLAT_VIEW)]} {
         }
         $connected finish
       }
-      puts "port $name $direction [worst $targets slack_max] [worst $targets slack_min]"
+      puts "port $name $direction [worst $targets max] [worst $targets min]"
     }
   }
-  puts "tiles [llength $tiles]"
+  puts "tiles $timed of [llength $tiles]"
   exit 0
 }
 
@@ -128,36 +139,70 @@ if {[llength $missing]} {
 }
 
 # RUNS
-# Each view and corner is a session of its own. The flat view has the tile's
-# netlist, which would otherwise win over its Liberty cell at the link.
-set slack {}
-foreach view {flat liberty} {
-  foreach corner [dict keys $corners] {
-    set ::env(FLAT_VIEW) $view
-    set ::env(FLAT_CORNER) $corner
-    set started [clock seconds]
-    set status [catch {exec timeout $run_limit sta -no_init -no_splash -exit $script 2>@1} log]
-    if {$status || ![regexp -line "^tiles $tile_count\$" $log]} {
-      puts [join [lrange [split $log \n] end-20 end] \n]
-      fail "the $view run at $corner did not finish"
-    }
-
-    # Parasitics that name no object are lost without an error.
-    set lost [regexp -all -line {\.spef line \d+, .* not found} $log]
-    if {$lost} {
-      fail "$lost parasitic entries of the $view run at $corner name no object"
-    }
-    set ports 0
-    foreach {line name direction setup hold} [regexp -all -inline -line {^port (\S+) (input|output) (\S+) (\S+)$} $log] {
-      dict set slack $view $corner $name [list $direction $setup $hold]
-      incr ports
-    }
-    puts "flat_timing: $view view at $corner, $ports tile ports in [expr {[clock seconds] - $started}] s"
-    if {$ports == 0} {
-      fail "the $view run at $corner timed no tile port"
-    }
+# Each view and corner is a session of its own, and they run side by side,
+# each into a log of its own. The flat view has the tile's netlist, which would
+# otherwise win over its Liberty cell at the link.
+set log_dir build/flat_timing
+if {[info exists ::env(FLAT_LOG_DIR)]} {
+  set log_dir $::env(FLAT_LOG_DIR)
+}
+file delete -force $log_dir
+file mkdir $log_dir
+# The flat runs take two tiles each, because each path search there is slow.
+set runs {}
+foreach corner [dict keys $corners] {
+  foreach tiles {{0 1} {2 3} {4 5} {6 7}} {
+    lappend runs [list flat $corner $tiles]
+  }
+  lappend runs [list liberty $corner {0 1 2 3 4 5 6 7}]
+}
+set started [clock seconds]
+foreach run $runs {
+  lassign $run view corner tiles
+  set ::env(FLAT_VIEW) $view
+  set ::env(FLAT_CORNER) $corner
+  set ::env(FLAT_TILES) $tiles
+  set log [file join $log_dir ${view}_${corner}_[join $tiles ""].log]
+  exec sh -c {timeout "$1" sta -no_init -no_splash -exit "$2" > "$3" 2>&1; echo $? > "$3.status"} \
+    sh $run_limit $script $log &
+}
+foreach run $runs {
+  lassign $run view corner tiles
+  set log [file join $log_dir ${view}_${corner}_[join $tiles ""].log]
+  while {![file exists $log.status] || [file size $log.status] == 0} {
+    after 5000
   }
 }
+
+set slack {}
+foreach run $runs {
+  lassign $run view corner tiles
+  set log_file [file join $log_dir ${view}_${corner}_[join $tiles ""].log]
+  set status [string trim [read [set channel [open $log_file.status]]]]
+  close $channel
+  set log [read [set channel [open $log_file]]]
+  close $channel
+  if {$status ne "0" || ![regexp -line "^tiles [llength $tiles] of $tile_count\$" $log]} {
+    puts [join [lrange [split $log \n] end-20 end] \n]
+    fail "the $view run at $corner on tiles $tiles did not finish (status $status, $log_file)"
+  }
+
+  # Parasitics that name no object are lost without an error.
+  set lost [regexp -all -line {\.spef line \d+, .* not found} $log]
+  if {$lost} {
+    fail "$lost parasitic entries of the $view run at $corner name no object"
+  }
+  set ports 0
+  foreach {line name direction setup hold} [regexp -all -inline -line {^port (\S+) (input|output) (\S+) (\S+)$} $log] {
+    dict set slack $view $corner $name [list $direction $setup $hold]
+    incr ports
+  }
+  puts "flat_timing: $view view at $corner, tiles $tiles, $ports tile ports"
+  if {$ports == 0} {
+    fail "the $view run at $corner on tiles $tiles timed no tile port"
+  }
+}
+puts "flat_timing: [llength $runs] runs in [expr {[clock seconds] - $started}] s"
 
 # GROUPS
 proc port_group {name direction} {

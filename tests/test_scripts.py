@@ -1,0 +1,98 @@
+"""Tests of the flow's own text tools on hand-written cases (tests/cases/)."""
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+
+
+def run(script, *args):
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / script), *map(str, args)],
+                          capture_output=True, text=True)
+
+
+# DEF SHORT ENDS
+
+def test_def_short_ends_folds_draws_and_keeps(tmp_path):
+    out = tmp_path / "out.def"
+    result = run("def_short_ends.py", CASES / "def_short_ends" / "short_ends.def", out)
+    assert result.returncode == 0, result.stderr
+    assert "1 short end segments folded, 1 one-segment wires drawn as rectangles, 1 end segments" in result.stdout
+    text = out.read_text()
+    # A short unextended end is left out; the segment before it keeps its extension.
+    assert "+ ROUTED M2 ( 1000 1000 ) ( 2000 * ) ;" in text
+    # A wire of one short segment is the rectangle it covers: the start extended
+    # by half the M3 width, the end not at all.
+    assert "+ ROUTED M3 ( 3000 3000 ) RECT ( -9 -9 9 5 ) ;" in text
+    # A long end segment and an extended one stay as they were.
+    assert "( 6000 * ) ( 5950 * 0 ) ;" in text
+    assert "( 8000 * ) ( 7998 * ) ;" in text
+
+
+def test_def_short_ends_fails_without_nets(tmp_path):
+    source = tmp_path / "no_nets.def"
+    source.write_text("VERSION 5.8 ;\nDESIGN case ;\nEND DESIGN\n")
+    result = run("def_short_ends.py", source, tmp_path / "out.def")
+    assert result.returncode != 0
+    assert "no NETS section" in result.stdout
+
+
+# VIEW TABLES
+
+def values_of(text, pin, group):
+    """The rows of one table of one pin, as lists of floats."""
+    body = re.search(r'pin\("%s"\) \{(.*?)\n    \}\n' % re.escape(pin), text, re.S).group(1)
+    rows = re.search(r"%s\(\w+\) \{\s*values\((.*?)\);" % group, body, re.S).group(1)
+    return [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', rows)]
+
+
+def test_view_tables_writes_measured_tables(tmp_path):
+    out = tmp_path / "blk_ss.lib"
+    case = CASES / "view_tables"
+    result = run("view_tables.py", case / "model.lib", case / "ports.txt", out)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "1 inputs with check tables, 1 outputs" in result.stdout
+    text = out.read_text()
+    assert "variable_1 : constrained_pin_transition;" in text
+    assert "variable_1 : input_net_transition;" in text
+    # Setup: the period less the setup slack; rows are data slews, columns clock slews.
+    body = text[text.index('pin("d")'):text.index('pin("q")')]
+    setup = body[body.index("setup_rising"):]
+    hold = body[body.index("hold_rising"):body.index("setup_rising")]
+    assert re.findall(r'"([^"]*)"', setup.split("fall_constraint")[0]) == ["40.0000, 38.0000", "60.0000, 58.0000"]
+    assert re.findall(r'"([^"]*)"', setup.split("fall_constraint")[1]) == ["50.0000, 48.0000", "70.0000, 68.0000"]
+    # Hold: the hold slack negated.
+    assert re.findall(r'"([^"]*)"', hold.split("fall_constraint")[0]) == ["3.0000, 5.0000", "1.0000, 3.0000"]
+    # Clock to output: the late arrival; rows are clock slews, columns loads.
+    assert values_of(text, "q", "cell_rise") == [[120.0, 140.0], [130.0, 150.0]]
+    assert values_of(text, "q", "cell_fall") == [[115.0, 135.0], [125.0, 145.0]]
+    assert values_of(text, "q", "rise_transition") == [[20.0, 40.0], [21.0, 41.0]]
+    # The output's internal wire is inside the arc, so the pin loads nothing.
+    q = text[text.index('pin("q")'):]
+    assert "capacitance : 0.0000;" in q.split("timing()")[0]
+    # The supply pin is kept as it was.
+    assert 'pin("VDD")' in text
+
+
+def bad_ports(tmp_path, edit):
+    lines = (CASES / "view_tables" / "ports.txt").read_text().splitlines()
+    path = tmp_path / "ports.txt"
+    path.write_text("\n".join(edit(lines)) + "\n")
+    return path
+
+
+def test_view_tables_fails_on_bad_input(tmp_path):
+    case = CASES / "view_tables"
+    cases = {
+        "does not parse": lambda lines: lines + ["in d 10"],
+        "has no point": lambda lines: [line for line in lines if not line.startswith("in d 50 100")],
+        "was not measured": lambda lines: [line for line in lines if not line.startswith("out q")],
+        "no path": lambda lines: [line.replace("out q 50 4 850", "out q 50 4 NA") for line in lines],
+        "has no period": lambda lines: [line for line in lines if not line.startswith("period")],
+    }
+    for message, edit in cases.items():
+        result = run("view_tables.py", case / "model.lib", bad_ports(tmp_path, edit), tmp_path / "out.lib")
+        assert result.returncode != 0, message
+        assert "view_tables: FAIL" in result.stdout + result.stderr and message in result.stdout + result.stderr, message
