@@ -11,16 +11,15 @@ OWN_CHECKS := floorplan vt_share clock scan_shift reset_xcheck
 dbf_tile_CHECKS := signoff $(OWN_CHECKS)
 dbf_top_CHECKS := signoff $(OWN_CHECKS) flat_timing
 
-# The command of each check, by level. A check that cannot run fails.
+# The command of each check, by level. A check passes when its command exits
+# with 0 and its log has no FAIL; one that cannot run fails.
 check_signoff = signoff run signoff/$(1).toml
-check_floorplan = LEVEL=$(1) CHECK_DB=$(BUILD)/$(1)/7_eco.odb openroad -no_init -exit scripts/check_floorplan.tcl \
-  | tee /dev/stderr | ! grep -q FAIL
-check_vt_share = LEVEL=$(1) openroad -no_init -exit scripts/check_vt_share.tcl | tee /dev/stderr | ! grep -q FAIL
-check_clock = LEVEL=$(1) CHECK_DB=$(BUILD)/$(1)/7_eco.odb openroad -no_init -exit scripts/check_clock.tcl \
-  | tee /dev/stderr | ! grep -q FAIL
+check_floorplan = LEVEL=$(1) CHECK_DB=$(BUILD)/$(1)/7_eco.odb openroad -no_init -exit scripts/check_floorplan.tcl
+check_vt_share = LEVEL=$(1) openroad -no_init -exit scripts/check_vt_share.tcl
+check_clock = LEVEL=$(1) CHECK_DB=$(BUILD)/$(1)/7_eco.odb openroad -no_init -exit scripts/check_clock.tcl
 check_scan_shift = python3 scripts/scan_shift.py $(1)
 check_reset_xcheck = python3 scripts/reset_xcheck.py designs/$(1).json
-check_flat_timing = openroad -no_init -exit scripts/flat_timing.tcl | tee /dev/stderr | ! grep -q FAIL
+check_flat_timing = openroad -no_init -exit scripts/flat_timing.tcl
 
 .PHONY: signoff signoff-dbf_tile signoff-dbf_top build-dbf_tile build-dbf_top
 signoff: signoff-dbf_tile signoff-dbf_top
@@ -43,7 +42,8 @@ define level_checks
 check-$(1)-%: build-$(1)
 	@mkdir -p $(VERDICTS)/$(1)
 	@rm -f $(VERDICTS)/$(1)/$$*.txt
-	@if { $$(call check_$$*,$(1)) ; } > $(VERDICTS)/$(1)/$$*.log 2>&1; then outcome=pass; \
+	@if { $$(call check_$$*,$(1)) ; } > $(VERDICTS)/$(1)/$$*.log 2>&1 && ! grep -q FAIL $(VERDICTS)/$(1)/$$*.log; \
+	  then outcome=pass; \
 	  else outcome="FAIL, see $(VERDICTS)/$(1)/$$*.log"; fi; \
 	  if [ "$$*" = signoff ]; then outcome=$$$$(tail -1 $(VERDICTS)/$(1)/$$*.log); fi; \
 	  echo "$$*: $$$$outcome" | tee $(VERDICTS)/$(1)/$$*.txt

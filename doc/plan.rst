@@ -242,6 +242,19 @@ The cascade leaves only 35% of the period inside the tile at each end, so the
 ``psum`` pins are placed at exactly the same height on both edges and the
 psum port registers sit next to them.
 
+The top is timed against the tile's Liberty view, so the view must give the
+same slack as flat timing. The views that ``write_timing_model`` writes did not.
+Their setup and hold constraints were scalars taken at no input slew and
+without the 5% derates. Their clock-to-output ignored the clock's slew. Up to
+run top-6 the top therefore read its paths into the tiles up to 58.8 ps better
+than flat timing. From commit ``eb90dd0`` on, the views stage measures each port
+again in the tile's own session. Setup and hold become tables over data slew
+and clock slew, with the derates. Clock-to-output becomes tables over clock
+slew and load, from the late path. The top's SDC derates the tile cell's early
+arcs by 0.88 to cover the early path. On run top-6's layout, every tile port
+path of the view then lies within 7.3 ps of flat timing (the tile views'
+README gives the method).
+
 Clock insertion is at most 350 ps in the tile and at most 595 ps from the top's
 clock pin to any flip-flop, tile flip-flops included. We plan 300 ps in the
 tile, which leaves about 295 ps for the top tree to reach the tile clock pins
