@@ -13,7 +13,8 @@ dbf_top_CHECKS := signoff $(OWN_CHECKS) flat_timing
 
 # The command of each check, by level. A check passes when its command exits
 # with 0 and its log has no FAIL; one that cannot run fails.
-check_signoff = signoff run signoff/$(1).toml
+# SIGNOFF_ARGS passes options to signoff, such as --record.
+check_signoff = signoff run signoff/$(1).toml $(SIGNOFF_ARGS)
 check_floorplan = LEVEL=$(1) CHECK_DB=$(BUILD)/$(1)/7_eco.odb openroad -no_init -exit scripts/check_floorplan.tcl
 check_vt_share = LEVEL=$(1) openroad -no_init -exit scripts/check_vt_share.tcl
 check_clock = LEVEL=$(1) CHECK_DB=$(BUILD)/$(1)/7_eco.odb openroad -no_init -exit scripts/check_clock.tcl

@@ -139,3 +139,13 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0
      - 34,589 cells, 12.0% of the free area
      - :doc:`top-6`
+   * - tile-5
+     - ``dbf_tile``
+     - ECO database by ``make -j4 signoff`` from an empty folder, views with port tables, full ``signoff``
+     - 28.9 (signoff)
+     - 0
+     - 10.0 (signoff, FF)
+     - 0
+     - 0
+     - 3,030 um², 59.6%
+     - :doc:`tile-5`
