@@ -37,8 +37,9 @@ build-dbf_top: build-dbf_tile
 check-dbf_top-signoff: check-dbf_tile-signoff
 check-dbf_top-flat_timing: check-dbf_top-signoff check-dbf_tile-signoff
 
-# One check: its log and a one-line outcome in VERDICTS/LEVEL/. The signoff
-# line carries the command's own last line (SIGNOFF PASS, OPEN or FAIL).
+# One check: its log and a one-line outcome in VERDICTS/LEVEL/: pass, OPEN
+# where the check reports a miss that signoff/pending lists, or FAIL. The
+# signoff line carries the command's own last line (SIGNOFF PASS, OPEN or FAIL).
 define level_checks
 check-$(1)-%: build-$(1)
 	@mkdir -p $(VERDICTS)/$(1)
@@ -46,12 +47,14 @@ check-$(1)-%: build-$(1)
 	@if { $$(call check_$$*,$(1)) ; } > $(VERDICTS)/$(1)/$$*.log 2>&1 && ! grep -q FAIL $(VERDICTS)/$(1)/$$*.log; \
 	  then outcome=pass; \
 	  else outcome="FAIL, see $(VERDICTS)/$(1)/$$*.log"; fi; \
+	  if [ "$$$$outcome" = pass ] && grep -q "OPEN" $(VERDICTS)/$(1)/$$*.log; then \
+	    outcome="OPEN, on the pending list, see $(VERDICTS)/$(1)/$$*.log"; fi; \
 	  if [ "$$*" = signoff ]; then outcome=$$$$(tail -1 $(VERDICTS)/$(1)/$$*.log); fi; \
 	  echo "$$*: $$$$outcome" | tee $(VERDICTS)/$(1)/$$*.txt
 
 signoff-$(1): $(addprefix check-$(1)-,$($(1)_CHECKS))
 	@cat $(addprefix $(VERDICTS)/$(1)/,$(addsuffix .txt,$($(1)_CHECKS))) > $(VERDICTS)/$(1).txt
-	@{ grep -q "^signoff: SIGNOFF PASS" $(VERDICTS)/$(1).txt && ! grep -q ": FAIL" $(VERDICTS)/$(1).txt \
+	@{ grep -q "^signoff: SIGNOFF PASS" $(VERDICTS)/$(1).txt && ! grep -q ": FAIL\|: OPEN" $(VERDICTS)/$(1).txt \
 	  && echo "level $(1): PASS" || echo "level $(1): OPEN"; } | tee -a $(VERDICTS)/$(1).txt
 endef
 $(eval $(call level_checks,dbf_tile))

@@ -23,6 +23,7 @@ median ratio of early to late clock-to-output, which the top's SDC carries as
 an early derate on the view (constraints/dbf_top/func.sdc). A line that does not
 parse, a pin that is not measured, or a table with a missing point fails.
 """
+import os
 import re
 import statistics
 import sys
@@ -181,8 +182,10 @@ def main():
         fail(f"{len(missing)} measured ports are not in the model, first {sorted(missing)[0]}")
     if not counts["in"] or not counts["out"]:
         fail("no input or no output was measured")
-    with open(out_path, "w") as out:
+    # Written aside and renamed, so that a reader never finds half a view.
+    with open(out_path + ".part", "w") as out:
         out.write("".join(pieces))
+    os.replace(out_path + ".part", out_path)
     print(f"view_tables: {out_path}: {counts['in']} inputs with check tables, {counts['out']} outputs "
           f"with clock-to-output tables; early to late clock-to-output, median {statistics.median(ratios):.3f}, "
           f"range {min(ratios):.3f} to {max(ratios):.3f}")
