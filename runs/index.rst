@@ -149,3 +149,13 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0
      - 3,030 um², 59.6%
      - :doc:`tile-5`
+   * - top-7
+     - ``dbf_top``
+     - built again by make on the tile views with port tables, full ``signoff``
+     - -3.2 (signoff, ``rst_n`` to ``out_valid``; registers +2.5)
+     - -3.2 (signoff)
+     - 5.2 (signoff, FF)
+     - 0
+     - 0
+     - 34,823 cells, 12.0% of the free area
+     - :doc:`top-7`
