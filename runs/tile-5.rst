@@ -5,13 +5,14 @@ This run takes the tile through ``make -j4 signoff`` in a fresh clone of the
 repository whose ``build/`` pointed at an empty folder. It was started at
 commit ``5afede1``. Once the tile's ECO stage and its extraction had finished,
 the run was stopped and started again as ``make -j4 signoff-dbf_tile`` at
-commit ``3227763``. The commits between change no input of the tile's stages
-up to the ECO, and make ran none of them again. The second start rebuilt the
-views with the new port tables (``flow/stages/views.tcl``,
-``scripts/view_tables.py``), then ran ``signoff`` and the own checks. The
-first start ran ``signoff`` too. Its floorplan, SLVT and clock checks could
-not start: ``signoff.mk`` piped them into ``! grep``, which bash refuses after
-a pipe. That was mended in ``3227763``; make signoff had never been run before.
+commit ``e856153``. The commits between change no input of the tile's stages
+up to the ECO, and make ran none of them again. That start rebuilt the views
+with the new port tables (``flow/stages/views.tcl``,
+``scripts/view_tables.py``) and ran ``signoff``, but its floorplan, SLVT and
+clock checks could not start: ``signoff.mk`` piped them into ``! grep``, which
+bash refuses after a pipe. ``make signoff`` had never been run before. The
+recipe was mended in ``3227763``, and a third start at that commit ran
+``signoff`` and every own check again, with nothing left to build.
 
 Stage lines, the same as run tile-4's::
 
@@ -38,8 +39,8 @@ Verdict of ``make -j4 signoff-dbf_tile`` (``build/verdicts/dbf_tile.txt``)::
     figures: ... power_mw=14.93 period_ns=0.8138 setup_slack_ns=0.0289 hold_slack_ns=0.009974 timed_endpoints=12030
 
 In that folder ``signoff`` reported its lock check as not applicable; the
-same check passes in the project's own folder (run tile-4). The run took
-7 minutes for the second start, about 90 minutes in all.
+same check passes in the project's own folder (run tile-4). The tile's
+stages took about 90 minutes, the third start 7.
 
 Views
 -----
