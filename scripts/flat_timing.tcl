@@ -156,19 +156,23 @@ foreach corner [dict keys $corners] {
   }
   lappend runs [list liberty $corner {0 1 2 3 4 5 6 7}]
 }
+# The log of one run.
+proc run_log {run} {
+  lassign $run view corner tiles
+  return [file join $::log_dir ${view}_${corner}_[join $tiles ""].log]
+}
 set started [clock seconds]
 foreach run $runs {
   lassign $run view corner tiles
   set ::env(FLAT_VIEW) $view
   set ::env(FLAT_CORNER) $corner
   set ::env(FLAT_TILES) $tiles
-  set log [file join $log_dir ${view}_${corner}_[join $tiles ""].log]
+  set log [run_log $run]
   exec sh -c {timeout "$1" sta -no_init -no_splash -exit "$2" > "$3" 2>&1; echo $? > "$3.status"} \
     sh $run_limit $script $log &
 }
 foreach run $runs {
-  lassign $run view corner tiles
-  set log [file join $log_dir ${view}_${corner}_[join $tiles ""].log]
+  set log [run_log $run]
   while {![file exists $log.status] || [file size $log.status] == 0} {
     after 5000
   }
@@ -177,7 +181,7 @@ foreach run $runs {
 set slack {}
 foreach run $runs {
   lassign $run view corner tiles
-  set log_file [file join $log_dir ${view}_${corner}_[join $tiles ""].log]
+  set log_file [run_log $run]
   set status [string trim [read [set channel [open $log_file.status]]]]
   close $channel
   set log [read [set channel [open $log_file]]]
