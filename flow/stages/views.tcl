@@ -19,7 +19,8 @@ set_propagated_clock [all_clocks]
 # The model and the port measurement are kept apart in views/model/, so that
 # views/*.lib holds only the finished views.
 file mkdir $build/views/model
-write_timing_model -library_name ${level}_$suffix -cell_name $level $build/views/model/${level}_$suffix.lib
+set model $build/views/model/${level}_$suffix
+write_timing_model -library_name ${level}_$suffix -cell_name $level $model.lib
 report_clock_tree views_$suffix [list $corner]
 
 # Abstract, netlist and pin order are written once, in the slow session.
@@ -98,7 +99,7 @@ set_input_delay 0 -clock clk $data_inputs
 unset_output_delay $outputs
 set_output_delay 0 -clock clk $outputs
 
-set out [open $build/views/model/${level}_$suffix.ports w]
+set out [open $model.ports w]
 puts $out "# Port timing of $level at $corner, written by flow/stages/views.tcl."
 puts $out "period [get_property [get_clocks clk] period]"
 puts $out "clock_slews $clock_slews"
@@ -136,5 +137,4 @@ foreach load $loads {
 }
 close $out
 
-exec python3 scripts/view_tables.py $build/views/model/${level}_$suffix.lib $build/views/model/${level}_$suffix.ports \
-  $build/views/${level}_$suffix.lib >@ stdout 2>@ stderr
+exec python3 scripts/view_tables.py $model.lib $model.ports $build/views/${level}_$suffix.lib >@ stdout 2>@ stderr
