@@ -44,12 +44,13 @@ define level_checks
 check-$(1)-%: build-$(1)
 	@mkdir -p $(VERDICTS)/$(1)
 	@rm -f $(VERDICTS)/$(1)/$$*.txt
-	@if { $$(call check_$$*,$(1)) ; } > $(VERDICTS)/$(1)/$$*.log 2>&1 && ! grep -q FAIL $(VERDICTS)/$(1)/$$*.log; \
-	  then outcome=pass; \
-	  else outcome="FAIL, see $(VERDICTS)/$(1)/$$*.log"; fi; \
-	  if [ "$$$$outcome" = pass ] && grep -q "OPEN" $(VERDICTS)/$(1)/$$*.log; then \
-	    outcome="OPEN, on the pending list, see $(VERDICTS)/$(1)/$$*.log"; fi; \
-	  if [ "$$*" = signoff ]; then outcome=$$$$(tail -1 $(VERDICTS)/$(1)/$$*.log); fi; \
+	@log=$(VERDICTS)/$(1)/$$*.log; \
+	  if [ "$$*" = signoff ]; then \
+	    { $$(call check_$$*,$(1)) ; } > $$$$log 2>&1 || true; outcome=$$$$(tail -1 $$$$log); \
+	  elif ! { $$(call check_$$*,$(1)) ; } > $$$$log 2>&1 || grep -q FAIL $$$$log; then \
+	    outcome="FAIL, see $$$$log"; \
+	  elif grep -q "OPEN" $$$$log; then outcome="OPEN, on the pending list, see $$$$log"; \
+	  else outcome=pass; fi; \
 	  echo "$$*: $$$$outcome" | tee $(VERDICTS)/$(1)/$$*.txt
 
 signoff-$(1): $(addprefix check-$(1)-,$($(1)_CHECKS))
