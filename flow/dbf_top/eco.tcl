@@ -1,8 +1,10 @@
 # The ECO works on the finished block with its extracted parasitics. Clock leaf
-# slew and wire slew are repaired on them and hold after it. This level then
-# routes the block again itself (about 35 minutes), extracts it, and mends the
-# last setup and hold misses on the routed wires by flavour swaps, which keep
-# every wire. Setup repair by buffering is left out as at the tile: on a routed
+# slew, clock branch slew and wire slew are repaired on them and hold after it.
+# This level then routes the block again itself (about 35 minutes), extracts
+# it, and mends the last setup and hold misses on the routed wires by flavour
+# swaps, which keep every wire. A setup miss that the swaps leave gets other
+# drives for the gates on its path, and the block is routed and extracted once
+# more. Setup repair by buffering is left out as at the tile: on a routed
 # database it rebuilds nets from global routes that the detailed router has
 # replaced.
 
@@ -193,6 +195,59 @@ proc raise_early_leaves {skew_limit margin step} {
 
 raise_early_leaves 100.0 8.0 18.0
 
+# CLOCK BRANCH SLEW
+# The branch clknet_3_3_1_clk_regs runs from its buffer 157 um east to the
+# leaf delay buffers of the tile control registers, and its far end reached
+# 253.4 ps of slew at leaf_delay_360/A at sign-off against 250. The same wire
+# clocked six port registers (tile_wt_valid[6], tile_dp_en[6] and [7],
+# swap_done[6] and [7], the cache's wt_valid[6]) 49.9 ps after the mean of the
+# port registers, against 40.69 (run top-7). The loads of a clock net whose
+# slew is over the limit at SS are split by their side of the driver, and each
+# group gets a buffer of its own at its middle. On run top-7's layout, with the
+# new buffer's wires left out, those registers came 79 ps earlier. This runs
+# after the early leaves are raised, which read arrivals without the new wires.
+proc split_slow_clock_loads {limit master} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] x0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $limit} {
+        lassign [[$iterm getInst] getLocation] x
+        dict lappend groups [list [$net getName] [expr {$x >= $x0 ? "east" : "west"}]] $iterm
+      }
+    }
+  }
+  set added 0
+  dict for {key loads} $groups {
+    lassign $key name side
+    set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+    set buffer [new_clock_buffer clock_split_$added $master [$block findNet $name]]
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm Y] getNet]
+    }
+    puts "eco: [llength $loads] loads of $name ($side) over $limit ps moved to [$buffer getName]"
+    incr added
+  }
+  puts "eco: $added clock buffers added for slew"
+}
+
+split_slow_clock_loads 200.0 BUFx12f_ASAP7_75t_L
+
 # SLEW ON EXTRACTED WIRES
 # One buffer drives some bits of the weight broadcast up to 190 um to a pair of
 # tiles, and their slew reached 0.337 ns at sign-off against 0.25 (run top-4).
@@ -225,31 +280,101 @@ recover_slvt 0.22 15
 # extract_parasitics orders every wire again and drops the router's patches,
 # and a database saved after it had 15,935 M2 min-area and 1,763 M3 corner
 # spacing misses at sign-off (run top-6).
-detailed_placement {*}$legalize_args
-reroute_all 7_eco
-write_db $build/7_eco_routed.odb
-set script [open $build/7_eco_routed_extract.tcl w]
-puts $script [join [list \
-  "source flow/common.tcl" \
-  "read_db $build/7_eco_routed.odb" \
-  "extract_parasitics -ext_model_file $kit/rcx_patterns.rules" \
-  "write_spef $build/7_eco_routed.spef"] \n]
-close $script
-exec env LEVEL=$level BUILD_DIR=$build NUM_CORES=$::env(NUM_CORES) openroad -no_init -no_splash -exit \
-  -threads $::env(NUM_CORES) $build/7_eco_routed_extract.tcl > $build/logs/7_eco_routed_extract.log 2>@1
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/7_eco_routed.spef
+proc routed_pass {name} {
+  detailed_placement {*}$::legalize_args
+  reroute_all $name
+  write_db $::build/${name}_routed.odb
+  set script [open $::build/${name}_routed_extract.tcl w]
+  puts $script [join [list \
+    "source flow/common.tcl" \
+    "read_db $::build/${name}_routed.odb" \
+    "extract_parasitics -ext_model_file $::kit/rcx_patterns.rules" \
+    "write_spef $::build/${name}_routed.spef"] \n]
+  close $script
+  exec env LEVEL=$::level BUILD_DIR=$::build NUM_CORES=$::env(NUM_CORES) openroad -no_init -no_splash -exit \
+    -threads $::env(NUM_CORES) $::build/${name}_routed_extract.tcl > $::build/logs/${name}_routed_extract.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build/${name}_routed.spef
+  }
+  read_constraints
+  report_worst_slack -max
+  report_worst_slack -min
+  # Sign-off reads one corner a session. With both loaded here the same
+  # database read setup 3.8 ps better at SS (run top-6, -11.5 against
+  # -15.4 ps), so the swaps keep a margin of 12 ps.
+  speed_up_paths 12 10 6
+  slow_down_paths 4 30
+  report_worst_slack -max
+  report_worst_slack -min
 }
-read_constraints
-report_worst_slack -max
-report_worst_slack -min
-# Sign-off reads one corner a session. With both loaded here the same database
-# read setup 3.8 ps better at SS (run top-6, -11.5 against -15.4 ps), so the
-# swaps keep a margin of 12 ps.
-speed_up_paths 12 10 6
-slow_down_paths 4 30
-report_worst_slack -max
-report_worst_slack -min
+
+# SETUP BY SIZE
+# Where a path still misses once routed, after the swaps, its gates try each
+# drive of their own kind and flavour on the routed wires (NAND2x1 the other
+# NAND2 drives, BUFx4f the other buffers; registers and clock gates keep
+# theirs). The one change that gives the endpoint the most slack, without
+# lowering the block's worst or leaving the cell's hold slack under the spare,
+# is kept, and this repeats until the endpoint meets the margin. In run top-7
+# every cell on rst_n to out_valid was SLVT after the swaps, and the path
+# missed by 3.15 ps; on its routed wires the BUFx4f that drives 16.1 fF of the
+# reset fan-out read +8.0 ps as a BUFx12f. On the first routed pass of the
+# next run, out_ready to an output-stage clock gate's enable went from -3.7
+# to 0.0 ps with buffers and inverters alone and to +2.9 ps with the gates
+# (trial at SS alone). Sizes change footprints, so the block is then routed
+# and extracted again.
+proc size_up_paths {margin hold_spare} {
+  # A replaced cell or a new path search invalidates the paths found, so
+  # their endpoints and output pins are kept by name.
+  set work {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $margin] {
+    lappend work [get_full_name [get_property $path endpoint]] [lmap pin [path_outputs_of $path] {get_full_name $pin}]
+  }
+  set resized 0
+  foreach {endpoint outputs} $work {
+    while {[set slack [endpoint_slack $endpoint]] < $margin} {
+      set worst [sta::worst_slack -max]
+      set best {}
+      set best_slack [expr {$slack + 0.5}]
+      foreach output $outputs {
+        set cell [get_cells -of_objects [sta::find_pin $output]]
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        if {[regexp {^(SDF|DFF|ICG|DLL|DHL|TIE)} $master]
+            || ![regexp {^([A-Z0-9]+)x[0-9p]+f?_ASAP7_75t_(SL|L|R)$} $master -> kind flavour]} {
+          continue
+        }
+        foreach candidate [get_lib_cells ${kind}x*_ASAP7_75t_$flavour] {
+          replace_cell $name [get_name $candidate]
+          set trial [endpoint_slack $endpoint]
+          if {$trial > $best_slack && [sta::worst_slack -max] >= min($worst, $trial)
+              && [get_property [sta::find_pin $output] slack_min] >= $hold_spare} {
+            set best [list $name $master [get_name $candidate]]
+            set best_slack $trial
+          }
+        }
+        replace_cell $name $master
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best name master candidate
+      replace_cell $name $candidate
+      incr resized
+      puts [format "eco: %s %s to %s, %s at %.1f ps" $name $master $candidate $endpoint $best_slack]
+    }
+  }
+  puts "eco: $resized cells resized on paths under $margin ps"
+  return $resized
+}
+
+proc endpoint_slack {name} {
+  return [get_property [lindex [find_timing_paths -path_delay max -to [sta::find_pin $name]] 0] slack]
+}
+
+routed_pass 7_eco
+if {[sta::worst_slack -max] < 0 && [size_up_paths 6 10]} {
+  routed_pass 7_eco_sized
+}
 
 # The block is routed: the stage's own reroute, which follows any edit, is not
 # needed, so the stage compares with the state after the routed pass.
