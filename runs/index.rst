@@ -159,3 +159,13 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0
      - 34,823 cells, 12.0% of the free area
      - :doc:`top-7`
+   * - top-8
+     - ``dbf_top``
+     - ECO again (clock branch split, sizes, second reroute), full ``signoff``
+     - 2.8 (signoff)
+     - 0
+     - 3.6 (signoff, FF)
+     - 0
+     - 0
+     - 34,812 cells, 12.0% of the free area
+     - :doc:`top-8`

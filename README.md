@@ -9,9 +9,9 @@ copies of `dbf_tile` (one per layer, three MAC lanes each) in a row under
 `dbf_top`, which holds the nine SRAMs, the U-plane and C-plane units, the
 weight feeder, the AHB-Lite slave and the output stage.
 
-<img src="doc/images/dbf_top_route.png" width="640" alt="dbf_top after its ECO stage, run top-7">
+<img src="doc/images/dbf_top_route.png" width="640" alt="dbf_top after its ECO stage, run top-8">
 
-*`dbf_top` after its ECO stage, run top-7 (479.1 x 196.6 um core): the eight
+*`dbf_top` after its ECO stage, run top-8 (479.1 x 196.6 um core): the eight
 tiles in a row along the north edge, the SRAM row and the top's logic below.*
 
 <img src="doc/images/dbf_tile_route.png" width="200" alt="dbf_tile after its ECO stage, run tile-4">
@@ -19,20 +19,19 @@ tiles in a row along the north edge, the SRAM row and the top's logic below.*
 *`dbf_tile` after its ECO stage, runs tile-4 and tile-5 (55.6 x 111.2 um core). Both
 pictures are drawn from the final DEF by `scripts/layout_picture.py`.*
 
-**Status: the tile is signed off; the top is not.** `dbf_tile` gives SIGNOFF
-PASS and passes its own checks. Run tile-5 built it by `make -j4 signoff-dbf_tile`
-from an empty build folder, byte for byte the databases of run tile-4. Its
-timing views now carry measured tables of setup, hold and clock-to-output; the
-scalar views before them had read the top's paths into the tiles up to 58.8 ps
-better than flat timing. On these views the top was built again by make (run
-top-7) and gives SIGNOFF FAIL: setup -3.2 ps on one reset path to an output,
-port skew 49.9 ps against 40.69, and one clock-net slew of 253 ps against 250.
-The fourth failed check, `rebuilt`, counted the views' intermediate files; a
-`signoff --only rebuilt` run passes since commit `706000c`. Hold, IR, DRC, LVS, equivalence, gate
-simulation, crossings, structure and levels pass. `signoff/pending` lists each
-miss with its figure, with flat timing and the utilization of the top's free
-area (design review R9). RTL freeze is declared at commit `b0c9fa1` (see the
-plan).
+**Status: both levels give SIGNOFF PASS; the top's own checks do not all
+pass.** `dbf_tile` gives SIGNOFF PASS and passes its own checks. Run tile-5
+built it by `make -j4 signoff-dbf_tile` from an empty build folder, byte for
+byte the databases of run tile-4. Its timing views carry measured tables of
+setup, hold and clock-to-output. On these views the top gives SIGNOFF PASS in
+run top-8 (setup +2.8 ps at SS, hold +3.6 ps at FF, port skew 36.4 ps against
+40.69), after its ECO stage split a slow clock branch and resized the gates of
+the last failing paths. Three of the top's own checks stay open, each on
+`signoff/pending`: the flat clock skew over every flip-flop (101.4 ps against
+100), flat timing against the tile views, and the utilization of the top's
+free area (design review R9). So the level verdict of `dbf_top` is OPEN.
+`make signoff` has not yet run through from an empty folder (see Open). RTL
+freeze is declared at commit `b0c9fa1` (see the plan).
 
 ## Targets
 
@@ -48,20 +47,20 @@ script's, from the run named.
 | Tile clock pin slew at TT | at most 60 ps | under 60 ps (61.2 ps before the ECO) | `signoff`, run tile-3 |
 | Tile utilization | 58% | 59.6% | `signoff` and `scripts/check_floorplan.tcl`, run tile-3 |
 | Tile cascade latency | at most 4 cycles | 3 | `signoff` bench, `FIGURE cascade_latency` |
-| SLVT share | at most 25% | tile 0.3%, top 3.6% | `scripts/check_vt_share.tcl`, runs tile-5 and top-7 |
-| Static IR drop | tile 1.0%, top 2.0% | tile 0.24%, top 0.98% | `signoff`, runs tile-3 and top-7 |
+| SLVT share | at most 25% | tile 0.3%, top 3.8% | `scripts/check_vt_share.tcl`, runs tile-5 and top-8 |
+| Static IR drop | tile 1.0%, top 2.0% | tile 0.24%, top 0.98% | `signoff`, runs tile-3 and top-8 |
 | Tile DRC, LVS | clean | 0 DRC, LVS pass | `signoff`, run tile-3 |
-| Top setup at SS | >= 0 | -3.2 ps, `rst_n` to `out_valid` (registers: +2.5 ps, `out_ready` to an output-stage clock gate's enable); open | `signoff`, run top-7 |
-| Top hold | >= 0 | +5.2 ps at FF | `signoff`, run top-7 |
-| Top port skew at SS | at most 40.69 ps | 49.9 ps, `tile_wt_valid[6]`; open | `signoff`, run top-7 |
-| Top clock pin slew at TT | at most 60 ps | 40.8 ps | `signoff`, run top-7 |
-| Top slew at SS | at most 250 ps | 253.4 ps at `leaf_delay_360/A`, a clock delay buffer; open | `signoff`, run top-7 |
-| Top clock, root to any flop | at most 595 ps, skew 100 ps | 571.0 ps, flat skew 82.6 ps | `scripts/check_clock.tcl`, run top-7 |
-| Top utilization of the free area | 52% | 12.0% | `scripts/check_floorplan.tcl`, run top-7, open (design review R9) |
-| Scan flush through every chain | pass | tile 8 chains, top 11 chains (8 threaded through the tiles) | `scripts/scan_shift.py`, runs tile-5 and top-7 |
+| Top setup at SS | >= 0 | +2.8 ps, `out_ready` to an output-stage clock gate's enable; outputs +21.0 ps | `signoff`, run top-8 |
+| Top hold | >= 0 | +3.6 ps at FF | `signoff`, run top-8 |
+| Top port skew at SS | at most 40.69 ps | 36.4 ps, `tile_wt_valid[2]` | `signoff`, run top-8 |
+| Top clock pin slew at TT | at most 60 ps | 40.4 ps | `signoff`, run top-8 |
+| Top slew at SS | at most 250 ps | 218.6 ps | `signoff`, run top-8 |
+| Top clock, root to any flop | at most 595 ps, skew 100 ps | 593.2 ps, flat skew 101.4 ps; open | `scripts/check_clock.tcl`, run top-8 |
+| Top utilization of the free area | 52% | 12.0% | `scripts/check_floorplan.tcl`, run top-8, open (design review R9) |
+| Scan flush through every chain | pass | tile 8 chains, top 11 chains (8 threaded through the tiles) | `scripts/scan_shift.py`, runs tile-5 and top-8 |
 | Symbol cycles, 273 PRBs | at most 43,840 | 38,057 | `dbf_top_tb` run `workload` |
 | Bench, coverage, mutants | pass, 90% coverage | pass; tile 100% lines and branches, top 99.6% and 99.1%; 50 of 50 mutants | `signoff` in `make ci` |
-| Tile Liberty against flat timing | within 10 ps | 2 of 16,688 port checks over (10.0 and 10.4 ps, `u_tile_7` scan outputs); flat setup and hold met, at least +11.0 ps | `scripts/flat_timing.tcl`, run top-7, open |
+| Tile Liberty against flat timing | within 10 ps | 62 of 16,688 port checks over, at most 16.4 ps (tiles 0 and 1 among them); flat setup and hold met, at least +13.1 ps | `scripts/flat_timing.tcl`, run top-8, open |
 
 ## Layout of the repository
 
@@ -102,8 +101,9 @@ database to `build/LEVEL/` with its logs and reports. The last stage of each
 level is a scripted ECO on the routed database (`flow/LEVEL/eco.tcl`: repairs
 on extracted parasitics, with setup mended by flavour swaps, then SLVT cells
 back to LVT where slack allows; the top's also balances its clock leaves against
-the tile registers, routes itself again and repeats the swaps on the extracted
-result). The top's GDS is then streamed again from a DEF whose short wire ends
+the tile registers, splits clock nets with slow loads, routes itself again and
+repeats the swaps on the extracted result, and where a path still misses it
+resizes that path's gates and routes and extracts once more). The top's GDS is then streamed again from a DEF whose short wire ends
 are folded (`flow/stages/gds.tcl`). `7_eco.odb` and `7_eco.gds` are what `signoff` judges.
 
 `make signoff` runs for hours and stays outside CI. It builds the tile, runs
@@ -123,37 +123,36 @@ the placed tile to its floorplan and scan targets.
 
 ## Open
 
-- The top misses three sign-off limits on the new tile views (run top-7,
-  `signoff/pending`). Setup is -3.2 ps on `rst_n` to `out_valid`: every cell on
-  the path is already SLVT, and a BUFx4f drives 16.1 fF of the reset fan-out at
-  58.8 ps. The ECO only swaps flavours after its reroute, so it cannot upsize
-  that buffer. Port skew is 49.9 ps: `tile_wt_valid[6]` and five other port
-  registers are clocked up to 50 ps after the mean. A clock branch
-  (`clknet_3_3_1_clk_regs`) feeds leaf delay buffers spread over 53 um, and its
-  far end reads 253 ps of slew. Each needs the ECO or the clock stage to run
-  again. That takes about an hour for the ECO alone and three for the clock
-  stage on, and it was not done here.
-- Flat timing against the tile views (`signoff/pending`): 2 of 16,688 port
-  checks lie 10.0 and 10.4 ps from flat timing, both `u_tile_7` scan outputs
-  in setup at SS, where the view is the pessimistic side (run top-7). Flat
-  setup and hold are met at every tile port. The cause of the two was not
-  looked into.
+- The flat clock skew over every flip-flop of the top, tile flip-flops
+  included, is 101.4 ps against 100 (run top-8, `signoff/pending`). The ECO
+  reroutes every wire, the clock trunk's too, and the west half of the tile
+  trunk came back with 29.6 fF against 22.5 fF on the east half: tiles 0 to 3
+  are clocked about 27 ps after tiles 4 to 7. The ECO would need to keep the
+  wires of clock nets whose pins it did not change. Not done: it means running
+  the ECO again (about two hours with its two reroutes).
+- Flat timing against the tile views (`signoff/pending`): 62 of 16,688 port
+  checks lie more than 10 ps from flat timing, at most 16.4 ps (run top-8;
+  2 checks at 10.4 ps at most in run top-7). The ports printed are on tiles 0
+  and 1, behind the west half of the tile clock trunk that the ECO's reroute
+  slowed, and each tile's ports differ by one figure, which points at the clock
+  side of the views' tables. Not looked into further. Flat setup and hold are
+  met at every tile port.
 - The tile views' tables hold the late path, and the top's SDC derates the
   tile cell's early arcs by one figure, 0.88, that the views stage does not
   write: a new tile whose early to late ratio moves needs the SDC changed by
   hand (`views/README.md`).
 - Utilization of the top's free area (design review R9, no fix within the
   specification).
-- `make signoff` has run from an empty build folder for the tile only
-  (`make -j4 signoff-dbf_tile`, run tile-5). Run top-7 was built by make in the
-  project's own build folder, with the tile's stages up to date, and
-  `make -j4 signoff` then ran both levels' checks there. A whole run from an
-  empty folder takes about five hours (the tile 1.5, the top's build 2.7 and
-  its checks about one), which did not fit beside the top's
-  build.
+- `make signoff` has not run through from an empty folder. Run tile-5 built
+  the tile that way (`make -j4 signoff-dbf_tile`). `make -j4 signoff` was then
+  started again in that folder (the tile's stages current, the top's folder
+  empty) and built the top to its finished database with the same stage lines
+  as run top-7. Its ECO stage was killed by the kernel's out-of-memory killer
+  (19 GB resident) while two `signoff` runs and flat timing ran beside it in
+  the project's folder. Run top-8 was built by make in the project's own
+  folder. A whole run from an empty folder takes about five and a half hours.
   In the empty folder `signoff` reported its lock check as not applicable.
-- Margins are thin: register setup +2.5 ps at SS and hold +5.2 ps at FF (run
-  top-7).
+- Margins are thin: setup +2.8 ps at SS and hold +3.6 ps at FF (run top-8).
 - The flow's stages before the ECO read the SDC before their parasitics, so
   their core port budgets count from a register chosen on arrivals without
   wires. Only the top's ECO reads the SDC again. The extraction stage's
@@ -163,7 +162,10 @@ the placed tile to its floorplan and scan targets.
 - Left in `flow/dbf_top/clock.tcl`: the measured delay step overwrites itself
   in a round without a buffer, so leaves end at or above the target rather
   than within half a step; `feed_east_channel` works out register locations
-  twice; the SRAM clock pins come 447.0 to 524.6 ps at SS, against top
-  flip-flops from 488.3 ps (run top-7), not the planned 60 ps ahead of them
+  twice; the SRAM clock pins come 445.9 to 523.4 ps at SS, against top
+  flip-flops from 491.8 ps (run top-8), not the planned 60 ps ahead of them
   all.
+- The ECO's size step (`size_up_paths`) resized a hold buffer on `out_ready`
+  (BUFx2 to BUFx6f) for setup. It keeps 10 ps of hold slack at the cell's
+  output, read with both corners loaded; sign-off hold stayed +3.6 ps at FF.
 
