@@ -30,10 +30,13 @@ What the ECO now does, beside what it did in run top-7:
 Trials on run top-7's layout, before the run (own STA sessions at SS alone,
 not sign-off figures): with the new buffer's wires left out, the six late
 registers came 79 ps earlier; ``wire25179``, the BUFx4f on ``rst_n`` to
-``out_valid``, read +8.0 ps as a BUFx12f. On this run's first routed pass,
-``out_ready`` to an output-stage clock gate's enable went from -3.7 ps to
-0.0 ps by resizing buffers and inverters only and to +2.9 ps with the other
-gates, so the ECO resizes all combinational gates.
+``out_valid``, read +8.0 ps as a BUFx12f. The size step first resized only
+buffers and inverters. On the first routed pass of that first start of this
+run, ``out_ready`` to an output-stage clock gate's enable went from -3.7 ps to
+0.0 ps that way and to +2.9 ps with the other gates too. That start was
+stopped during its second reroute and the run started again with all
+combinational gates; the restarted run's first routed pass gave the same
+lines (-23.02 ps, then -3.07 ps after the swaps).
 
 ECO lines (``build/dbf_top/logs/7_eco.log``), the flow's figures with both
 corners loaded::
