@@ -83,7 +83,7 @@ route_repair_INPUTS = $(B)/5_2_droute.odb flow/stages/route_repair.tcl flow/$(LE
 finish_INPUTS = $(B)/5_route.odb flow/stages/finish.tcl flow/stages/extract.tcl scripts/flow_gds.py \
   $(if $(filter dbf_top,$(LEVEL)),$(BUILD)/dbf_tile/7_eco.gds)
 eco_INPUTS = $(B)/6_final.odb flow/stages/eco.tcl flow/$(LEVEL)/eco.tcl flow/stages/extract.tcl \
-  $(if $(filter dbf_top,$(LEVEL)),flow/dbf_top/clock.tcl scripts/check_clock.tcl $(BUILD)/dbf_tile/7_eco.odb)
+  $(if $(filter dbf_top,$(LEVEL)),flow/dbf_top/clock.tcl flow/route_eco.tcl scripts/check_clock.tcl $(BUILD)/dbf_tile/7_eco.odb)
 views_INPUTS = $(B)/7_eco.odb flow/stages/views.tcl scripts/view_tables.py
 # The top's GDS is streamed again from its DEF with short end segments folded.
 # The eco stamp is an input, so that a new ECO always gets a new GDS.

@@ -1,12 +1,12 @@
 # The ECO works on the finished block with its extracted parasitics. Clock leaf
 # slew, clock branch slew and wire slew are repaired on them and hold after it.
-# This level then routes the block again itself (about 35 minutes), extracts
-# it, and mends the last setup and hold misses on the routed wires by flavour
-# swaps, which keep every wire. A setup miss that the swaps leave gets other
-# drives for the gates on its path, and the block is routed and extracted once
-# more. Setup repair by buffering is left out as at the tile: on a routed
-# database it rebuilds nets from global routes that the detailed router has
-# replaced.
+# This level then routes the block again itself (about 35 minutes), with the
+# wires of clock nets whose pins are unchanged kept, extracts it, and mends the
+# last setup and hold misses on the routed wires by flavour swaps, which keep
+# every wire. A setup miss that the swaps leave gets other drives for the gates
+# on its path, and the block is routed and extracted once more. Setup repair by
+# buffering is left out as at the tile: on a routed database it rebuilds nets
+# from global routes that the detailed router has replaced.
 
 # PATH PINS
 # Output pins along a path, launch to capture. A swap or a timing query in
@@ -83,6 +83,12 @@ proc slow_down_paths {margin setup_spare} {
 
 # The clock tree's procedures: leaves, drivers and delay buffers.
 source flow/$level/clock.tcl
+
+# The routed passes below keep the wires of clock nets whose pins no edit
+# changed, the tile clock trunk's among them (flow/route_eco.tcl), so the
+# pins are taken before the first edit.
+source flow/route_eco.tcl
+set routed_pins [routed_net_pins]
 
 # PORT BUDGETS
 # The core ports' delays count from the register nearest the clock's mean
@@ -282,7 +288,8 @@ recover_slvt 0.22 15
 # spacing misses at sign-off (run top-6).
 proc routed_pass {name} {
   detailed_placement {*}$::legalize_args
-  reroute_all $name
+  reroute_keeping_clocks $name $::routed_pins
+  set ::routed_pins [routed_net_pins]
   write_db $::build/${name}_routed.odb
   set script [open $::build/${name}_routed_extract.tcl w]
   puts $script [join [list \
