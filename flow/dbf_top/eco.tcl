@@ -105,6 +105,14 @@ read_constraints
 # that drives only registers, one of whose clock pins reads over the limit at
 # SS, moves to the middle of its registers: its input wire grows by as much as
 # its output wire shrinks, and its registers keep their arrival within a few ps.
+# The mean place of some instances, in database units.
+proc centroid {insts} {
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
 proc move_far_leaves {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -122,23 +130,19 @@ proc move_far_leaves {limit} {
     if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]] || ![drives_registers_only $net]} {
       continue
     }
-    set xs {}
-    set ys {}
+    set registers {}
     foreach iterm [$net getITerms] {
       if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
+        lappend registers [$iterm getInst]
       }
     }
     lassign [$leaf getLocation] x0 y0
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [centroid $registers] x y
     $leaf setLocation $x $y
     $leaf setPlacementStatus PLACED
     incr moved
     puts [format "eco: clock leaf %s moved %.1f um to its %d registers" [$leaf getName] \
-      [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}] [llength $xs]]
+      [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}] [llength $registers]]
   }
   puts "eco: $moved clock leaves moved to their registers"
 }
@@ -229,24 +233,21 @@ proc split_slow_clock_loads {limit master} {
       set slew [get_property $pin slew_max]
       if {$slew ne "" && $slew > $limit} {
         lassign [[$iterm getInst] getLocation] x
-        dict lappend groups [list [$net getName] [expr {$x >= $x0 ? "east" : "west"}]] $iterm
+        dict lappend groups [list $net [expr {$x >= $x0 ? "east" : "west"}]] $iterm
       }
     }
   }
   set added 0
   dict for {key loads} $groups {
-    lassign $key name side
-    set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
-    set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
-    set buffer [new_clock_buffer clock_split_$added $master [$block findNet $name]]
-    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign $key net side
+    set buffer [new_clock_buffer clock_split_$added $master $net]
+    $buffer setLocation {*}[centroid [lmap iterm $loads {$iterm getInst}]]
     $buffer setPlacementStatus PLACED
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect [[$buffer findITerm Y] getNet]
     }
-    puts "eco: [llength $loads] loads of $name ($side) over $limit ps moved to [$buffer getName]"
+    puts "eco: [llength $loads] loads of [$net getName] ($side) over $limit ps moved to [$buffer getName]"
     incr added
   }
   puts "eco: $added clock buffers added for slew"
