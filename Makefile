@@ -115,7 +115,10 @@ $(B)/5_route.odb: $(STAMPS)/route_repair.hash
 $(B)/6_final.odb: $(STAMPS)/finish.hash
 	$(call openroad_stage,finish)
 	$(call openroad_stage,extract,STAGE=6_final,6_final_extract)
+# The folder is emptied first, so that no file of an older views stage stays
+# beside the new views: signoff's rebuilt check counts every views/*.lib.
 $(B)/views/$(LEVEL).lef: $(STAMPS)/views.hash
+	rm -rf $(B)/views
 	$(call openroad_stage,views,CORNER=slow,views_ss)
 	$(call openroad_stage,views,CORNER=typical,views_tt)
 	$(call openroad_stage,views,CORNER=fast,views_ff)
