@@ -58,6 +58,14 @@ proc worst {pins delay} {
 # port. In the flat view a port is a hierarchical pin, and the paths through it
 # are those through the leaf pins of its net on the far side: the loads inside
 # the tile for an input, and the loads outside it for an output.
+#
+# The top's SDC times its ports against the register nearest the mean clock
+# arrival (at_mean_arrival). The flat view sees the tile registers too, and
+# there the choice fell on a tile register (u_tile_5, run top-9), which moved
+# every path from or to a top port by about 14 ps against the Liberty view: the
+# tiles' rst_n and the chain ends on top ports differed by 12 to 14 ps. A
+# reference run on the Liberty view prints the pins chosen there, and the flat
+# runs read the SDC with those pins in place of the choice (FLAT_REFERENCES).
 if {[info exists ::env(FLAT_VIEW)]} {
   set view $::env(FLAT_VIEW)
   set corner $::env(FLAT_CORNER)
@@ -80,8 +88,37 @@ if {[info exists ::env(FLAT_VIEW)]} {
     }
   }
   set ::clock_tree_built 1
-  read_sdc $sdc
+  if {$view eq "flat"} {
+    set text [read [set channel [open $sdc]]]
+    close $channel
+    foreach {clock pin} $::env(FLAT_REFERENCES) {
+      if {[sta::find_pin $pin] eq "NULL"} {
+        puts "flat_timing: no pin $pin in the flat view"
+        exit 1
+      }
+      set choice "\[at_mean_arrival $clock\]"
+      if {[string first $choice $text] < 0} {
+        puts "flat_timing: $sdc has no $choice"
+        exit 1
+      }
+      set text [string map [list $choice "\[list -clock $clock -reference_pin \[sta::find_pin {$pin}\]\]"] $text]
+    }
+    set flat_sdc [file rootname $::env(FLAT_LOG)].sdc
+    set channel [open $flat_sdc w]
+    puts -nonewline $channel $text
+    close $channel
+    read_sdc $flat_sdc
+  } else {
+    read_sdc $sdc
+  }
   set_propagated_clock [all_clocks]
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock pin
+    puts "reference $clock $pin"
+  }
+  if {$view eq "reference"} {
+    exit 0
+  }
 
   # A run may take some of the tiles (FLAT_TILES, their indices).
   set timed 0
@@ -161,22 +198,65 @@ proc run_log {run} {
   lassign $run view corner tiles
   return [file join $::log_dir ${view}_${corner}_[join $tiles ""].log]
 }
-set started [clock seconds]
-foreach run $runs {
+# Each run is an sta session in the background; wait_for waits for them all.
+proc start {run} {
   lassign $run view corner tiles
   set ::env(FLAT_VIEW) $view
   set ::env(FLAT_CORNER) $corner
   set ::env(FLAT_TILES) $tiles
-  set log [run_log $run]
+  set ::env(FLAT_LOG) [run_log $run]
   exec sh -c {timeout "$1" sta -no_init -no_splash -exit "$2" > "$3" 2>&1; echo $? > "$3.status"} \
-    sh $run_limit $script $log &
+    sh $::run_limit $::script $::env(FLAT_LOG) &
 }
-foreach run $runs {
-  set log [run_log $run]
-  while {![file exists $log.status] || [file size $log.status] == 0} {
-    after 5000
+proc wait_for {runs} {
+  foreach run $runs {
+    set log [run_log $run]
+    while {![file exists $log.status] || [file size $log.status] == 0} {
+      after 5000
+    }
   }
 }
+set started [clock seconds]
+
+# The port references of the Liberty view, one run a corner, for each clock
+# whose ports the SDC times against at_mean_arrival.
+set text [read [set channel [open $sdc]]]
+close $channel
+set wanted [lsort -unique [lmap {call clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text] {set clock}]]
+set reference_runs [lmap corner [dict keys $corners] {list reference $corner {}}]
+foreach run $reference_runs {
+  start $run
+}
+wait_for $reference_runs
+set references {}
+foreach run $reference_runs {
+  set corner [lindex $run 1]
+  set status [string trim [read [set channel [open [run_log $run].status]]]]
+  close $channel
+  set log [read [set channel [open [run_log $run]]]]
+  close $channel
+  if {$status ne "0"} {
+    puts [join [lrange [split $log \n] end-20 end] \n]
+    fail "the reference run at $corner did not finish (status $status, [run_log $run])"
+  }
+  dict set references $corner {}
+  foreach {line clock pin} [regexp -all -inline -line {^reference (\S+) (\S+)$} $log] {
+    dict lappend references $corner $clock $pin
+    puts "flat_timing: $clock ports at $corner count from $pin, in both views"
+  }
+  foreach clock $wanted {
+    if {![dict exists [dict get $references $corner] $clock]} {
+      puts [join [lrange [split $log \n] end-20 end] \n]
+      fail "the reference run at $corner printed no port reference for $clock ([run_log $run])"
+    }
+  }
+}
+
+foreach run $runs {
+  set ::env(FLAT_REFERENCES) [dict get $references [lindex $run 1]]
+  start $run
+}
+wait_for $runs
 
 set slack {}
 foreach run $runs {
