@@ -10,6 +10,7 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/3
 set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$build/scan_chains.json"}]
 source flow/$level/setup.tcl
 set failures 0
+set open_items 0
 
 # Misses listed in signoff/pending under LEVEL.floorplan.CHECK stay open and
 # are printed, but do not fail the run.
@@ -25,6 +26,7 @@ if {[file exists signoff/pending]} {
 proc result {name problems {figure ""}} {
   if {[llength $problems] && "$::level.floorplan.$name" in $::pending} {
     puts "floorplan $name: OPEN, listed in signoff/pending $figure"
+    incr ::open_items
     foreach problem [lrange $problems 0 19] {
       puts "  $problem"
     }
@@ -278,4 +280,8 @@ if {$failures} {
   puts "floorplan checks: $failures failed"
   exit 1
 }
-puts "floorplan checks: all passed"
+if {$open_items} {
+  puts "floorplan checks: $open_items OPEN, the others passed"
+} else {
+  puts "floorplan checks: all passed"
+}
