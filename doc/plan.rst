@@ -253,7 +253,11 @@ and clock slew, with the derates. Clock-to-output becomes tables over clock
 slew and load, from the late path. The top's SDC derates the tile cell's early
 arcs by 0.88 to cover the early path. On run top-6's layout, every tile port
 path of the view then lies within 7.3 ps of flat timing (the tile views'
-README gives the method).
+README gives the method). The flat comparison times the top's ports against
+the register that the top's SDC chooses on the Liberty view. In the flat view
+its choice, the register nearest the mean clock arrival, fell on a tile
+register, and every path from or to a top port moved by about 14 ps (run
+top-9, first flat timing run).
 
 Clock insertion is at most 350 ps in the tile and at most 595 ps from the top's
 clock pin to any flip-flop, tile flip-flops included. We plan 300 ps in the
@@ -299,7 +303,12 @@ tile's routed database, and each top leaf whose earliest register lies more
 than 92 ps (the 100 ps limit less 8 ps) ahead of the latest tile register gets
 delay buffers at its input, about 18 ps each. The same stage moves a leaf
 buffer that sits far from its registers to their middle when a clock pin
-reads over 55 ps of slew at SS.
+reads over 55 ps of slew at SS. Its own reroutes keep the wires of every clock
+net whose pins it did not change, the tile trunk's among them. Run top-8's
+ECO rerouted every wire, and the west half of the trunk came back with 7 fF
+more wire: tiles 0 to 3 were clocked 27 ps after tiles 4 to 7, and the flat
+skew read 101.4 ps. With the wires kept (run top-9) the eight tile clock pins
+lie within 13 ps of each other and the flat skew reads 91.1 ps.
 
 Floorplan
 ---------

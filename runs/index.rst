@@ -169,3 +169,13 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0
      - 34,812 cells, 12.0% of the free area
      - :doc:`top-8`
+   * - top-9
+     - ``dbf_top``
+     - ECO again with the clock trunk's wires kept, by ``make -j4 signoff`` in the empty-folder clone; full ``signoff`` and own checks
+     - 8.3 (signoff)
+     - 0
+     - 6.8 (signoff, FF)
+     - 0
+     - 0
+     - 34,812 cells, 12.0% of the free area
+     - :doc:`top-9`

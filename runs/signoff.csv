@@ -13,16 +13,16 @@ dbf_tile,synth_cells,17622
 dbf_tile,timed_endpoints,12030
 dbf_tile,wire_length_um,102318
 dbf_top,bench_symbol_cycles,38057
-dbf_top,cell_area_um2,4816.2
+dbf_top,cell_area_um2,4816.08
 dbf_top,core_area_um2,94180.2
 dbf_top,die_area_um2,97117.8
 dbf_top,excepted_endpoints,308
 dbf_top,exceptions,10
-dbf_top,hold_slack_ns,0.003641
+dbf_top,hold_slack_ns,0.00676
 dbf_top,max_delays_ns,10.8138
 dbf_top,period_ns,0.8138
-dbf_top,power_mw,190.835
-dbf_top,setup_slack_ns,0.002781
+dbf_top,power_mw,190.817
+dbf_top,setup_slack_ns,0.008321
 dbf_top,synth_cells,19341
 dbf_top,timed_endpoints,28076
-dbf_top,wire_length_um,332828
+dbf_top,wire_length_um,332115

@@ -9,9 +9,9 @@ copies of `dbf_tile` (one per layer, three MAC lanes each) in a row under
 `dbf_top`, which holds the nine SRAMs, the U-plane and C-plane units, the
 weight feeder, the AHB-Lite slave and the output stage.
 
-<img src="doc/images/dbf_top_route.png" width="640" alt="dbf_top after its ECO stage, run top-8">
+<img src="doc/images/dbf_top_route.png" width="640" alt="dbf_top after its ECO stage, run top-9">
 
-*`dbf_top` after its ECO stage, run top-8 (479.1 x 196.6 um core): the eight
+*`dbf_top` after its ECO stage, run top-9 (479.1 x 196.6 um core): the eight
 tiles in a row along the north edge, the SRAM row and the top's logic below.*
 
 <img src="doc/images/dbf_tile_route.png" width="200" alt="dbf_tile after its ECO stage, run tile-4">
@@ -19,19 +19,21 @@ tiles in a row along the north edge, the SRAM row and the top's logic below.*
 *`dbf_tile` after its ECO stage, runs tile-4 and tile-5 (55.6 x 111.2 um core). Both
 pictures are drawn from the final DEF by `scripts/layout_picture.py`.*
 
-**Status: both levels give SIGNOFF PASS; the top's own checks do not all
-pass.** `dbf_tile` gives SIGNOFF PASS and passes its own checks. Run tile-5
-built it by `make -j4 signoff-dbf_tile` from an empty build folder, byte for
-byte the databases of run tile-4. Its timing views carry measured tables of
-setup, hold and clock-to-output. On these views the top gives SIGNOFF PASS in
-run top-8 (setup +2.8 ps at SS, hold +3.6 ps at FF, port skew 36.4 ps against
-40.69), after its ECO stage split a slow clock branch and resized the gates of
-the last failing paths. Three of the top's own checks stay open, each on
-`signoff/pending`: the flat clock skew over every flip-flop (101.4 ps against
-100), flat timing against the tile views, and the utilization of the top's
-free area (design review R9). So the level verdict of `dbf_top` is OPEN.
-`make signoff` has not yet run through from an empty folder (see Open). RTL
-freeze is declared at commit `b0c9fa1` (see the plan).
+**Status: both levels give SIGNOFF PASS; at the top every own check passes
+but utilization.** `dbf_tile` gives SIGNOFF PASS and passes its own checks
+(level PASS). Run tile-5 built it by `make -j4 signoff-dbf_tile` from an empty
+build folder, byte for byte the databases of run tile-4. Its timing views carry
+measured tables of setup, hold and clock-to-output. On these views the top
+gives SIGNOFF PASS in run top-9 (setup +8.3 ps at SS, hold +6.8 ps at FF, port
+skew 31.0 ps against 40.69). That run's ECO keeps the wires of the clock nets
+it does not change, so the tile clock trunk stays as the clock stage balanced
+it: the flat clock skew over every flip-flop is 91.1 ps against 100, and flat
+timing lies within 7.1 ps of the tile views on every tile port path. The one
+own check left open is the utilization of the top's free area (design review
+R9, on `signoff/pending`), so the level verdict of `dbf_top` is OPEN. Run top-9
+ran `make -j4 signoff` in a clone whose build folder was empty when run tile-5
+began; `make signoff` has not run in one go from an empty folder (see Open).
+RTL freeze is declared at commit `b0c9fa1` (see the plan).
 
 ## Targets
 
@@ -47,20 +49,20 @@ script's, from the run named.
 | Tile clock pin slew at TT | at most 60 ps | under 60 ps (61.2 ps before the ECO) | `signoff`, run tile-3 |
 | Tile utilization | 58% | 59.6% | `signoff` and `scripts/check_floorplan.tcl`, run tile-3 |
 | Tile cascade latency | at most 4 cycles | 3 | `signoff` bench, `FIGURE cascade_latency` |
-| SLVT share | at most 25% | tile 0.3%, top 3.8% | `scripts/check_vt_share.tcl`, runs tile-5 and top-8 |
-| Static IR drop | tile 1.0%, top 2.0% | tile 0.24%, top 0.98% | `signoff`, runs tile-3 and top-8 |
+| SLVT share | at most 25% | tile 0.3%, top 3.6% | `scripts/check_vt_share.tcl`, runs tile-5 and top-9 |
+| Static IR drop | tile 1.0%, top 2.0% | tile 0.24%, top 0.98% | `signoff`, runs tile-3 and top-9 |
 | Tile DRC, LVS | clean | 0 DRC, LVS pass | `signoff`, run tile-3 |
-| Top setup at SS | >= 0 | +2.8 ps, `out_ready` to an output-stage clock gate's enable; outputs +21.0 ps | `signoff`, run top-8 |
-| Top hold | >= 0 | +3.6 ps at FF | `signoff`, run top-8 |
-| Top port skew at SS | at most 40.69 ps | 36.4 ps, `tile_wt_valid[2]` | `signoff`, run top-8 |
-| Top clock pin slew at TT | at most 60 ps | 40.4 ps | `signoff`, run top-8 |
-| Top slew at SS | at most 250 ps | 218.6 ps | `signoff`, run top-8 |
-| Top clock, root to any flop | at most 595 ps, skew 100 ps | 593.2 ps, flat skew 101.4 ps; open | `scripts/check_clock.tcl`, run top-8 |
-| Top utilization of the free area | 52% | 12.0% | `scripts/check_floorplan.tcl`, run top-8, open (design review R9) |
-| Scan flush through every chain | pass | tile 8 chains, top 11 chains (8 threaded through the tiles) | `scripts/scan_shift.py`, runs tile-5 and top-8 |
+| Top setup at SS | >= 0 | +8.3 ps, `out_ready` to an output-stage clock gate's enable; outputs +23.1 ps | `signoff`, run top-9 |
+| Top hold | >= 0 | +6.8 ps at FF | `signoff`, run top-9 |
+| Top port skew at SS | at most 40.69 ps | 31.0 ps, `u_beam_cache.tag_enable` | `signoff`, run top-9 |
+| Top clock pin slew at TT | at most 60 ps | 38.6 ps | `signoff`, run top-9 |
+| Top slew at SS | at most 250 ps | 219.4 ps | `signoff`, run top-9 |
+| Top clock, root to any flop | at most 595 ps, skew 100 ps | 579.6 ps, flat skew 91.1 ps | `scripts/check_clock.tcl`, run top-9 |
+| Top utilization of the free area | 52% | 12.0% | `scripts/check_floorplan.tcl`, run top-9, open (design review R9) |
+| Scan flush through every chain | pass | tile 8 chains, top 11 chains (8 threaded through the tiles) | `scripts/scan_shift.py`, runs tile-5 and top-9 |
 | Symbol cycles, 273 PRBs | at most 43,840 | 38,057 | `dbf_top_tb` run `workload` |
 | Bench, coverage, mutants | pass, 90% coverage | pass; tile 100% lines and branches, top 99.6% and 99.1%; 50 of 50 mutants | `signoff` in `make ci` |
-| Tile Liberty against flat timing | within 10 ps | 62 of 16,688 port checks over, at most 16.4 ps (tiles 0 and 1 among them); flat setup and hold met, at least +13.1 ps | `scripts/flat_timing.tcl`, run top-8, open |
+| Tile Liberty against flat timing | within 10 ps | every tile port path within 7.1 ps; flat setup at least +10.3 ps at SS, hold +22.7 ps at FF | `scripts/flat_timing.tcl`, run top-9 |
 
 ## Layout of the repository
 
@@ -101,7 +103,8 @@ database to `build/LEVEL/` with its logs and reports. The last stage of each
 level is a scripted ECO on the routed database (`flow/LEVEL/eco.tcl`: repairs
 on extracted parasitics, with setup mended by flavour swaps, then SLVT cells
 back to LVT where slack allows; the top's also balances its clock leaves against
-the tile registers, splits clock nets with slow loads, routes itself again and
+the tile registers, splits clock nets with slow loads, routes itself again
+with the wires of unchanged clock nets kept (`flow/route_eco.tcl`) and
 repeats the swaps on the extracted result, and where a path still misses it
 resizes that path's gates and routes and extracts once more). The top's GDS is then streamed again from a DEF whose short wire ends
 are folded (`flow/stages/gds.tcl`). `7_eco.odb` and `7_eco.gds` are what `signoff` judges.
@@ -123,36 +126,22 @@ the placed tile to its floorplan and scan targets.
 
 ## Open
 
-- The flat clock skew over every flip-flop of the top, tile flip-flops
-  included, is 101.4 ps against 100 (run top-8, `signoff/pending`). The ECO
-  reroutes every wire, the clock trunk's too, and the west half of the tile
-  trunk came back with 29.6 fF against 22.5 fF on the east half: tiles 0 to 3
-  are clocked about 27 ps after tiles 4 to 7. The ECO would need to keep the
-  wires of clock nets whose pins it did not change. Not done: it means running
-  the ECO again (about two hours with its two reroutes).
-- Flat timing against the tile views (`signoff/pending`): 62 of 16,688 port
-  checks lie more than 10 ps from flat timing, at most 16.4 ps (run top-8;
-  2 checks at 10.4 ps at most in run top-7). The ports printed are on tiles 0
-  and 1, behind the west half of the tile clock trunk that the ECO's reroute
-  slowed, and each tile's ports differ by one figure, which points at the clock
-  side of the views' tables. Not looked into further. Flat setup and hold are
-  met at every tile port.
 - The tile views' tables hold the late path, and the top's SDC derates the
   tile cell's early arcs by one figure, 0.88, that the views stage does not
   write: a new tile whose early to late ratio moves needs the SDC changed by
   hand (`views/README.md`).
 - Utilization of the top's free area (design review R9, no fix within the
   specification).
-- `make signoff` has not run through from an empty folder. Run tile-5 built
-  the tile that way (`make -j4 signoff-dbf_tile`). `make -j4 signoff` was then
-  started again in that folder (the tile's stages current, the top's folder
-  empty) and built the top to its finished database with the same stage lines
-  as run top-7. Its ECO stage was killed by the kernel's out-of-memory killer
-  (19 GB resident) while two `signoff` runs and flat timing ran beside it in
-  the project's folder. Run top-8 was built by make in the project's own
-  folder. A whole run from an empty folder takes about five and a half hours.
-  In the empty folder `signoff` reported its lock check as not applicable.
-- Margins are thin: setup +2.8 ps at SS and hold +3.6 ps at FF (run top-8).
+- `make signoff` has not run in one go from an empty folder. Run tile-5 built
+  the tile that way (`make -j4 signoff-dbf_tile`). In the same clone the top
+  was then built by make from synthesis (during run top-8), and run top-9 ran
+  `make -j4 signoff` there to both verdicts: its ECO, GDS, `signoff` and every
+  own check at both levels, over three starts at three commits. A whole run
+  from an empty folder takes about five and a half hours and was not made.
+  In that clone `signoff` reports its lock check as not applicable;
+  `signoff lock` in the project's checkout passes.
+- Margins are thin: setup +8.3 ps at SS, hold +6.8 ps at FF and flat clock skew
+  91.1 ps against 100 (run top-9).
 - The flow's stages before the ECO read the SDC before their parasitics, so
   their core port budgets count from a register chosen on arrivals without
   wires. Only the top's ECO reads the SDC again. The extraction stage's
@@ -162,10 +151,19 @@ the placed tile to its floorplan and scan targets.
 - Left in `flow/dbf_top/clock.tcl`: the measured delay step overwrites itself
   in a round without a buffer, so leaves end at or above the target rather
   than within half a step; `feed_east_channel` works out register locations
-  twice; the SRAM clock pins come 445.9 to 523.4 ps at SS, against top
-  flip-flops from 491.8 ps (run top-8), not the planned 60 ps ahead of them
+  twice; the SRAM clock pins come 449.3 to 526.9 ps at SS, against top
+  flip-flops from 488.4 ps (run top-9), not the planned 60 ps ahead of them
   all.
 - The ECO's size step (`size_up_paths`) resized a hold buffer on `out_ready`
-  (BUFx2 to BUFx6f) for setup. It keeps 10 ps of hold slack at the cell's
-  output, read with both corners loaded; sign-off hold stayed +3.6 ps at FF.
+  (BUFx2 to BUFx6f) for setup in run top-8. It keeps 10 ps of hold slack at
+  the cell's output, read with both corners loaded. In run top-9 setup was met
+  after the swaps and the step did not run.
+- `flow/route_eco.tcl`, which keeps the clock wires in the top's ECO, repeats
+  the routing steps of `reroute_all` in `flow/common.tcl`. Every stage hashes
+  `common.tcl`, so merging them reruns both levels from synthesis. The tile's
+  ECO still reroutes every wire, the tile's clock tree's too.
+- The top's SDC times its core ports against the register nearest the mean
+  clock arrival. On a flat netlist that choice falls on a tile register and
+  moves every port path by about 14 ps (run top-9), so the flat timing check
+  gives the flat runs the pins chosen on the Liberty view.
 
