@@ -200,6 +200,12 @@ on the Liberty view (29.4 ps before). Start 3::
     SS     setup  tile to top         28.7 ps           6.1 ps
     flat_timing: PASS, every tile port path within 10.0 ps of the Liberty model
 
+After start 3 the script's file reads became one procedure and its timing
+line counts the reference runs, in a later commit. That version, run
+by hand on start 3's sign-off files, printed the same port slacks in all
+twelve logs and the same table (``2 reference runs and 10 runs in 1296 s``);
+both cases in ``tests/cases/flat_timing`` still fail.
+
 Not done and weaknesses
 -----------------------
 

@@ -21,6 +21,13 @@ proc fail {message} {
   exit 1
 }
 
+proc file_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
 proc cell_libs {code} {
   set libs {}
   foreach vt {LVT RVT SLVT} {
@@ -89,8 +96,7 @@ if {[info exists ::env(FLAT_VIEW)]} {
   }
   set ::clock_tree_built 1
   if {$view eq "flat"} {
-    set text [read [set channel [open $sdc]]]
-    close $channel
+    set text [file_text $sdc]
     foreach {clock pin} $::env(FLAT_REFERENCES) {
       if {[sta::find_pin $pin] eq "NULL"} {
         puts "flat_timing: no pin $pin in the flat view"
@@ -220,8 +226,7 @@ set started [clock seconds]
 
 # The port references of the Liberty view, one run a corner, for each clock
 # whose ports the SDC times against at_mean_arrival.
-set text [read [set channel [open $sdc]]]
-close $channel
+set text [file_text $sdc]
 set wanted [lsort -unique [lmap {call clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text] {set clock}]]
 set reference_runs [lmap corner [dict keys $corners] {list reference $corner {}}]
 foreach run $reference_runs {
@@ -231,10 +236,8 @@ wait_for $reference_runs
 set references {}
 foreach run $reference_runs {
   set corner [lindex $run 1]
-  set status [string trim [read [set channel [open [run_log $run].status]]]]
-  close $channel
-  set log [read [set channel [open [run_log $run]]]]
-  close $channel
+  set status [string trim [file_text [run_log $run].status]]
+  set log [file_text [run_log $run]]
   if {$status ne "0"} {
     puts [join [lrange [split $log \n] end-20 end] \n]
     fail "the reference run at $corner did not finish (status $status, [run_log $run])"
@@ -262,10 +265,8 @@ set slack {}
 foreach run $runs {
   lassign $run view corner tiles
   set log_file [run_log $run]
-  set status [string trim [read [set channel [open $log_file.status]]]]
-  close $channel
-  set log [read [set channel [open $log_file]]]
-  close $channel
+  set status [string trim [file_text $log_file.status]]
+  set log [file_text $log_file]
   if {$status ne "0" || ![regexp -line "^tiles [llength $tiles] of $tile_count\$" $log]} {
     puts [join [lrange [split $log \n] end-20 end] \n]
     fail "the $view run at $corner on tiles $tiles did not finish (status $status, $log_file)"
@@ -286,7 +287,7 @@ foreach run $runs {
     fail "the $view run at $corner on tiles $tiles timed no tile port"
   }
 }
-puts "flat_timing: [llength $runs] runs in [expr {[clock seconds] - $started}] s"
+puts "flat_timing: [llength $reference_runs] reference runs and [llength $runs] runs in [expr {[clock seconds] - $started}] s"
 
 # GROUPS
 proc port_group {name direction} {
