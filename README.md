@@ -57,6 +57,7 @@ script's, from the run named.
 | Top port skew at SS | at most 40.69 ps | 31.0 ps, `u_beam_cache.tag_enable` | `signoff`, run top-9 |
 | Top clock pin slew at TT | at most 60 ps | 38.6 ps | `signoff`, run top-9 |
 | Top slew at SS | at most 250 ps | 219.4 ps | `signoff`, run top-9 |
+| Top DRC, LVS | clean | 0 DRC, LVS pass | `signoff`, run top-9 |
 | Top clock, root to any flop | at most 595 ps, skew 100 ps | 579.6 ps, flat skew 91.1 ps | `scripts/check_clock.tcl`, run top-9 |
 | Top utilization of the free area | 52% | 12.0% | `scripts/check_floorplan.tcl`, run top-9, open (design review R9) |
 | Scan flush through every chain | pass | tile 8 chains, top 11 chains (8 threaded through the tiles) | `scripts/scan_shift.py`, runs tile-5 and top-9 |
