@@ -99,13 +99,11 @@ if {[info exists ::env(FLAT_VIEW)]} {
     set text [file_text $sdc]
     foreach {clock pin} $::env(FLAT_REFERENCES) {
       if {[sta::find_pin $pin] eq "NULL"} {
-        puts "flat_timing: no pin $pin in the flat view"
-        exit 1
+        fail "no pin $pin in the flat view"
       }
       set choice "\[at_mean_arrival $clock\]"
       if {[string first $choice $text] < 0} {
-        puts "flat_timing: $sdc has no $choice"
-        exit 1
+        fail "$sdc has no $choice"
       }
       set text [string map [list $choice "\[list -clock $clock -reference_pin \[sta::find_pin {$pin}\]\]"] $text]
     }
