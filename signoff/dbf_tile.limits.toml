@@ -24,3 +24,8 @@ uncertainty_ns = [0.008, 0.024]
 [[goal]]
 figure = "bench_cascade_latency"   # cycles from psum_in to psum_out, port registers included
 max = 4
+
+[[goal]]
+figure = "die_area_um2"            # outline at 58% utilization, from RTL freeze: 3,030 um2 of cells, 2:1 core, 1.08 um ring
+min = 5380                         # 60% of the core
+max = 5750                         # 56% of the core

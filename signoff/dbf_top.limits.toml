@@ -65,3 +65,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_symbol_cycles"     # 273-PRB symbol, first U-plane beat to last output beat
 max = 43840                        # shortest symbol: 4,384 samples at 122.88 Msps, 10 core cycles each
+
+[[goal]]
+figure = "die_area_um2"            # 52% of the free area, from RTL freeze: 52,538 um2 of macros (8 tiles, 9 SRAMs)
+max = 64400                        # plus 4,816 um2 of top cells over 0.52, in a 2.16 um ring
