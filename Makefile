@@ -66,14 +66,14 @@ $(B)/1_synth.v: $(STAMPS)/synth.hash
 	@grep -E "Chip area|cells$$" $(B)/reports/synth_stat.rpt | head -3
 
 # PHYSICAL STAGES
-# Each stage reads the previous stage's database and writes its own. The report
-# procedures (flow/reports.tcl) change no database and are left out of the hashes.
-COMMON := flow/common.tcl flow/$(LEVEL)/setup.tcl $(wildcard constraints/$(LEVEL)/*.sdc) /opt/signoff/sdc.tcl \
-  $($(LEVEL)_MACRO_VIEWS)
+# Each stage reads the previous stage's database and writes its own. Its stamp
+# covers every script that it sources or runs, the kit's Tcl files included.
+COMMON := flow/common.tcl flow/reports.tcl flow/$(LEVEL)/setup.tcl $(wildcard constraints/$(LEVEL)/*.sdc) \
+  /opt/signoff/sdc.tcl $(KIT)/liberty_suppressions.tcl $(KIT)/setRC.tcl $($(LEVEL)_MACRO_VIEWS)
 STAGE_SETTINGS = $(NUM_CORES)
 
 floorplan_INPUTS = $(B)/1_synth.v flow/stages/floorplan.tcl flow/scan/swap.tcl \
-  flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/grid.tcl
+  flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/grid.tcl $(KIT)/openRoad/make_tracks.tcl
 place_global_INPUTS = $(B)/2_floorplan.odb flow/stages/place_global.tcl flow/scan/stitch.tcl
 place_INPUTS = $(B)/3_1_global.odb flow/stages/place.tcl
 cts_INPUTS = $(B)/3_place.odb flow/stages/cts.tcl flow/$(LEVEL)/clock.tcl
@@ -82,8 +82,8 @@ route_INPUTS = $(B)/5_1_groute.odb flow/stages/route.tcl
 route_repair_INPUTS = $(B)/5_2_droute.odb flow/stages/route_repair.tcl flow/$(LEVEL)/clock.tcl
 finish_INPUTS = $(B)/5_route.odb flow/stages/finish.tcl flow/stages/extract.tcl scripts/flow_gds.py \
   $(if $(filter dbf_top,$(LEVEL)),$(BUILD)/dbf_tile/7_eco.gds)
-eco_INPUTS = $(B)/6_final.odb flow/stages/eco.tcl flow/$(LEVEL)/eco.tcl flow/stages/extract.tcl \
-  $(if $(filter dbf_top,$(LEVEL)),flow/dbf_top/clock.tcl flow/route_eco.tcl scripts/check_clock.tcl $(BUILD)/dbf_tile/7_eco.odb)
+eco_INPUTS = $(B)/6_final.odb flow/stages/eco.tcl flow/$(LEVEL)/eco.tcl flow/stages/extract.tcl scripts/flow_gds.py \
+  $(if $(filter dbf_top,$(LEVEL)),flow/dbf_top/clock.tcl scripts/check_clock.tcl $(BUILD)/dbf_tile/7_eco.odb $(BUILD)/dbf_tile/7_eco.gds)
 views_INPUTS = $(B)/7_eco.odb flow/stages/views.tcl scripts/view_tables.py
 # The top's GDS is streamed again from its DEF with short end segments folded.
 # The eco stamp is an input, so that a new ECO always gets a new GDS.
@@ -126,13 +126,12 @@ $(B)/views/$(LEVEL).lef: $(STAMPS)/views.hash
 	cp $(B)/7_eco.spef $(B)/views/$(LEVEL).spef
 	cp $(B)/7_eco.sdc $(B)/views/$(LEVEL).sdc
 
-# HAND-OFF
-# The top reads the committed abstract, Liberty and pin order of the tile
-# (views/), which signoff holds to a fresh build. GDS, netlist, SPEF and SDC
-# stay in the build folder.
+# COMMITTED TILE VIEWS
+# Sign-off reads the committed abstract, Liberty and pin order of
+# the tile (views/) and holds them to a fresh build.
 COMMITTED_VIEWS := dbf_tile.lef dbf_tile_ss.lib dbf_tile_tt.lib dbf_tile_ff.lib dbf_tile_pins.txt
-.PHONY: handoff
-handoff:
+.PHONY: views-commit
+views-commit:
 	$(MAKE) LEVEL=dbf_tile views
 	mkdir -p views
 	cp $(addprefix $(BUILD)/dbf_tile/views/,$(COMMITTED_VIEWS)) views/

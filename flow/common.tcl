@@ -118,12 +118,14 @@ proc instance_state {} {
 
 # The kit's flavours of a cell share one layout but for the implant, so a
 # swap between them in place keeps every wire.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
+}
+
 proc same_footprint {before after} {
   lassign $before master_before location_before
   lassign $after master_after location_after
-  regsub {_ASAP7_75t_(L|R|SL)$} $master_before {} base_before
-  regsub {_ASAP7_75t_(L|R|SL)$} $master_after {} base_after
-  return [expr {$base_before eq $base_after && $location_before eq $location_after}]
+  return [expr {[footprint $master_before] eq [footprint $master_after] && $location_before eq $location_after}]
 }
 
 # SLVT cells go back to LVT, most slack first, while the path through each
@@ -186,16 +188,50 @@ proc changed_cells {before} {
   return $changed
 }
 
-# Every signal wire is taken up and the block is routed again. Incremental
-# routing of a routed block stopped with GRT-0232 after repair, and stalled at
-# about 560 violations after an ECO (run tile-3).
-proc reroute_all {report} {
+# Pins of each routed net: instance, pin, footprint, place and orientation,
+# and the ports.
+proc routed_net_pins {} {
+  set state {}
   foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
     }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint [[$inst getMaster] getName]] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set state [$net getName] [lsort $pins]
   }
+  return $state
+}
+
+# Every signal wire is taken up and the block is routed again, but a clock net
+# whose pins are those in keep (routed_net_pins before an edit) keeps its wires.
+# Incremental routing of a routed block stopped with GRT-0232 after repair, and
+# stalled at about 560 violations after an ECO (run tile-3). A rerouted clock
+# trunk came back unbalanced, tiles 0 to 3 clocked 27 ps after tiles 4 to 7
+# (run top-8).
+proc reroute {report {keep {}}} {
+  set kept 0
+  set taken 0
+  dict for {name pins} [routed_net_pins] {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getSigType] eq "CLOCK" && [dict exists $keep $name] && [dict get $keep $name] eq $pins} {
+      incr kept
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr taken
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "route: wires of $kept clock nets kept, $taken clock nets rerouted ($report)"
+
   set_global_routing_layer_adjustment $::min_layer-$::max_layer 0.25
   pin_access
   global_route -congestion_report_file $::build/reports/${report}_congestion.rpt

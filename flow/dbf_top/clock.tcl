@@ -180,12 +180,11 @@ proc feed_east_channel {target} {
   set channel_west [[$tile getBBox] xMax]
   set channel_south [[$tile getBBox] yMin]
 
-  set branches [register_branches]
   set east {}
-  dict for {name pins} $branches {
+  dict for {name pins} [register_branches] {
     set points [lmap pin $pins {pin_location $pin}]
     if {[average [lmap point $points {lindex $point 0}]] >= $tile_west} {
-      dict set east $name [list [average [lmap point $points {lindex $point 1}]] $pins]
+      dict set east $name [list [average [lmap point $points {lindex $point 1}]] $pins $points]
     }
   }
   if {![dict size $east]} {
@@ -213,9 +212,9 @@ proc feed_east_channel {target} {
     set head_net [[$head findITerm Y] getNet]
     set points {}
     foreach name $names {
-      set pins [lindex [dict get $east $name] 1]
+      lassign [dict get $east $name] - pins branch_points
       lappend moved $pins
-      lappend points {*}[lmap pin $pins {pin_location $pin}]
+      lappend points {*}$branch_points
       set input [branch_input [$block findInst $name]]
       set old [$input getNet]
       $input disconnect
@@ -492,8 +491,10 @@ proc delay_input {input count {name ""}} {
 set ::leaf_delay_count 0
 
 # The delay that one more buffer adds to a gate or leaf: how far its arrival
-# moved since the last round, kept in the caller's steps, or the nominal step
-# before it has moved.
+# moved since the round that gave it a buffer, kept in the caller's steps, or
+# the nominal step before it has had one. The callers pass the arrivals of
+# those delayed in the last round only, since others drift by a few ps as
+# their neighbours are delayed, and that drift is no step.
 proc measured_step {steps_var before name arrival} {
   upvar $steps_var steps
   if {[dict exists $before $name]} {
@@ -518,7 +519,7 @@ proc pad_gates {target} {
   for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
     set padded 0
-    set arrivals {}
+    set delayed {}
     dict for {name pins} [register_branches] {
       set gate [$block findInst $name]
       if {![string match ICG* [[$gate getMaster] getName]]} {
@@ -530,14 +531,14 @@ proc pad_gates {target} {
         dict lappend latest [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
       }
       set arrival [tcl::mathfunc::max {*}[lmap {net leaf_pins} $latest {mean_arrival $leaf_pins}]]
-      dict set arrivals $name $arrival
       set step [measured_step steps $before $name $arrival]
       if {$target - $arrival > $step / 2} {
         delay_input [$gate findITerm CLK] 1
+        dict set delayed $name $arrival
         incr padded
       }
     }
-    set before $arrivals
+    set before $delayed
     puts "clock: round $round, $padded clock gates delayed by one buffer"
     if {!$padded} {
       break
@@ -557,10 +558,9 @@ proc pad_leaves {target} {
     estimate_parasitics -placement
     set padded 0
     set skipped 0
-    set arrivals {}
+    set delayed {}
     dict for {net_name pins} [register_leaves] {
       set arrival [mean_arrival $pins]
-      dict set arrivals $net_name $arrival
       set step [measured_step steps $before $net_name $arrival]
       if {$target - $arrival <= $step / 2} {
         continue
@@ -572,9 +572,10 @@ proc pad_leaves {target} {
         continue
       }
       delay_input [$leaf findITerm A] 1
+      dict set delayed $net_name $arrival
       incr padded
     }
-    set before $arrivals
+    set before $delayed
     puts "clock: round $round, $padded leaves delayed by one buffer, $skipped early leaves left as they are"
     if {!$padded} {
       break

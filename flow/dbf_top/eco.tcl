@@ -84,27 +84,6 @@ proc slow_down_paths {margin setup_spare} {
 # The clock tree's procedures: leaves, drivers and delay buffers.
 source flow/$level/clock.tcl
 
-# The routed passes below keep the wires of clock nets whose pins no edit
-# changed, the tile clock trunk's among them (flow/route_eco.tcl), so the
-# pins are taken before the first edit.
-source flow/route_eco.tcl
-set routed_pins [routed_net_pins]
-
-# PORT BUDGETS
-# The core ports' delays count from the register nearest the clock's mean
-# arrival, chosen when the SDC is read. The stage reads it before the SPEF,
-# so the choice fell on arrivals without wires: on run top-6's ECO database
-# rst_n to u_uplane_feeder.stash_bits[1] read -0.8 ps so and -15.4 ps with the
-# SDC read after the SPEF, as sign-off reads it. The SDC is read again here.
-read_constraints
-
-# LEAF CLOCK SLEW
-# The tree builder left one leaf of a gated tree 35 um west of its 13 registers
-# (g_layer[5].next_stored), and their clock pins reached 65.5 ps of slew at TT
-# against 60 (run top-5, SS on the flow's extraction 62 to 67 ps). A leaf buffer
-# that drives only registers, one of whose clock pins reads over the limit at
-# SS, moves to the middle of its registers: its input wire grows by as much as
-# its output wire shrinks, and its registers keep their arrival within a few ps.
 # The mean place of some instances, in database units.
 proc centroid {insts} {
   set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
@@ -113,6 +92,13 @@ proc centroid {insts} {
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
+# LEAF CLOCK SLEW
+# The tree builder left one leaf of a gated tree 35 um west of its 13 registers
+# (g_layer[5].next_stored), and their clock pins reached 65.5 ps of slew at TT
+# against 60 (run top-5, SS on the flow's extraction 62 to 67 ps). A leaf buffer
+# that drives only registers, one of whose clock pins reads over the limit at
+# SS, moves to the middle of its registers: its input wire grows by as much as
+# its output wire shrinks, and its registers keep their arrival within a few ps.
 proc move_far_leaves {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -289,7 +275,7 @@ recover_slvt 0.22 15
 # spacing misses at sign-off (run top-6).
 proc routed_pass {name} {
   detailed_placement {*}$::legalize_args
-  reroute_keeping_clocks $name $::routed_pins
+  reroute $name $::routed_pins
   set ::routed_pins [routed_net_pins]
   write_db $::build/${name}_routed.odb
   set script [open $::build/${name}_routed_extract.tcl w]

@@ -3,15 +3,15 @@ open_stage $build/3_place.odb
 
 source flow/$level/clock.tcl
 build_clock_tree
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 detailed_placement {*}$legalize_args
 
 # PORT BUDGETS ON THE TREE
-# The port delays count from the mean clock arrival, which exists only now.
+# The port delays count from the mean clock arrival, which exists only now,
+# so the SDC is read again once the tree's parasitics are estimated. Each later
+# stage reads it again after its own estimate or extraction.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
 report_clock_tree cts
 
 # TIMING REPAIR

@@ -6,22 +6,25 @@ open_stage $build/6_final.odb
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }
+read_constraints
 report_stage 7_eco_before
 
 # EDIT
 remove_fillers
 set before [instance_state]
+set routed_pins [routed_net_pins]
 source flow/$level/eco.tcl
 detailed_placement {*}$legalize_args
 check_placement -verbose
 
 # ROUTING
 # Edits that add, move or resize no cell, such as net names or flavour swaps,
-# keep every wire. Any other edit routes the block again.
+# keep every wire. Any other edit routes the block again, clock nets whose pins
+# are unchanged kept.
 set changed [changed_cells $before]
 puts "eco: $changed cells added, moved or resized"
 if {$changed} {
-  reroute_all 7_eco
+  reroute 7_eco $routed_pins
 }
 
 # FILL

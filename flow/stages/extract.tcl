@@ -7,6 +7,7 @@ open_stage $build/$stage.odb
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/$stage.spef
+read_constraints
 report_clock_tree $stage
 report_stage $stage
 

@@ -22,5 +22,6 @@ if {$violations > 0} {
 save_stage 5_2_droute
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/5_2_droute.spef
+read_constraints
 report_clock_tree 5_2_droute
 report_stage 5_2_droute

@@ -4,6 +4,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 open_stage $build/5_2_droute.odb
 read_spef $build/5_2_droute.spef
+read_constraints
 
 # CLOCK BALANCE
 source flow/$level/clock.tcl
@@ -18,7 +19,7 @@ detailed_placement {*}$legalize_args
 check_placement -verbose
 
 # FULL REROUTE
-reroute_all 5_route
+reroute 5_route
 check_antennas -report_file $build/reports/5_route_antennas.rpt
 
 # The SPEF read above would mix with a new extraction in this session, so the
