@@ -43,7 +43,7 @@ dbf_top_MACRO_LIBS := $(TILE_VIEWS)/dbf_tile_ss.lib \
 
 dbf_tile_MACRO_VIEWS :=
 dbf_top_MACRO_VIEWS := $(TILE_VIEWS)/dbf_tile.lef $(TILE_VIEWS)/dbf_tile_ss.lib \
-  $(TILE_VIEWS)/dbf_tile_tt.lib $(TILE_VIEWS)/dbf_tile_ff.lib
+  $(TILE_VIEWS)/dbf_tile_tt.lib $(TILE_VIEWS)/dbf_tile_ff.lib $(TILE_VIEWS)/dbf_tile_early_derate.sdc
 
 ifeq ($(LEVEL),dbf_top)
 $(dbf_top_MACRO_VIEWS) $(BUILD)/dbf_tile/7_eco.gds $(BUILD)/dbf_tile/7_eco.odb:
@@ -122,14 +122,17 @@ $(B)/views/$(LEVEL).lef: $(STAMPS)/views.hash
 	$(call openroad_stage,views,CORNER=slow,views_ss)
 	$(call openroad_stage,views,CORNER=typical,views_tt)
 	$(call openroad_stage,views,CORNER=fast,views_ff)
+	python3 scripts/view_tables.py --derate $(B)/views/$(LEVEL)_early_derate.sdc $(LEVEL) \
+	  $(B)/views/model/$(LEVEL)_ss.ports $(B)/views/model/$(LEVEL)_tt.ports $(B)/views/model/$(LEVEL)_ff.ports
 	cp $(B)/7_eco.gds $(B)/views/$(LEVEL).gds
 	cp $(B)/7_eco.spef $(B)/views/$(LEVEL).spef
 	cp $(B)/7_eco.sdc $(B)/views/$(LEVEL).sdc
 
 # COMMITTED TILE VIEWS
-# Sign-off reads the committed abstract, Liberty and pin order of
+# Sign-off reads the committed abstract, Liberty, pin order and early derate of
 # the tile (views/) and holds them to a fresh build.
-COMMITTED_VIEWS := dbf_tile.lef dbf_tile_ss.lib dbf_tile_tt.lib dbf_tile_ff.lib dbf_tile_pins.txt
+COMMITTED_VIEWS := dbf_tile.lef dbf_tile_ss.lib dbf_tile_tt.lib dbf_tile_ff.lib dbf_tile_pins.txt \
+  dbf_tile_early_derate.sdc
 .PHONY: views-commit
 views-commit:
 	$(MAKE) LEVEL=dbf_tile views
@@ -177,3 +180,4 @@ ci-place:
 FORCE:
 include ci.mk
 include signoff.mk
+include handoff.mk

@@ -102,3 +102,7 @@ built = "build/dbf_tile/views/dbf_tile.lef"
 [[rebuilt]]
 committed = "views/dbf_tile_pins.txt"
 built = "build/dbf_tile/views/dbf_tile_pins.txt"
+
+[[rebuilt]]
+committed = "views/dbf_tile_early_derate.sdc"
+built = "build/dbf_tile/views/dbf_tile_early_derate.sdc"

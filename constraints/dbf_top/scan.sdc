@@ -14,15 +14,13 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
-# The tile's view has one table an arc, taken from the late path. Its early
-# clock-to-output is 0.931 of the late one at SS and 0.943 at FF (medians over
-# outputs, loads and clock slews; the tile's clock tree is faster on its early
-# path by the cells' capacitance ranges), as scripts/view_tables.py prints when
-# the view is written. 0.88 is 0.95 times 0.926, a little below both, so that the
-# early side never reads later than the tile. A flat netlist has no such cell.
-set tile_views [get_lib_cells -quiet */dbf_tile]
-if {[llength $tile_views]} {
-  set_timing_derate -early -cell_delay 0.88 $tile_views
+# The tile's view has one table an arc, from the late path, so its early side
+# takes a derate generated with the view. The flow reads it beside the views
+# that it reads, signoff the committed copy. It matches no cell in a flat netlist.
+if {[info exists ::tile_views]} {
+  source $::tile_views/dbf_tile_early_derate.sdc
+} else {
+  source views/dbf_tile_early_derate.sdc
 }
 
 # TEST MODE
@@ -30,7 +28,11 @@ if {[llength $tile_views]} {
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+# The timing views are written without a driving cell, because the model would
+# otherwise count the clock driver into every arc.
+if {![info exists ::timing_model]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+}
 set_load 10 [all_outputs]
 set_max_transition 250 [current_design]
 set_max_fanout 24 [current_design]

@@ -77,3 +77,7 @@ set east_head_fanout 12             ;# branches on one head buffer at the east e
 # REPAIR
 set setup_margin 10                 ;# ps
 set hold_margin 12                  ;# ps
+
+# VIEWS
+# Ports that the views time against hclk. Every other data port is on clk.
+set view_clocks {hclk {ahb_* hresetn scan_in[10] scan_out[10]}}

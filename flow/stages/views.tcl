@@ -65,11 +65,11 @@ if {$corner eq "slow"} {
 }
 
 # PORT TABLES
-# Every data input is given an input delay of 0 against the clock port, every
-# output an output delay of 0, and the clock no uncertainty, so that each port's
+# Every data input is given an input delay of 0 against its clock port, every
+# output an output delay of 0, and the clocks no uncertainty, so that each port's
 # slack gives its constraint or its clock-to-output. Checks are measured with the
-# SDC's derates, as the tile sees them inside the top, over data slew and clock
-# slew. Clock-to-output is measured without derates, since the top derates the
+# SDC's derates, as the block sees them in its parent, over data slew and clock
+# slew. Clock-to-output is measured without derates, since the parent derates the
 # view's arcs itself, over clock slew and load. A reduced parasitic network keeps
 # the load that it was reduced with, so the parasitics are read again after each
 # new load.
@@ -85,39 +85,81 @@ proc port_value {port property} {
   return [format %.4f $value]
 }
 
-set clock_port [get_ports clk]
+# Data ports are on clk unless the level's view_clocks names another clock for
+# them (clock name and port patterns). An arc names the clock's port.
+set clock_ports {}
+set clock_pin {}
+foreach clock [all_clocks] {
+  set source [get_full_name [get_property $clock sources]]
+  lappend clock_ports [get_ports $source]
+  dict set clock_pin [get_property $clock name] $source
+}
+# An unread input has no path and no arc, and is left out. Its slack read 0 at
+# the first point and none after it (ahb_burst in the top).
 set data_inputs {}
 foreach port [all_inputs] {
-  if {[get_full_name $port] ne "clk"} {
+  set name [get_full_name $port]
+  set sinks [[[[ord::get_db_block] findBTerm $name] getNet] getITerms]
+  if {$name ni [dict values $clock_pin] && [llength $sinks]} {
     lappend data_inputs $port
   }
 }
 set outputs [all_outputs]
-unset_clock_uncertainty -setup -hold [get_clocks clk]
+set port_clock {}
+foreach port [concat $data_inputs $outputs] {
+  dict set port_clock [get_full_name $port] clk
+}
+if {[info exists view_clocks]} {
+  dict for {clock patterns} $view_clocks {
+    foreach pattern $patterns {
+      set matched [get_ports -quiet $pattern]
+      if {![llength $matched]} {
+        error "views: the view_clocks pattern $pattern matches no port"
+      }
+      foreach port $matched {
+        dict set port_clock [get_full_name $port] $clock
+      }
+    }
+  }
+}
+
+unset_clock_uncertainty -setup -hold [all_clocks]
 unset_input_delay $data_inputs
-set_input_delay 0 -clock clk $data_inputs
 unset_output_delay $outputs
-set_output_delay 0 -clock clk $outputs
+foreach port $data_inputs {
+  set_input_delay 0 -clock [dict get $port_clock [get_full_name $port]] $port
+}
+foreach port $outputs {
+  set_output_delay 0 -clock [dict get $port_clock [get_full_name $port]] $port
+}
+# A path from an input straight to an output is the model's combinational arc
+# (rst_n to up_ready in the top), and is kept out of the port tables.
+set_false_path -from $data_inputs -to $outputs
 
 set out [open $model.ports w]
 puts $out "# Port timing of $level at $corner, written by flow/stages/views.tcl."
-puts $out "period [get_property [get_clocks clk] period]"
+puts $out "corner $corner"
+# clock PORT PERIOD
+foreach clock [lsort -unique [dict values $port_clock]] {
+  puts $out "clock [dict get $clock_pin $clock] [get_property [get_clocks $clock] period]"
+}
 puts $out "clock_slews $clock_slews"
 puts $out "data_slews $data_slews"
 puts $out "loads $loads"
-# in PORT CLOCK_SLEW DATA_SLEW slack: max rise, max fall, min rise, min fall
+# in PORT CLOCK_PORT CLOCK_SLEW DATA_SLEW slack: max rise, max fall, min rise, min fall
 foreach clock_slew $clock_slews {
-  set_input_transition $clock_slew $clock_port
+  set_input_transition $clock_slew $clock_ports
   foreach data_slew $data_slews {
     set_input_transition $data_slew $data_inputs
     foreach port $data_inputs {
-      puts $out [join [list in [get_full_name $port] $clock_slew $data_slew \
+      set clock [dict get $clock_pin [dict get $port_clock [get_full_name $port]]]
+      puts $out [join [list in [get_full_name $port] $clock $clock_slew $data_slew \
         [port_value $port slack_max_rise] [port_value $port slack_max_fall] \
         [port_value $port slack_min_rise] [port_value $port slack_min_fall]]]
     }
   }
 }
-# out PORT CLOCK_SLEW LOAD slack: max rise, max fall, min rise, min fall;
+# out PORT CLOCK_PORT CLOCK_SLEW LOAD slack: max rise, max fall, min rise, min fall;
 # slew: max rise, max fall, min rise, min fall
 unset_timing_derate
 set_input_transition 20 $data_inputs
@@ -125,9 +167,10 @@ foreach load $loads {
   set_load $load $outputs
   read_spef $build/7_eco.spef
   foreach clock_slew $clock_slews {
-    set_input_transition $clock_slew $clock_port
+    set_input_transition $clock_slew $clock_ports
     foreach port $outputs {
-      puts $out [join [list out [get_full_name $port] $clock_slew $load \
+      set clock [dict get $clock_pin [dict get $port_clock [get_full_name $port]]]
+      puts $out [join [list out [get_full_name $port] $clock $clock_slew $load \
         [port_value $port slack_max_rise] [port_value $port slack_max_fall] \
         [port_value $port slack_min_rise] [port_value $port slack_min_fall] \
         [port_value $port slew_max_rise] [port_value $port slew_max_fall] \

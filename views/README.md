@@ -10,6 +10,7 @@ fresh build (`[[rebuilt]]` in `signoff/dbf_top.toml`).
 | `dbf_tile.lef` | abstract |
 | `dbf_tile_ss.lib`, `dbf_tile_tt.lib`, `dbf_tile_ff.lib` | timing models at SS, TT and FF, one corner a session |
 | `dbf_tile_pins.txt` | pin order: edge, name, layer and location |
+| `dbf_tile_early_derate.sdc` | early derate of the tile cell, read by the top's SDCs |
 
 ## How the timing models are made
 
@@ -17,7 +18,7 @@ fresh build (`[[rebuilt]]` in `signoff/dbf_top.toml`).
 clock tree paths. Its setup and hold constraints would be scalars taken at no
 input slew and without the SDC's derates, and its clock-to-output would ignore
 the clock's slew. `flow/stages/views.tcl` therefore measures every port again in
-the same session, with an input or output delay of 0 against the clock port:
+the same session, with an input or output delay of 0 against the port's clock:
 
 - each input's setup and hold constraint, rise and fall, with the SDC's 5%
   derates, over data slew (5 to 250 ps) and clock slew (10 to 80 ps);
@@ -28,7 +29,33 @@ the same session, with an input or output delay of 0 against the clock port:
 
 `scripts/view_tables.py` writes these tables into the model. An output pin's
 capacitance is set to 0, since its internal wire is inside the measured arc.
+Each arc names the port's own clock port as its related pin.
+
+## Early derate
+
 A Liberty arc has one table for early and late paths, and the tables hold the
-late path. The early clock-to-output is 0.931 (SS), 0.938 (TT) and 0.943 (FF)
-of the late one, medians that the script prints. The top's SDC therefore
-derates the tile cell's arcs early by 0.88, which is 0.95 times 0.926.
+late path. The top's SDCs therefore derate the tile cell's early arcs by a
+factor D, which `view_tables.py --derate` writes into
+`dbf_tile_early_derate.sdc` after the three corner sessions. It takes the ratio
+of early to late clock-to-output at every output, clock slew and load, the
+median of each corner, and sets D to 0.95 (the SDC's early derate) times the
+lowest median, rounded down to 0.01. Like the views, the file is rebuilt and
+copied, not edited.
+
+One factor cannot fit every output. At SS the ratio runs from 0.918 (psum_out
+at the smallest load) to about 0.95 (scan_out). D from the lowest ratio (0.87)
+made the scan hops between tiles read up to 10.9 ps earlier than flat timing
+(run top-9's layout), over the 10 ps that flat timing allows. With D from the
+median (0.88) they read within 7.1 ps, and psum_in hold can read up to about
+5 ps better on the view than flat, which flat timing measures at every port.
+
+On the tile of run tile-5 the lowest median is 0.931, at SS, so D is 0.88:
+
+| Corner | Lowest ratio | Median ratio |
+|---|---|---|
+| SS | 0.918 | 0.931 |
+| TT | 0.926 | 0.938 |
+| FF | 0.933 | 0.943 |
+
+The flow reads the file beside the views that it reads (`tile_views` in
+`flow/dbf_top/setup.tcl`), and signoff reads the committed copy.
