@@ -490,20 +490,23 @@ proc delay_input {input count {name ""}} {
 }
 set ::leaf_delay_count 0
 
-# The delay that one more buffer adds to a gate or leaf: how far its arrival
-# moved since the round that gave it a buffer, kept in the caller's steps, or
-# the nominal step before it has had one. The callers pass the arrivals of
-# those delayed in the last round only, since others drift by a few ps as
-# their neighbours are delayed, and that drift is no step.
-proc measured_step {steps_var before name arrival} {
-  upvar $steps_var steps
-  if {[dict exists $before $name]} {
-    dict set steps $name [expr {$arrival - [dict get $before $name]}]
+# The delay that one more buffer adds at a gate's or leaf's clock input: what
+# its last delay buffer takes from its own input to that pin, or the nominal
+# step before it has one. The move of the registers' arrival from one round to
+# the next is no measure of it, because the whole tree shifts as a round's
+# buffers go in: after the first round of leaves it read -75 to +115 ps for one
+# buffer each (trial on run top-9's placement).
+proc delay_step {input} {
+  if {$input eq "NULL"} {
+    return $::clock_delay_step
   }
-  if {[dict exists $steps $name]} {
-    return [dict get $steps $name]
+  set buffer [net_driver [$input getNet]]
+  if {$buffer eq "" || ![string match leaf_delay_* [$buffer getName]]} {
+    return $::clock_delay_step
   }
-  return $::clock_delay_step
+  set from [get_property [sta::find_pin [$buffer getName]/A] arrival_max_rise]
+  set to [get_property [sta::find_pin [[$input getInst] getName]/[[$input getMTerm] getName]] arrival_max_rise]
+  return [expr {$to - $from}]
 }
 
 # GATES FIRST
@@ -514,12 +517,9 @@ proc measured_step {steps_var before name arrival} {
 # (trial on run top-5's placement).
 proc pad_gates {target} {
   set block [ord::get_db_block]
-  set steps {}
-  set before {}
   for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
     set padded 0
-    set delayed {}
     dict for {name pins} [register_branches] {
       set gate [$block findInst $name]
       if {![string match ICG* [[$gate getMaster] getName]]} {
@@ -531,14 +531,12 @@ proc pad_gates {target} {
         dict lappend latest [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
       }
       set arrival [tcl::mathfunc::max {*}[lmap {net leaf_pins} $latest {mean_arrival $leaf_pins}]]
-      set step [measured_step steps $before $name $arrival]
-      if {$target - $arrival > $step / 2} {
-        delay_input [$gate findITerm CLK] 1
-        dict set delayed $name $arrival
+      set input [$gate findITerm CLK]
+      if {$target - $arrival > [delay_step $input] / 2} {
+        delay_input $input 1
         incr padded
       }
     }
-    set before $delayed
     puts "clock: round $round, $padded clock gates delayed by one buffer"
     if {!$padded} {
       break
@@ -548,34 +546,31 @@ proc pad_gates {target} {
 
 # Each leaf buffer that drives only registers and comes early by more than half
 # a step gets one delay buffer a round. A step is what the leaf's last buffer
-# added: 20 to 45 ps at SS, by the load that the buffer drives, so that a count
+# adds: 20 to 45 ps at SS, by the load that the buffer drives, so that a count
 # taken from one figure overshot by up to 60 ps.
 proc pad_leaves {target} {
   set block [ord::get_db_block]
-  set steps {}
-  set before {}
   for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
     set padded 0
     set skipped 0
-    set delayed {}
     dict for {net_name pins} [register_leaves] {
-      set arrival [mean_arrival $pins]
-      set step [measured_step steps $before $net_name $arrival]
-      if {$target - $arrival <= $step / 2} {
-        continue
-      }
       set net [$block findNet $net_name]
       set leaf [net_driver $net]
+      set step $::clock_delay_step
+      if {$leaf ne ""} {
+        set step [delay_step [$leaf findITerm A]]
+      }
+      if {$target - [mean_arrival $pins] <= $step / 2} {
+        continue
+      }
       if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]] || ![drives_registers_only $net]} {
         incr skipped
         continue
       }
       delay_input [$leaf findITerm A] 1
-      dict set delayed $net_name $arrival
       incr padded
     }
-    set before $delayed
     puts "clock: round $round, $padded leaves delayed by one buffer, $skipped early leaves left as they are"
     if {!$padded} {
       break
