@@ -1,0 +1,5 @@
+library (blk_ss) {
+  cell (blk) {
+    area : 200 ;
+  }
+}
