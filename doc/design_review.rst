@@ -77,12 +77,16 @@ testbench (``dbf_tile_tb``) select them with ``+test=``.
        are processed as zero.
      - ``dbf_top_tb`` runs ``errors`` and ``reset_core``
    * - R9
-     - The macros leave about 29,500 um² of free area for about 2,000 um² of
-       top cells, so 52% utilization of the free area cannot be reached.
+     - Eight abutted tiles of 52.758 x 103.68 um over the 84 um weight macros
+       leave at least 26,675 um² of free area for the top's 5,008 um² of
+       cells (run top-9), 18.8% at best against 52%, and need at least
+       81,866 um² of die against the specification's 64,400 um².
      - high
-     - None that the requirements allow. The outline is the smallest that
-       the macros allow, and the miss stays listed.
-     - the utilization script on every placed top
+     - None that the requirements allow. The outline stays close to the
+       macros, and both misses stay listed with their figures (12.0% and
+       97,118 um² in run top-9).
+     - the utilization check and ``signoff``'s die area goal on every placed
+       top
    * - R10
      - A tile at its 350 ps insertion limit plus about 250 ps of top tree
        exceeds 595 ps from the root to a tile flop.
@@ -93,8 +97,13 @@ testbench (``dbf_tile_tb``) select them with ``+test=``.
      - SRAM inputs miss hold by about 25 ps at FF when the SRAM clock pins
        are balanced with the registers.
      - low
-     - The SRAM clock pins are fed about 60 ps ahead of the register tree.
-     - hold at FF in the top's sign-off run
+     - Each SRAM clock pin hangs on the register tree through a buffer of
+       its own, and early ones are delayed to 60 ps ahead of the register
+       target. Late ones stay late (449.3 to 526.9 ps at SS against top
+       flip-flops from 488.4 ps in run top-9), and the flow's hold repair
+       meets SRAM hold with 547 hold buffers on the 890 SRAM inputs.
+     - hold into SRAM pins in the top's sign-off run, +52.0 ps at SS and
+       +9.3 ps at FF in run top-9
    * - R12
      - The sum of eight extreme products reaches exactly 2^28, not less.
      - low

@@ -53,21 +53,46 @@ banks then have no spare port cycle (design review R4).
 Size
 ~~~~
 
-``LANES`` is 3. The first synthesis of the tile in the project flow gave 28,395
-cells at 3 lanes, near the planned 27,000. A separate synthesis of the tile
-gave 12,053 cells at 3 lanes and 15,400 at 4, so 4 lanes would put the flow's
-count near 36,000. The top synthesized to 19,358 cells with the tile as a black
-box, against the 14,000 first planned, because the beam path alone needs about
-10,800 (two 640-bit weight buffers, the register read mux and the feeder's
-section registers). We take 19,400 as the planned size of the top and 28,400
-for the tile, about 246,000 cells placed in all.
+``LANES`` is 3, the specification's planned value. As planned, it was set from
+the first synthesis of the tile in the project flow, which gave 28,395 cells at
+3 lanes (run tile-1), near the specification's 27,000. The top then gave
+19,341 standard cells with the tile as a black box (run top-1, 19,358
+instances with the 17 macros), against the 14,000 first planned, because the
+beam path alone needs about 10,800 (two 640-bit weight buffers, the register
+read mux and the feeder's section registers).
 
-The committed flow's later synthesis settings give 17,622 cells for the tile
-at 3 lanes, which would put 4 lanes (about 22,600 by the same ratio) nearer
-27,000. The choice of 3 lanes rests on the first synthesis and is open until
-the synthesis settings are frozen. At 4 lanes the staging buffer also needs the
-per-RE readiness of design review R4, and the test vectors are made for 3
-lanes only.
+The RTL and the synthesis settings are now frozen. The tile synthesizes to
+17,622 cells with its three-stage Booth products and the committed settings
+(run tile-3), and the top to 19,341. These are the planned sizes. The count
+is what the function needs, so no logic is added or removed to move it
+towards the specification's figures, and ``LANES`` stays at 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis
+     - Placed, final database
+     - Run
+   * - ``dbf_tile``
+     - 17,622
+     - 22,078
+     - tile-5
+   * - ``dbf_top``
+     - 19,341
+     - 34,795
+     - top-9
+   * - Both, eight tiles
+     - 160,317
+     - 211,419
+     -
+
+The placed counts are ``signoff``'s, without well taps, fill and decaps, and
+include the clock trees, hold buffers and repairs. They are about 8% below the
+specification's 230,000.
+
+At 4 lanes the staging buffer would also need the per-RE readiness of design
+review R4, and the test vectors are made for 3 lanes only.
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -111,10 +136,10 @@ weight banks next to its multipliers.
      - ``psum_in`` port register, add register, ``psum_out`` port register
 
 With a single-cycle 16 x 10 multiplier, the placed tile missed by 31.7 ps at
-SS on that path (about 25 logic levels), and a separate synthesis of the lane
-with ABC's default mapping gave 1.35 to 1.55 ns. The products are therefore
-split over S2 to S4. The depth from the RE start in S0 to its group 0 on ``psum_out`` is 6
-enabled cycles (``TILE_DEPTH``).
+SS on that path (about 25 logic levels, run tile-2), and a separate synthesis
+of the lane with ABC's default mapping gave 1.35 to 1.55 ns (run tile-1). The
+products are therefore split over S2 to S4. The depth from the RE start in S0
+to its group 0 on ``psum_out`` is 6 enabled cycles (``TILE_DEPTH``).
 
 The cascade latency ``L`` is 3 cycles, port registers included, within the
 specification's limit of 4. The top starts tile ``k``'s RE ``3k`` cycles after
@@ -251,7 +276,8 @@ than flat timing. From commit ``eb90dd0`` on, the views stage measures each port
 again in the tile's own session. Setup and hold become tables over data slew
 and clock slew, with the derates. Clock-to-output becomes tables over clock
 slew and load, from the late path. The top's SDC derates the tile cell's early
-arcs by 0.88 to cover the early path. On run top-6's layout, every tile port
+arcs to cover the early path, by a figure that the views stage writes beside
+the views (0.88 for run tile-5's tile). On run top-6's layout, every tile port
 path of the view then lies within 7.3 ps of flat timing (the tile views'
 README gives the method). The flat comparison times the top's ports against
 the register that the top's SDC chooses on the Liberty view. In the flat view
@@ -263,8 +289,9 @@ Clock insertion is at most 350 ps in the tile and at most 595 ps from the top's
 clock pin to any flip-flop, tile flip-flops included. We plan 300 ps in the
 tile, which leaves about 295 ps for the top tree to reach the tile clock pins
 (design review R10). The top's own flip-flops are balanced to the tile
-flip-flops' arrival, and the SRAM clock pins are fed about 60 ps early to pay
-their 50 ps hold time (design review R11).
+flip-flops' arrival. The SRAM clock pins were planned about 60 ps ahead of the
+register tree to pay their 50 ps hold time (design review R11). What was built
+differs, as described under SRAM clocks below.
 
 The top's clock has two trees from the ``clk`` pin. The tile pins get a trunk
 of their own: one buffer at the pin drives a wire north to the middle of the
@@ -293,7 +320,7 @@ leaves' mean arrivals, and everything is brought to it:
   input first, one buffer a round, and then each early leaf at its input, so
   that gates sit close to their registers and their enables keep time;
 - the SRAM clock pins are delayed to 60 ps ahead of the target where they are
-  earlier still.
+  earlier still. A late SRAM clock is left as it is.
 
 Once routed, the tile flip-flops came after the top's rather than 25 ps ahead
 (run top-5), and the spread over all flip-flops, tile flip-flops included,
@@ -310,6 +337,89 @@ more wire: tiles 0 to 3 were clocked 27 ps after tiles 4 to 7, and the flat
 skew read 101.4 ps. With the wires kept (run top-9) the eight tile clock pins
 lie within 13 ps of each other and the flat skew reads 91.1 ps.
 
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM clock pin has a buffer of its own, fed from the register tree two
+buffer levels above the register leaf nearest to it. Leaving out those two
+levels and adding one buffer was meant to clock the SRAM 40 to 60 ps ahead of
+its registers. The clock stage then delays an SRAM clock that comes more than
+60 ps ahead of the register target, but it cannot bring a late one earlier.
+In run top-9 the SRAM clock pins come 449.3 to 526.9 ps after the ``clk`` pin
+at SS (late arrival), against 488.4 to 565.2 ps at the top's flip-flops
+(clock check on the ECO database). Seven SRAMs come 5.5 to 39.1 ps ahead of
+the earliest flip-flop, none of them 60 ps. The two staging banks sit at the
+west end, where the register tree is late, and come 37 to 39 ps after it.
+
+Hold into the SRAMs is therefore met by the data paths and not by a clock
+lead. The flow's hold repair put 547 hold buffers in front of the 890 SRAM
+inputs (680 buffers in all on those paths), against about 1,800 that design
+review R11 estimated for SRAM clocks balanced with the registers. 848 of the
+inputs are timed, and the other 42 are tied off. ``signoff`` gives these worst
+hold slacks into each SRAM in run top-9 (its endpoint slacks of the ``func``
+mode). The clock arrivals come from an STA session on the same database with
+sign-off's SS parasitics, and the buffers are counted on the ECO database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Clock at SS
+     - Hold at SS
+     - Hold at FF
+     - Hold buffers
+   * - ``u_staging_bank0``
+     - 526.9 ps
+     - +98.7 ps
+     - +14.7 ps
+     - 88
+   * - ``u_staging_bank1``
+     - 525.1 ps
+     - +96.0 ps
+     - +15.5 ps
+     - 92
+   * - section table
+     - 449.3 ps
+     - +62.5 ps
+     - +13.8 ps
+     - 16
+   * - tag
+     - 451.4 ps
+     - +64.2 ps
+     - +19.9 ps
+     - 9
+   * - weights 0
+     - 476.9 ps
+     - +63.0 ps
+     - +15.4 ps
+     - 83
+   * - weights 1
+     - 482.9 ps
+     - +63.6 ps
+     - +13.5 ps
+     - 68
+   * - weights 2
+     - 470.7 ps
+     - +52.0 ps
+     - +10.8 ps
+     - 9
+   * - weights 3
+     - 469.1 ps
+     - +59.5 ps
+     - +9.3 ps
+     - 52
+   * - weights 4
+     - 479.8 ps
+     - +70.1 ps
+     - +10.9 ps
+     - 130
+
+The worst is +52.0 ps at SS and +9.3 ps at FF, the latter from
+``commit_beam[431]`` to ``wd_in[47]`` of weights 3. The SRAM's hold time comes from its typical view
+at every corner, so these figures are estimates. The late SRAM clocks leave
+setup margin on both sides of the macros at SS: +48.9 ps on the worst path
+into an SRAM pin and +124.3 ps on the worst path from one.
+
 Floorplan
 ---------
 
@@ -320,6 +430,17 @@ the same height. All other pins are on the south edge, with ``clk`` at the
 middle. The grid has M1 and M2 rails and M5 and M6 stripes, with the supply
 pins on M6.
 
+The specification's outline for the tile is 5,380 to 5,750 um² of die. Run
+tile-5 has 50.598 x 101.52 um of core in a 1.08 um ring, 52.758 x 103.68 um
+(5,470 um²) of die, at 59.6% utilization. The die is the size in the tile's
+LEF view.
+
+.. figure:: images/dbf_tile_route.png
+   :width: 240px
+
+   ``dbf_tile`` after its ECO stage, run tile-5. Flip-flops are dark green and
+   other cells light green. Drawn from the DEF by ``scripts/layout_picture.py``.
+
 Top: the tile row runs along the north edge in R0 with channels of about 6 um
 (at most 12 um), so the cascade crosses each channel straight. The SRAMs stand
 in a row along the south edge with their pins facing the logic: staging banks
@@ -329,12 +450,58 @@ tile 7. U-plane and C-plane pins are on the west edge, the output on the east
 edge, and AHB-Lite, clocks, resets and scan on the south edge. The grid goes up
 to M7, with supply pins on M7, and routing uses M1 to M7.
 
-The weight macros are 84 um tall and the tile row about 92 um, so the die is at
-least 176 um tall and as wide as the tile row. The macros then leave about
-29,500 um² of free area for about 2,000 um² of top cells, near 7%. The
-specification's 52% utilization of the free area cannot be reached in any
-outline that it allows (design review R9). We keep the smallest outline that
-the macros allow and list the miss.
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification asks for 52% utilization of the area that the macros leave
+free, and its outline limit allows the top at most 64,400 um² of die. Neither
+can be reached (design review R9). The smallest outline that the
+specification allows puts the eight tiles side by side with no channel, and
+the tallest SRAM directly beneath them, in the top's 2.16 um core ring:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Tile row, no channels
+     - 422.06 um
+     - 8 x 52.758 um (tile LEF)
+   * - Core height
+     - 187.68 um
+     - 103.68 um of tile over the 84.0 um ``fakeram_256x128``
+   * - Smallest core
+     - 79,213 um²
+     - 422.06 x 187.68 um
+   * - Macros
+     - 52,538 um²
+     - 8 tiles of 5,469.9, five 256x128 of 1,404.5, one 256x64 of 702.2,
+       three 256x32 of 351.1
+   * - Least free area
+     - 26,675 um²
+     - 79,213 - 52,538
+   * - Best utilization
+     - 18.8%
+     - 5,008 um² of top cells (run top-9) / 26,675
+   * - Smallest die
+     - 81,866 um²
+     - 426.38 x 192.00 um with the ring
+
+The SRAM row is only 125.4 um wide, so most of the strip under the tiles stays
+free whatever its height. The strip cannot be lower than the weight macros,
+and they cannot be turned, because their M4 pins would then lie on a
+horizontal edge. At 52% the least free area would need 13,871 um² of top
+cells, 2.8 times what the function needs, and logic added to reach a size is
+out of scope. The smallest die is 27% above the outline limit.
+
+Run top-9 keeps channels of about 6 um (6.43 um at most) between the tiles and
+at both ends of the row, and 8.9 um between the SRAM row and the tile row.
+Its core is 479.14 x 196.56 um, with 41,643 um² of free area for 5,008 um² of
+top cells, 12.0%, and 97,118 um² of die. The utilization check counts the
+well taps among the top cells. ``signoff`` counts 4,816 um² without them,
+which would give 18.1% in the smallest outline. Both misses stay on the
+pending list.
 
 Power
 -----
@@ -358,4 +525,78 @@ and saturates ``u_tile_7``'s ``psum_out`` in the cycle it arrives, about 610 ps
 of logic against the 529 ps that the tile's output budget leaves, and it meets
 timing only while its registers are clocked late or placed beside the tile
 (run top-2). ``out_ready`` drives the enables of the skid buffers' clock gates
-directly, and a clock gate's early clock leaves that path short.
+directly, and a clock gate's early clock leaves that path short. In run top-9
+that second path is the top's worst setup path, +8.3 ps at SS.
+
+Open items and known weaknesses
+-------------------------------
+
+The figures here are those of runs tile-5 and top-9. Commit ``9bd32f0``
+changed the flow at both levels after those runs, and no run has been made
+on it yet. Items that it addresses are marked so.
+
+- **Outline of the top.** Utilization of the free area is 12.0% against 52%,
+  and the die is 97,118 um² against at most 64,400 um² (run top-9). No
+  outline that the specification allows meets either (Outline and
+  utilization above, design review R9). Both stay on the pending list, so the
+  top's level verdict is OPEN and the design is not signed off.
+- **No single run of** ``make signoff`` **from an empty folder.** Run tile-5
+  built the tile that way (``make -j4 signoff-dbf_tile``). In the same clone
+  the top was then built by make from synthesis (during run top-8), and run
+  top-9 ran ``make -j4 signoff`` there to both verdicts: its ECO, GDS,
+  ``signoff`` and every own check at both levels, over three starts at three
+  commits. A whole run from an empty folder takes about five and a half hours
+  and has not been made. In that clone ``signoff`` reports its lock check as
+  not applicable, while ``signoff lock`` in the project's checkout passes.
+- **Thin margins.** Setup is +8.3 ps at SS, hold +6.8 ps at FF and the flat
+  clock skew 91.1 ps against 100 ps (run top-9). Hold into the SRAMs is
+  +9.3 ps at FF (SRAM clocks above).
+- **SRAM clocks.** The SRAM clock pins come 449.3 to 526.9 ps at SS against
+  top flip-flops from 488.4 ps (run top-9), not 60 ps ahead of them all as
+  planned. Hold is met by hold buffers (SRAM clocks above, design review
+  R11).
+- **Early arcs of the tile views.** The views' tables hold the late path, and
+  one early derate on the tile cell stands for every output. From ``d9fb090``
+  the views stage writes it (0.95 times the lowest of the corners' median
+  early to late ratios, 0.88 for run tile-5's tile) beside the views, and
+  signoff holds the committed copy to the rebuilt one. A figure from the
+  lowest ratio (0.87) made the scan hops between tiles read up to 10.9 ps
+  earlier than flat timing. With the median, psum_in hold can read up to
+  about 5 ps better on the view than flat; the flat timing check measures it
+  at every tile port.
+- **Constraints before parasitics.** The flow's stages before the ECO read
+  the SDC before their parasitics, so their core port budgets count from a
+  register chosen on arrivals without wires. Only the top's ECO read the SDC
+  again, and the extraction stage's ``stage 7_eco`` line timed the block
+  without wire parasitics. Addressed in ``9bd32f0``, where the SDC is read
+  again once parasitics are estimated or extracted, before each repair and
+  each stage report. Not yet run.
+- **ECO stamps.** The tile's ECO stamp did not cover ``scripts/flow_gds.py``,
+  which its extraction stage runs, while the top's GDS stage did. Addressed
+  in ``9bd32f0``, where every stage's stamp covers the scripts that it
+  sources or runs.
+- **Clock stage leftovers.** In ``flow/dbf_top/clock.tcl`` the measured delay
+  step overwrote itself in a round without a buffer, so leaves ended at or
+  above the target rather than within half a step, and
+  ``feed_east_channel`` worked out register locations twice. Addressed in
+  ``9bd32f0``. Not yet run.
+- **Rerouting in the ECO.** ``flow/route_eco.tcl``, which kept the clock
+  wires in the top's ECO, repeated the routing steps of ``reroute_all`` in
+  ``flow/common.tcl``, and the tile's ECO still rerouted every wire, its clock
+  tree's too. In ``9bd32f0`` one procedure serves both levels and both ECOs
+  keep the wires of clock nets whose pins are unchanged. This reruns both
+  levels from the floorplan and has not been run.
+- **Size step on a hold buffer.** The ECO's size step (``size_up_paths``)
+  resized a hold buffer on ``out_ready`` (BUFx2 to BUFx6f) for setup in run
+  top-8. It keeps 10 ps of hold slack at the cell's output, read with both
+  corners loaded. In run top-9 setup was met after the swaps and the step
+  did not run.
+- **Port reference on a flat netlist.** The top's SDC times its core ports
+  against the register nearest the mean clock arrival. On a flat netlist that
+  choice falls on a tile register and moves every port path by about 14 ps
+  (run top-9), so the flat timing check gives the flat runs the pins chosen on
+  the Liberty view. Any other flat analysis with the top's SDC must do the
+  same.
+- **Output stage timing.** The two findings of run top-3 under RTL freeze
+  above may still call for an RTL change. Both paths meet timing in run
+  top-9, the second with +8.3 ps at SS.

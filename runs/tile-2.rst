@@ -57,5 +57,5 @@ Misses: hold, SLVT share (a ``-recover_power`` pass congested the final
 reroute with GRT-0116 and was taken out), drop, utilization. The ECO stage has
 never been run. No ``signoff`` run has been made on this database.
 
-The layout picture in the README (``doc/images/dbf_tile_route.png``) is this
-run's detailed-route database, drawn by ``scripts/layout_picture.py``.
+The tile picture of that time showed this run's detailed-route database; the
+plan's picture is now drawn from run tile-5.
