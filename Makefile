@@ -148,7 +148,10 @@ $(B)/7_eco_gds.def: $(STAMPS)/gds.hash
 # CONTENT STAMPS
 # A stamp holds the hash of its stage's inputs and settings. It is rewritten only
 # when that hash changes, so a stage reruns on content and never on dates.
-$(STAMPS)/%.hash: $$($$*_INPUTS) $$(COMMON) FORCE
+# Synthesis reads no SDC or views but the macros' Liberty, so COMMON is neither
+# hashed nor made for it (CI synthesizes the top on placed views, which have no
+# early derate).
+$(STAMPS)/%.hash: $$($$*_INPUTS) $$(if $$(filter synth,$$*),,$$(COMMON)) FORCE
 	@mkdir -p $(@D)
 	@{ echo "$(STAGE_SETTINGS) $($*_SETTINGS)"; sha256sum $($*_INPUTS) $(if $(filter synth,$*),,$(COMMON)); } \
 	  | sha256sum > $@.new
