@@ -348,9 +348,11 @@ proc net_driver {net} {
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own, fed from the tree two buffer
-# levels above the register leaf nearest to it. Leaving out those two levels
-# and adding one buffer clocks the SRAM about 40 to 60 ps ahead of its
-# registers, which covers its hold time.
+# levels above the register leaf nearest to it, which brings it ahead of its
+# registers before they are delayed to the target. An SRAM earlier than the
+# lead below the target is padded towards it, and a late one stays late: in
+# run top-9 the SRAMs came 449.3 to 526.9 ps at SS against top flip-flops from
+# 488.4 ps. Hold into the SRAMs is met by hold repair on their inputs.
 proc hang_sram_clock {inst root_net index} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

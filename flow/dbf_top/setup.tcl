@@ -70,7 +70,7 @@ set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_delay_step 21.0           ;# ps of one delay buffer at SS, placement estimate
 set clock_leaf_span 40.0            ;# um, half perimeter of a leaf's registers at most
 set clock_leaf_quantile 0.98        ;# leaves later than this share are not delayed
-set sram_clock_lead 60.0            ;# ps ahead of the registers (design review R11)
+set sram_clock_lead 60.0            ;# ps ahead of the target, at most (design review R11)
 set tile_clock_lead 25.0            ;# ps, see balance_trees in clock.tcl
 set east_head_fanout 12             ;# branches on one head buffer at the east end
 
