@@ -149,6 +149,16 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0
      - 3,030 um², 59.6%
      - :doc:`tile-5`
+   * - tile-6
+     - ``dbf_tile``
+     - trial of the reworked flow from an empty folder, full ``signoff``
+     - 31.0 (signoff)
+     - 0
+     - 11.3 (signoff, FF)
+     - 0
+     - 0
+     - 3,027 um², 59.6%
+     - :doc:`tile-6`
    * - top-7
      - ``dbf_top``
      - built again by make on the tile views with port tables, full ``signoff``
