@@ -211,8 +211,8 @@ the check's rows at SS exactly. At SS the insertion is 579.6 ps against the
 specification's 595 ps and the spread over every flip-flop is 91.1 ps against
 100 ps. The reference is the clock pin of the register nearest the mean
 arrival, midway between early and late, which sign-off reports for each corner.
-The SRAM clock pins are fed ahead of the registers on purpose (449.3 to 526.9
-ps at SS) and are not flip-flops.
+The SRAM clock pins (449.3 to 526.9 ps at SS) are not flip-flops and are
+left out of these rows.
 
 ``clk`` and ``hclk`` are asynchronous. They may come from unrelated sources, at
 up to 1,228.8 MHz and 400 MHz. Inside, only the AHB-Lite request and
