@@ -25,7 +25,7 @@ check_flat_timing = openroad -no_init -exit scripts/flat_timing.tcl
 .PHONY: signoff signoff-dbf_tile signoff-dbf_top build-dbf_tile build-dbf_top
 signoff: signoff-dbf_tile signoff-dbf_top
 	@cat $(VERDICTS)/dbf_tile.txt $(VERDICTS)/dbf_top.txt
-	@! grep -q "^level .*: OPEN" $(VERDICTS)/dbf_tile.txt $(VERDICTS)/dbf_top.txt
+	@! grep -q "^level .*: \(OPEN\|FAIL\)" $(VERDICTS)/dbf_tile.txt $(VERDICTS)/dbf_top.txt
 
 build-dbf_tile:
 	$(MAKE) -j1 LEVEL=dbf_tile views
@@ -40,6 +40,8 @@ check-dbf_top-flat_timing: check-dbf_top-signoff check-dbf_tile-signoff
 # One check: its log and a one-line outcome in VERDICTS/LEVEL/: pass, OPEN
 # where the check reports a miss that signoff/pending lists, or FAIL. The
 # signoff line carries the command's own last line (SIGNOFF PASS, OPEN or FAIL).
+# A level is PASS when every line passes, FAIL when any fails or signoff gave
+# no verdict, and OPEN otherwise.
 define level_checks
 check-$(1)-%: build-$(1)
 	@mkdir -p $(VERDICTS)/$(1)
@@ -55,8 +57,10 @@ check-$(1)-%: build-$(1)
 
 signoff-$(1): $(addprefix check-$(1)-,$($(1)_CHECKS))
 	@cat $(addprefix $(VERDICTS)/$(1)/,$(addsuffix .txt,$($(1)_CHECKS))) > $(VERDICTS)/$(1).txt
-	@{ grep -q "^signoff: SIGNOFF PASS" $(VERDICTS)/$(1).txt && ! grep -q ": FAIL\|: OPEN" $(VERDICTS)/$(1).txt \
-	  && echo "level $(1): PASS" || echo "level $(1): OPEN"; } | tee -a $(VERDICTS)/$(1).txt
+	@{ if grep -q ": FAIL\|: SIGNOFF FAIL\|: SIGNOFF ERROR" $(VERDICTS)/$(1).txt \
+	    || ! grep -q "^signoff: SIGNOFF \(PASS\|OPEN\)" $(VERDICTS)/$(1).txt; then echo "level $(1): FAIL"; \
+	  elif grep -q "^signoff: SIGNOFF OPEN\|: OPEN" $(VERDICTS)/$(1).txt; then echo "level $(1): OPEN"; \
+	  else echo "level $(1): PASS"; fi; } | tee -a $(VERDICTS)/$(1).txt
 endef
 $(eval $(call level_checks,dbf_tile))
 $(eval $(call level_checks,dbf_top))
