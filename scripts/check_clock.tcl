@@ -95,7 +95,12 @@ if {[file exists $spef]} {
   read_spef $spef
   set parasitics "read from $spef"
 } elseif {$routed} {
+  # Extraction leaves the session's timing without wires until its SPEF is read.
+  close [file tempfile extracted .spef]
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $extracted
+  read_spef $extracted
+  file delete $extracted
   set parasitics "extracted from the routed database"
 } elseif {[file extension $database] eq ".odb"} {
   estimate_parasitics -placement
