@@ -653,8 +653,57 @@ proc average {values} {
 }
 
 # ROUTED BALANCE
-# The top's tree stays as built. Its balance against the tile registers is
-# measured by the flat clock check, so no net needs routing again.
+# The detailed router takes the two halves of the tile trunk along different
+# paths from run to run. In run top-10 the east half came 17 ps after the west
+# half on the first detailed route, and the west half 21 ps after the east half
+# once the block was routed again, which took the flat clock skew to 123.6 ps
+# and the insertion to 596.3 ps. On the extracted wires, the later half is
+# brought forward by taking delay buffers off the trunk's root and giving the
+# same number to the earlier half, so that the halves meet within half a step
+# and the trunk ends no later than its earlier half. The routing stage after
+# this keeps the wires of every clock net whose pins are unchanged.
 proc balance_routed_tree {} {
-  return {}
+  set block [ord::get_db_block]
+  set means {}
+  foreach half {tile_clock_0 tile_clock_1} {
+    dict set means $half [mean_arrival [tile_pins_below [$block findInst $half]]]
+  }
+  lassign [dict values $means] west east
+  set early [expr {$west <= $east ? "tile_clock_0" : "tile_clock_1"}]
+  set steps [expr {round(abs($west - $east) / $::clock_delay_step)}]
+  puts [format "clock balance: tile trunk halves at %.1f and %.1f ps, %d steps apart" $west $east $steps]
+
+  set removed 0
+  for {set step 0} {$step < $steps} {incr step} {
+    set root [[$block findInst tile_clock_root] findITerm A]
+    set buffer [net_driver [$root getNet]]
+    if {$buffer eq "" || ![string match clock_delay_* [$buffer getName]]} {
+      break
+    }
+    set input [[$buffer findITerm A] getNet]
+    set output [$root getNet]
+    odb::dbInst_destroy $buffer
+    $root connect $input
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  for {set step 0} {$step < $steps} {incr step} {
+    delay_input [[$block findInst $early] findITerm A] 1 trunk_delay_$step
+  }
+  puts "clock balance: $removed delay buffers off the trunk's root, $steps on $early"
+}
+
+# Tile clock pins below a trunk buffer, as timing pins. The east end's feed
+# also hangs on the trunk and is not followed.
+proc tile_pins_below {inst} {
+  set pins {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[[$load getMaster] getName] eq "dbf_tile"} {
+      lappend pins [get_pins [$load getName]/clk]
+    } elseif {![$iterm isOutputSignal] && [string match tile_clock_* [$load getName]]} {
+      lappend pins {*}[tile_pins_below $load]
+    }
+  }
+  return $pins
 }
