@@ -531,9 +531,11 @@ that second path is the top's worst setup path, +8.3 ps at SS.
 Open items and known weaknesses
 -------------------------------
 
-The figures here are those of runs tile-5 and top-9. Commit ``9bd32f0``
-changed the flow at both levels after those runs, and no run has been made
-on it yet. Items that it addresses are marked so.
+The signed-off figures here are those of runs tile-5 and top-9. The flow
+changed at both levels after those runs (``9bd32f0`` to ``00047e5`` and the
+trunk balance after them). Runs tile-6 and top-10 tried the changes in clones
+(the top on run tile-5's views); the closure run from an empty folder at one
+commit has not been made.
 
 - **Outline of the top.** Utilization of the free area is 12.0% against 52%,
   and the die is 97,118 um² against at most 64,400 um² (run top-9). No
@@ -550,7 +552,17 @@ on it yet. Items that it addresses are marked so.
   not applicable, while ``signoff lock`` in the project's checkout passes.
 - **Thin margins.** Setup is +8.3 ps at SS, hold +6.8 ps at FF and the flat
   clock skew 91.1 ps against 100 ps (run top-9). Hold into the SRAMs is
-  +9.3 ps at FF (SRAM clocks above).
+  +9.3 ps at FF (SRAM clocks above). In run top-10 setup was +12.9 ps and
+  hold +6.3 ps, and the clock check failed (next item).
+- **Tile clock trunk after routing.** The detailed router takes the two
+  halves of the tile trunk along different paths from run to run. In run
+  top-10 they came about 20 ps apart on both detailed routes, the late half
+  once east and once west, and the clock check read 596.3 ps of insertion
+  against 595 and 123.6 ps of flat skew against 100 (run top-10). Run top-9's
+  balance was luck. The repair stage now balances the halves on the first
+  detailed route's extracted wires and keeps the clock wires through its
+  reroute; tried on run top-10's routed database (run top-10), not yet in a
+  whole run.
 - **SRAM clocks.** The SRAM clock pins come 449.3 to 526.9 ps at SS against
   top flip-flops from 488.4 ps (run top-9), not 60 ps ahead of them all as
   planned. Hold is met by hold buffers (SRAM clocks above, design review
@@ -570,7 +582,10 @@ on it yet. Items that it addresses are marked so.
   again, and the extraction stage's ``stage 7_eco`` line timed the block
   without wire parasitics. Addressed in ``9bd32f0``, where the SDC is read
   again once parasitics are estimated or extracted, before each repair and
-  each stage report. Not yet run.
+  each stage report, and in ``fc5545b``, where the routing and extraction
+  stages read their SPEF back before they report. Read again on run top-9's
+  ``6_final``, the SDC leaves the worst setup at -53.0 ps, so the order
+  explains none of that pre-ECO miss (run top-10).
 - **ECO stamps.** The tile's ECO stamp did not cover ``scripts/flow_gds.py``,
   which its extraction stage runs, while the top's GDS stage did. Addressed
   in ``9bd32f0``, where every stage's stamp covers the scripts that it
@@ -579,13 +594,20 @@ on it yet. Items that it addresses are marked so.
   step overwrote itself in a round without a buffer, so leaves ended at or
   above the target rather than within half a step, and
   ``feed_east_channel`` worked out register locations twice. Addressed in
-  ``9bd32f0``. Not yet run.
+  ``9bd32f0`` and ``e1ec984``: a step is now the last delay buffer's own
+  delay. In run top-10 the leaves came 530.1 to 571.8 ps against a target of
+  551.0 ps.
 - **Rerouting in the ECO.** ``flow/route_eco.tcl``, which kept the clock
   wires in the top's ECO, repeated the routing steps of ``reroute_all`` in
   ``flow/common.tcl``, and the tile's ECO still rerouted every wire, its clock
   tree's too. In ``9bd32f0`` one procedure serves both levels and both ECOs
-  keep the wires of clock nets whose pins are unchanged. This reruns both
-  levels from the floorplan and has not been run.
+  keep the wires of clock nets whose pins are unchanged (249 of 254 in run
+  tile-6, 1,645 of 1,688 in run top-10). The repair stage's reroute keeps
+  them too since the trunk balance.
+- **An unexplained ECO reading.** In run top-10 the ECO session read
+  -695.69 ps after its flavour swaps, where a fresh session on the same
+  database and SPEF reads +12.89 ps. That figure only decides whether the
+  size step runs; sign-off reads the database afresh.
 - **Size step on a hold buffer.** The ECO's size step (``size_up_paths``)
   resized a hold buffer on ``out_ready`` (BUFx2 to BUFx6f) for setup in run
   top-8. It keeps 10 ps of hold slack at the cell's output, read with both

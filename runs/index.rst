@@ -189,3 +189,13 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0
      - 34,812 cells, 12.0% of the free area
      - :doc:`top-9`
+   * - top-10
+     - ``dbf_top``
+     - trial of the reworked flow on run tile-5's views, ECO, GDS, full ``signoff``
+     - 12.9 (signoff)
+     - 0
+     - 6.3 (signoff, FF)
+     - 0
+     - 0
+     - 34,951 cells, 12.0% of the free area; clock check failed (trunk halves 20 ps apart)
+     - :doc:`top-10`

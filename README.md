@@ -27,9 +27,9 @@ specification allows can meet either (design review R9), so both stay on
 
 All figures come from runs tile-5 and top-9. Their databases are current at
 commit `ac1a75d`, where the last start of run top-9 rebuilt only the tile's
-views, byte for byte as committed. The flow has changed since (commit
-`9bd32f0`), and the next run from an empty build folder will replace these
-figures.
+views, byte for byte as committed. The flow has changed since, and the
+closure run from an empty build folder will replace these figures. Runs
+tile-6 and top-10 tried the changed flow in clones (`runs/`).
 
 | Target | Limit | Measured | Run, source |
 |---|---|---|---|
@@ -69,7 +69,7 @@ Open:
 
 - The top's outline, both utilization and die area (design review R9, `signoff/pending`).
 - `make signoff` has not yet run in one go from an empty build folder (plan, Open items and known weaknesses).
-- The flow changes of commit `9bd32f0` have not been run (plan, Open items and known weaknesses).
+- The flow changes since run top-9 have been tried in runs tile-6 (SIGNOFF PASS, level PASS) and top-10 (SIGNOFF OPEN on the die area alone, clock check failed on the tile trunk's balance, since fixed in the repair stage), not in one run from an empty folder (plan, Open items and known weaknesses).
 - Thin margins and the other known weaknesses are listed in the plan, Open items and known weaknesses.
 
 ## Build
