@@ -133,4 +133,39 @@ The repair stage now balances the trunk on the extracted wires of the first
 detailed route: the later half loses delay buffers at the trunk's root and
 the earlier half gets as many, so the halves meet within half a step and the
 trunk ends no later than its earlier half. Its reroute keeps the wires of
-every clock net whose pins are unchanged, so the balance holds.
+every clock net whose pins are unchanged, so the balance holds
+(``6550209``).
+
+Tried on this run's ``5_2_droute`` (repair, finish and extraction stages,
+8 threads)::
+
+    clock balance: tile trunk halves at 297.1 and 314.5 ps, 1 steps apart
+    clock balance: 1 delay buffers off the trunk's root, 1 on tile_clock_0
+    route: wires of 1634 clock nets kept, 53 clock nets rerouted (5_route)
+    route: 0 violations after rerouting (5_route)
+    stage 6_final: cells 34740 flops 5164 | slow wns -27.3 tns -106.5 hold 15.6 | fast wns 106.3 tns 0.0 hold 7.3
+
+The clock check on that ``6_final``, with run tile-5's tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``6_final``
+     - tile clock pins
+     - tile flip-flops, max
+     - top flip-flops, min
+     - flat skew
+   * - top-10
+     - 290.1 to 316.3 ps
+     - 592.8 ps
+     - 457.3 ps
+     - 135.5 ps
+   * - trial with the balance
+     - 286.7 to 296.8 ps
+     - 573.3 ps
+     - 459.9 ps
+     - 113.4 ps
+
+The ECO then raises the top leaves that lie more than the limit less 8 ps
+ahead of the latest tile flip-flop, as it did in run top-9 (from 113.4 to
+91.1 ps there).
