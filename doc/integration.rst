@@ -119,7 +119,10 @@ Routing layers and supply
 The block routes signals on M2 to M7 (1,362 um of signal wire on M7) and no
 net lies above M7 (sign-off routing check, run top-9). Its own wiring and its
 supply stripes occupy M1 to M7 over the whole outline, and the abstract
-obstructs those layers. The chip may route over the block on M8 and M9 only.
+obstructs those layers, but for a band of about 2.1 um along the north edge
+that the abstracts of both levels leave open (``write_abstract_lef``, not
+investigated). The chip may route over the block on M8 and M9 only, and
+never on M1 to M7 in that band.
 
 .. list-table:: Supply grid of ``dbf_top`` (run top-9 database)
    :header-rows: 1

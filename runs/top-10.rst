@@ -167,5 +167,5 @@ The clock check on that ``6_final``, with run tile-5's tile:
      - 113.4 ps
 
 The ECO then raises the top leaves that lie more than the limit less 8 ps
-ahead of the latest tile flip-flop, as it did in run top-9 (from 113.4 to
-91.1 ps there).
+ahead of the latest tile flip-flop, as it did in run top-9, which read
+91.1 ps after its ECO. Whether it does so here is for the ECO's trial below.
