@@ -168,4 +168,22 @@ The clock check on that ``6_final``, with run tile-5's tile:
 
 The ECO then raises the top leaves that lie more than the limit less 8 ps
 ahead of the latest tile flip-flop, as it did in run top-9, which read
-91.1 ps after its ECO. Whether it does so here is for the ECO's trial below.
+91.1 ps after its ECO.
+
+The ECO stage and its extraction then ran on the trial's ``6_final`` (run
+tile-5's tile with its SPEF, 8 threads, 44 minutes)::
+
+    eco: tile registers up to 573.3 ps, floor 481.3 ps; 16 leaves raised by 18 buffers, 0 early leaves left as they are
+    route: wires of 1634 clock nets kept, 54 clock nets rerouted (7_eco)
+    route: 0 violations after rerouting (7_eco)
+    worst slack max -32.14
+    eco: 101 cells to SLVT on paths under 12 ps
+    worst slack max 12.40
+    stage 7_eco: cells 35013 flops 5164 | slow wns 12.4 tns 0.0 hold 14.0 | fast wns 101.9 tns 0.0 hold 8.1
+
+The clock check on its ``7_eco`` passes: insertion 578.2 ps, flat skew
+98.1 ps (top flip-flops 480.1 to 548.3 ps, tile clock pins 292.6 to
+301.7 ps). The margin is thin: after the reroute the tile pins came 5 ps
+later and the earliest top flip-flop 1 ps earlier than the ECO had measured,
+which took 6 of the 8 ps that the ECO leaves under the limit. That margin is
+now 16 ps. ``signoff`` was not run on this trial database.

@@ -189,7 +189,11 @@ proc raise_early_leaves {skew_limit margin step} {
     $latest $floor $raised $buffers $left]
 }
 
-raise_early_leaves 100.0 8.0 18.0
+# The margin covers what the reroute moves: with 8 ps, a trial on run
+# top-10's database with a balanced trunk read 98.1 ps of flat skew after the
+# ECO, its tile pins 5 ps later and its earliest top flip-flop 1 ps earlier
+# than this step had measured.
+raise_early_leaves 100.0 16.0 18.0
 
 # CLOCK BRANCH SLEW
 # The branch clknet_3_3_1_clk_regs runs from its buffer 157 um east to the
