@@ -561,8 +561,10 @@ commit has not been made.
   against 595 and 123.6 ps of flat skew against 100 (run top-10). Run top-9's
   balance was luck. The repair stage now balances the halves on the first
   detailed route's extracted wires and keeps the clock wires through its
-  reroute; tried on run top-10's routed database (run top-10), not yet in a
-  whole run.
+  reroute. Tried with the ECO on run top-10's routed database, the clock
+  check passed with 573.3 to 578.2 ps of insertion and 98.1 ps of flat
+  skew, so the ECO now raises early leaves to 16 ps under the limit, not 8
+  (run top-10). Neither change has been in a whole run.
 - **SRAM clocks.** The SRAM clock pins come 449.3 to 526.9 ps at SS against
   top flip-flops from 488.4 ps (run top-9), not 60 ps ahead of them all as
   planned. Hold is met by hold buffers (SRAM clocks above, design review
