@@ -1,5 +1,5 @@
 tile-6: the tile on the reworked flow, from an empty build folder
-================================================================
+=================================================================
 
 A trial of the flow changes of commit ``9bd32f0`` at the tile before the
 closure run: one reroute procedure that keeps the wires of clock nets whose
