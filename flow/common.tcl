@@ -88,6 +88,21 @@ proc open_stage {input {corners {slow fast}}} {
   set_dont_use $::dont_use
 }
 
+# A SPEF at both corners of the session.
+proc read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# The block is extracted into a SPEF, which is read back, because the session
+# times only the parasitics that it reads.
+proc extract_to {spef} {
+  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+  write_spef $spef
+  read_parasitics $spef
+}
+
 # Fill and decap of every flavour, because each flavour in use needs fill of
 # its own implant.
 proc fill_cells {} {

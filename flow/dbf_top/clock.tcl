@@ -664,11 +664,7 @@ proc average {values} {
 # this keeps the wires of every clock net whose pins are unchanged.
 proc balance_routed_tree {} {
   set block [ord::get_db_block]
-  set means {}
-  foreach half {tile_clock_0 tile_clock_1} {
-    dict set means $half [mean_arrival [tile_pins_below [$block findInst $half]]]
-  }
-  lassign [dict values $means] west east
+  lassign [lmap half {tile_clock_0 tile_clock_1} {mean_arrival [tile_pins_below [$block findInst $half]]}] west east
   set early [expr {$west <= $east ? "tile_clock_0" : "tile_clock_1"}]
   set steps [expr {round(abs($west - $east) / $::clock_delay_step)}]
   puts [format "clock balance: tile trunk halves at %.1f and %.1f ps, %d steps apart" $west $east $steps]

@@ -291,9 +291,7 @@ proc routed_pass {name} {
   close $script
   exec env LEVEL=$::level BUILD_DIR=$::build NUM_CORES=$::env(NUM_CORES) openroad -no_init -no_splash -exit \
     -threads $::env(NUM_CORES) $::build/${name}_routed_extract.tcl > $::build/logs/${name}_routed_extract.log 2>@1
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::build/${name}_routed.spef
-  }
+  read_parasitics $::build/${name}_routed.spef
   read_constraints
   report_worst_slack -max
   report_worst_slack -min

@@ -3,9 +3,7 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 open_stage $build/6_final.odb
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_final.spef
-}
+read_parasitics $build/6_final.spef
 read_constraints
 report_stage 7_eco_before
 

@@ -5,12 +5,7 @@ set ::clock_tree_built 1
 open_stage $build/$stage.odb
 
 # EXTRACTED TIMING
-# The session times only the parasitics that it reads, so the SPEF is read back.
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/$stage.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/$stage.spef
-}
+extract_to $build/$stage.spef
 read_constraints
 report_clock_tree $stage
 report_stage $stage

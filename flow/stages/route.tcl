@@ -18,14 +18,9 @@ if {$violations > 0} {
 
 # EXTRACTION
 # Extraction drops the router's patches, so the database is written first and
-# the repair stage works from the SPEF. The session times only the parasitics
-# that it reads, so the SPEF is read back for the stage's report.
+# the repair stage works from the SPEF.
 save_stage 5_2_droute
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/5_2_droute.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_2_droute.spef
-}
+extract_to $build/5_2_droute.spef
 read_constraints
 report_clock_tree 5_2_droute
 report_stage 5_2_droute
