@@ -300,6 +300,19 @@ proc routed_pass {name} {
   # -15.4 ps), so the swaps keep a margin of 12 ps.
   speed_up_paths 12 10 6
   slow_down_paths 4 30
+
+  # HOLD ON ROUTED WIRES
+  # A hold path whose only cells are its flip-flop and a hold buffer has nothing
+  # to swap. In the closure run, tile_wt_data[67] to the scan input of
+  # cache_beam[350] read -8.0 ps at FF after the first reroute, its launch leaf
+  # 45 ps ahead of its capture leaf, and sign-off's scan mode times that path.
+  # Such paths get hold buffers on the routed wires, which the next pass routes.
+  set cells [llength [get_cells *]]
+  if {[sta::worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin 4 -max_buffer_percent 1
+  }
+  set ::hold_buffers [expr {[llength [get_cells *]] - $cells}]
+  puts "eco: $::hold_buffers hold buffers on routed wires ($name)"
   report_worst_slack -max
   report_worst_slack -min
 }
@@ -368,7 +381,11 @@ proc endpoint_slack {name} {
 }
 
 routed_pass 7_eco
-if {[sta::worst_slack -max] < 0 && [size_up_paths 6 10]} {
+set resized 0
+if {[sta::worst_slack -max] < 0} {
+  set resized [size_up_paths 6 10]
+}
+if {$resized || $::hold_buffers} {
   routed_pass 7_eco_sized
 }
 
