@@ -78,13 +78,13 @@ testbench (``dbf_tile_tb``) select them with ``+test=``.
      - ``dbf_top_tb`` runs ``errors`` and ``reset_core``
    * - R9
      - Eight abutted tiles of 52.758 x 103.68 um over the 84 um weight macros
-       leave at least 26,675 um² of free area for the top's 5,008 um² of
-       cells (run top-9), 18.8% at best against 52%, and need at least
+       leave at least 26,675 um² of free area for the top's 4,946 um² of
+       cells (closure run), 18.5% at best against 52%, and need at least
        81,866 um² of die against the specification's 64,400 um².
      - high
      - None that the requirements allow. The outline stays close to the
-       macros, and both misses stay listed with their figures (12.0% and
-       97,118 um² in run top-9).
+       macros, and both misses stay listed with their figures (11.9% and
+       97,118 um² in the closure run).
      - the utilization check and ``signoff``'s die area goal on every placed
        top
    * - R10

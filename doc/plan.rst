@@ -76,19 +76,19 @@ towards the specification's figures, and ``LANES`` stays at 3.
      - Run
    * - ``dbf_tile``
      - 17,622
-     - 22,078
-     - tile-5
+     - 22,028
+     - closure
    * - ``dbf_top``
      - 19,341
-     - 34,795
-     - top-9
+     - 34,045
+     - closure
    * - Both, eight tiles
      - 160,317
-     - 211,419
+     - 210,269
      -
 
 The placed counts are ``signoff``'s, without well taps, fill and decaps, and
-include the clock trees, hold buffers and repairs. They are about 8% below the
+include the clock trees, hold buffers and repairs. They are about 9% below the
 specification's 230,000.
 
 At 4 lanes the staging buffer would also need the per-RE readiness of design
@@ -430,15 +430,15 @@ the same height. All other pins are on the south edge, with ``clk`` at the
 middle. The grid has M1 and M2 rails and M5 and M6 stripes, with the supply
 pins on M6.
 
-The specification's outline for the tile is 5,380 to 5,750 um² of die. Run
-tile-5 has 50.598 x 101.52 um of core in a 1.08 um ring, 52.758 x 103.68 um
+The specification's outline for the tile is 5,380 to 5,750 um² of die. The
+closure run's tile has 50.598 x 101.52 um of core in a 1.08 um ring, 52.758 x 103.68 um
 (5,470 um²) of die, at 59.6% utilization. The die is the size in the tile's
 LEF view.
 
 .. figure:: images/dbf_tile_route.png
    :width: 240px
 
-   ``dbf_tile`` after its ECO stage, run tile-5. Flip-flops are dark green and
+   ``dbf_tile`` after its ECO stage, closure run. Flip-flops are dark green and
    other cells light green. Drawn from the DEF by ``scripts/layout_picture.py``.
 
 Top: the tile row runs along the north edge in R0 with channels of about 6 um
@@ -482,8 +482,8 @@ the tallest SRAM directly beneath them, in the top's 2.16 um core ring:
      - 26,675 um²
      - 79,213 - 52,538
    * - Best utilization
-     - 18.8%
-     - 5,008 um² of top cells (run top-9) / 26,675
+     - 18.5%
+     - 4,946 um² of top cells (closure run) / 26,675
    * - Smallest die
      - 81,866 um²
      - 426.38 x 192.00 um with the ring
@@ -495,12 +495,12 @@ horizontal edge. At 52% the least free area would need 13,871 um² of top
 cells, 2.8 times what the function needs, and logic added to reach a size is
 out of scope. The smallest die is 27% above the outline limit.
 
-Run top-9 keeps channels of about 6 um (6.43 um at most) between the tiles and
-at both ends of the row, and 8.9 um between the SRAM row and the tile row.
-Its core is 479.14 x 196.56 um, with 41,643 um² of free area for 5,008 um² of
-top cells, 12.0%, and 97,118 um² of die. The utilization check counts the
-well taps among the top cells. ``signoff`` counts 4,816 um² without them,
-which would give 18.1% in the smallest outline. Both misses stay on the
+The closure run keeps channels of about 6 um (6.43 um at most) between the
+tiles and at both ends of the row, and 8.9 um between the SRAM row and the
+tile row. Its core is 479.14 x 196.56 um, with 41,643 um² of free area for
+4,946 um² of top cells, 11.9%, and 97,118 um² of die. The utilization check
+counts the well taps among the top cells. ``signoff`` counts 4,754 um² without
+them, which would give 17.8% in the smallest outline. Both misses stay on the
 pending list.
 
 Power
@@ -531,25 +531,27 @@ that second path is the top's worst setup path, +8.3 ps at SS.
 Open items and known weaknesses
 -------------------------------
 
-The signed-off figures here are those of runs tile-5 and top-9. The flow
-changed at both levels after those runs (``9bd32f0`` to ``00047e5`` and the
-trunk balance after them). Runs tile-6 and top-10 tried the changes in clones
-(the top on run tile-5's views); the closure run from an empty folder at one
-commit has not been made.
+The closure run (runs, closure) built both levels with ``make -j4 signoff``
+from an empty build folder at one commit. The tile gave SIGNOFF PASS and its
+level passes. The top's first start gave SIGNOFF FAIL on one hold path at FF
+(-8.0 ps), mended in the ECO stage by ``12a7586``, and the run goes on from
+that stage. The other figures below that name runs tile-5 and top-9 are
+theirs.
 
-- **Outline of the top.** Utilization of the free area is 12.0% against 52%,
-  and the die is 97,118 um² against at most 64,400 um² (run top-9). No
+- **Outline of the top.** Utilization of the free area is 11.9% against 52%,
+  and the die is 97,118 um² against at most 64,400 um² (closure run). No
   outline that the specification allows meets either (Outline and
   utilization above, design review R9). Both stay on the pending list, so the
   top's level verdict is OPEN and the design is not signed off.
-- **No single run of** ``make signoff`` **from an empty folder.** Run tile-5
-  built the tile that way (``make -j4 signoff-dbf_tile``). In the same clone
-  the top was then built by make from synthesis (during run top-8), and run
-  top-9 ran ``make -j4 signoff`` there to both verdicts: its ECO, GDS,
-  ``signoff`` and every own check at both levels, over three starts at three
-  commits. A whole run from an empty folder takes about five and a half hours
-  and has not been made. In that clone ``signoff`` reports its lock check as
-  not applicable, while ``signoff lock`` in the project's checkout passes.
+- **The closure run.** Run tile-5 built the tile from an empty folder, and
+  run top-9 signed the top off over three starts at three commits. The
+  closure run built both from an empty folder at ``883c911``. Its tile views
+  differed from the committed ones and were committed as ``b353727`` while
+  the top was built, which no stage hashes. Its top missed hold on one scan
+  path after the ECO's first reroute, with no cell to swap on it. The ECO
+  stage now adds hold buffers on the routed wires in that case (``12a7586``).
+  In the run's clone ``signoff`` reports its lock check as not applicable,
+  while ``signoff lock`` in the project's checkout passes.
 - **Thin margins.** Setup is +8.3 ps at SS, hold +6.8 ps at FF and the flat
   clock skew 91.1 ps against 100 ps (run top-9). Hold into the SRAMs is
   +9.3 ps at FF (SRAM clocks above). In run top-10 setup was +12.9 ps and

@@ -199,3 +199,23 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0
      - 34,951 cells, 12.0% of the free area; clock check failed (trunk halves 20 ps apart)
      - :doc:`top-10`
+   * - closure
+     - ``dbf_tile``
+     - release run: ``make -j4 signoff`` from an empty folder at one commit, full ``signoff`` and own checks
+     - 23.2 (signoff)
+     - 0
+     - 10.6 (signoff, FF)
+     - 0
+     - 0
+     - 3,026 um², 59.6%
+     - :doc:`closure`
+   * - closure
+     - ``dbf_top``
+     - same run, first start: ECO, GDS, full ``signoff`` and own checks
+     - 12.2 (signoff)
+     - 0
+     - -8.0 (signoff, FF, one scan path)
+     - 0
+     - 0
+     - 34,045 cells, 11.9% of the free area
+     - :doc:`closure`

@@ -1,28 +1,28 @@
 name,figure,value
 dbf_tile,bench_cascade_latency,3
-dbf_tile,cell_area_um2,3029.52
+dbf_tile,cell_area_um2,3026.01
 dbf_tile,core_area_um2,5136.71
 dbf_tile,die_area_um2,5469.95
 dbf_tile,excepted_endpoints,0
 dbf_tile,exceptions,2
-dbf_tile,hold_slack_ns,0.009974
+dbf_tile,hold_slack_ns,0.01062
 dbf_tile,period_ns,0.8138
-dbf_tile,power_mw,14.9303
-dbf_tile,setup_slack_ns,0.0289
+dbf_tile,power_mw,14.8831
+dbf_tile,setup_slack_ns,0.023233
 dbf_tile,synth_cells,17622
 dbf_tile,timed_endpoints,12030
-dbf_tile,wire_length_um,102318
+dbf_tile,wire_length_um,101879
 dbf_top,bench_symbol_cycles,38057
-dbf_top,cell_area_um2,4816.08
+dbf_top,cell_area_um2,4753.5
 dbf_top,core_area_um2,94180.2
 dbf_top,die_area_um2,97117.8
 dbf_top,excepted_endpoints,308
 dbf_top,exceptions,10
-dbf_top,hold_slack_ns,0.00676
+dbf_top,hold_slack_ns,-0.008042
 dbf_top,max_delays_ns,10.8138
 dbf_top,period_ns,0.8138
-dbf_top,power_mw,190.817
-dbf_top,setup_slack_ns,0.008321
+dbf_top,power_mw,189.935
+dbf_top,setup_slack_ns,0.012215
 dbf_top,synth_cells,19341
 dbf_top,timed_endpoints,28076
-dbf_top,wire_length_um,332115
+dbf_top,wire_length_um,331540
