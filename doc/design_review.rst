@@ -99,11 +99,12 @@ testbench (``dbf_tile_tb``) select them with ``+test=``.
      - low
      - Each SRAM clock pin hangs on the register tree through a buffer of
        its own, and early ones are delayed to 60 ps ahead of the register
-       target. Late ones stay late (449.3 to 526.9 ps at SS against top
-       flip-flops from 488.4 ps in run top-9), and the flow's hold repair
-       meets SRAM hold with 547 hold buffers on the 890 SRAM inputs.
-     - hold into SRAM pins in the top's sign-off run, +52.0 ps at SS and
-       +9.3 ps at FF in run top-9
+       target. Late ones stay late (435.5 to 484.9 ps at SS against top
+       flip-flops from 473.6 ps in the closure run), and the flow's hold
+       repair meets SRAM hold with hold buffers on the SRAM inputs (547 of
+       them on 890 inputs in run top-9).
+     - hold into SRAM pins in the top's sign-off run, +42.0 ps at SS and
+       +12.0 ps at FF in the closure run
    * - R12
      - The sum of eight extreme products reaches exactly 2^28, not less.
      - low

@@ -9,17 +9,17 @@ the north edge and nine SRAMs along the south edge. The ports and what is seen
 at them are specified in the Moville-DBF interface note. The Moville-DBF plan
 derives the floorplan and the budgets.
 
-Every figure below names the run that produced it. Today these are run top-9
-for ``dbf_top`` and run tile-5 for the tile databases that run top-9 was built
-on and signed off with. Each topic has a table of its own, so that the figures
-of a later closure run can replace them table by table. Both levels give
-SIGNOFF PASS in run top-9, but the top's outline is not signed off (see
-Estimates and open items).
+Every figure below comes from the closure run, the run behind release 1.0,
+unless it names another run. The tile gives SIGNOFF PASS there, and the top
+gives SIGNOFF OPEN on its outline alone, which is not signed off (see
+Estimates and open items). The clock and port tables are printed by
+``scripts/integration_figures.tcl`` on the signed-off databases and
+sign-off's parasitics.
 
 Outline and placement
 ---------------------
 
-.. list-table:: Outline of ``dbf_top`` (run top-9, sign-off placement figures)
+.. list-table:: Outline of ``dbf_top`` (closure run, sign-off placement figures)
    :header-rows: 1
 
    * - Figure
@@ -41,7 +41,7 @@ The block's cells, rows and supply stripes keep at least 2.15 um from the
 outline, and only the pins reach it. Inside, the rows are cut 2 um around every
 macro. We have
 derived no keep-out that the chip must leave around the block, and no check has
-run with chip cells or wires beside it. The block's DRC (0 markers, run top-9)
+run with chip cells or wires beside it. The block's DRC (0 markers, closure run)
 covers its own outline only.
 
 The block was built, checked and signed off in R0 only. A rotation by 90 or
@@ -60,7 +60,7 @@ Pins
 Every signal pin is a 0.024 x 0.192 um shape at the outline, on the layer of
 its edge. There are no pins on the north edge.
 
-.. list-table:: Pins of ``dbf_top`` (run top-9 database), positions in um from the south-west corner
+.. list-table:: Pins of ``dbf_top`` (closure run, the same as run top-9), positions in um from the south-west corner
    :header-rows: 1
 
    * - Edge
@@ -116,15 +116,15 @@ centre.
 Routing layers and supply
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block routes signals on M2 to M7 (1,362 um of signal wire on M7) and no
-net lies above M7 (sign-off routing check, run top-9). Its own wiring and its
+The block routes signals on M2 to M7 (1,745 um of signal wire on M7) and no
+net lies above M7 (sign-off routing check, closure run). Its own wiring and its
 supply stripes occupy M1 to M7 over the whole outline, and the abstract
 obstructs those layers, but for a band of about 2.1 um along the north edge
 that the abstracts of both levels leave open (``write_abstract_lef``, not
 investigated). The chip may route over the block on M8 and M9 only, and
 never on M1 to M7 in that band.
 
-.. list-table:: Supply grid of ``dbf_top`` (run top-9 database)
+.. list-table:: Supply grid of ``dbf_top`` (closure run, the same as run top-9)
    :header-rows: 1
 
    * - Layer
@@ -163,7 +163,7 @@ exchange data with the block are clocked with the block's registers. The
 block's own tree reaches its flip-flops, the tiles' included, after the delays
 below.
 
-.. list-table:: Clock arrival from the pin in ps, rising edge (run top-9 database with run tile-5's tile)
+.. list-table:: Clock arrival from the pin in ps, rising edge (closure run)
    :header-rows: 1
 
    * - Sinks
@@ -171,51 +171,49 @@ below.
      - TT
      - FF
    * - ``clk``, top flip-flops (5,064), late
-     - 488.4 to 565.2
-     - 368.8 to 415.2
-     - 296.0 to 340.4
+     - 473.6 to 537.0
+     - 354.7 to 397.3
+     - 284.6 to 325.6
    * - ``clk``, tile clock pins (8), late
-     - 290.0 to 303.1
-     - 216.2 to 229.8
-     - 174.3 to 188.4
+     - 260.9 to 287.9
+     - 195.5 to 217.5
+     - 158.9 to 177.6
    * - ``clk``, tile flip-flops (23,280), late
-     - 536.3 to 579.6
-     - 393.0 to 435.3
-     - 312.4 to 353.5
+     - 508.6 to 564.9
+     - 373.4 to 423.2
+     - 297.7 to 342.7
    * - ``clk``, every flip-flop, late
-     - 488.4 to 579.6
-     - 368.8 to 435.3
-     - 296.0 to 353.5
+     - 473.6 to 564.9
+     - 354.7 to 423.2
+     - 284.6 to 342.7
    * - ``clk``, every flip-flop, early
-     - 423.8 to 503.2
-     - 316.2 to 379.6
-     - 255.5 to 309.5
+     - 408.1 to 490.6
+     - 305.9 to 369.1
+     - 246.9 to 300.0
    * - ``clk``, reference of the port budgets
-     - 487.2
-     - 363.3
-     - 293.9
+     - 468.2
+     - 349.5
+     - 282.9
    * - ``hclk``, flip-flops (83), late
-     - 152.8 to 156.5
-     - 110.9 to 114.8
-     - 87.1 to 93.0
+     - 151.3 to 156.1
+     - 110.6 to 114.9
+     - 86.9 to 93.3
    * - ``hclk``, reference of the port budgets
-     - 141.6
-     - 105.0
-     - 84.8
+     - 140.6
+     - 104.0
+     - 83.9
 
 Late and early arrivals carry the SDC's 5% derates (1.05 and 0.95). A tile
 flip-flop is counted as the arrival at its tile's clock pin plus the tile's own
-range, which is measured on the tile's database (246.3 to 276.5 ps at SS, 176.8
-to 205.5 ps at TT and 138.1 to 165.1 ps at FF, late). The late ``clk`` rows at
-SS are those of the clock check (``scripts/check_clock.tcl``) in run top-9. The
-other arrival rows come from STA sessions of our own with the check's method,
-one corner a session, on the same databases and parasitics, and they reproduce
-the check's rows at SS exactly. At SS the insertion is 579.6 ps against the
-specification's 595 ps and the spread over every flip-flop is 91.1 ps against
-100 ps. The reference is the clock pin of the register nearest the mean
-arrival, midway between early and late, which sign-off reports for each corner.
-The SRAM clock pins (449.3 to 526.9 ps at SS) are not flip-flops and are
-left out of these rows.
+range, which is measured on the tile's database (247.7 to 277.0 ps at SS, 177.9
+to 205.7 ps at TT and 138.8 to 165.1 ps at FF, late). The script uses the
+method of the clock check (``scripts/check_clock.tcl``), one corner a session,
+and its late ``clk`` rows at SS equal the check's. At SS the insertion is
+564.9 ps against the specification's 595 ps and the spread over every
+flip-flop is 91.3 ps against 100 ps. The reference is the clock pin of the register
+nearest the mean arrival, midway between early and late, which sign-off
+reports for each corner. The SRAM clock pins (435.5 to 484.9 ps at SS) are not
+flip-flops and are left out of these rows.
 
 ``clk`` and ``hclk`` are asynchronous. They may come from unrelated sources, at
 up to 1,228.8 MHz and 400 MHz. Inside, only the AHB-Lite request and
@@ -270,10 +268,10 @@ on every port. The budgets hold under these conditions:
 - setup uncertainty is 24 ps and hold uncertainty 8 ps, with 5% OCV on cells
   and nets;
 - the block's registers on port paths lie within 40.69 ps (5% of the period)
-  of the mean arrival, and sign-off measured 31.0 ps at SS (run top-9);
+  of the mean arrival, and sign-off measured 27.3 ps at SS;
 - transitions stay within 250 ps and fanouts within 24 inside the block.
 
-.. list-table:: Port budgets as signed off, with the worst margins of run top-9
+.. list-table:: Port budgets as signed off, with the worst margins of the closure run
    :header-rows: 1
 
    * - Interface
@@ -286,27 +284,27 @@ on every port. The budgets hold under these conditions:
      - ``up_data``, ``up_first``, ``up_valid`` in, ``up_ready`` out
      - ``clk``
      - 326 ps, 326 ps
-     - in +85.7 ps, out +96.7 ps
-     - in +23.3 ps, out +72.9 ps
+     - in +63.9 ps, out +83.2 ps
+     - in +19.6 ps, out +59.9 ps
    * - C-plane
      - ``cp_data``, ``cp_first``, ``cp_valid`` in, ``cp_ready`` out
      - ``clk``
      - 326 ps, 326 ps
-     - in +54.3 ps, out +94.5 ps
-     - in +18.8 ps, out +69.0 ps
+     - in +72.1 ps, out +79.3 ps
+     - in +16.0 ps, out +74.2 ps
    * - Output to the iFFT
      - ``out_data``, ``out_first``, ``out_last``, ``out_valid`` out,
        ``out_ready`` in
      - ``clk``
      - 407 ps, 407 ps
-     - in +8.3 ps, out +23.1 ps
-     - in +18.4 ps, out +38.1 ps
+     - in +19.7 ps, out +40.3 ps
+     - in +29.3 ps, out +34.0 ps
    * - Core reset
      - ``rst_n``
      - ``clk``
      - 100 ps in
-     - +23.1 ps
-     - +20.4 ps
+     - +21.5 ps
+     - +36.2 ps
    * - Scan enable
      - ``scan_en``
      - ``clk``
@@ -317,35 +315,35 @@ on every port. The budgets hold under these conditions:
      - ``scan_in[9:0]``, ``scan_out[9:0]``
      - ``clk``
      - 326 ps, 326 ps
-     - in +132.6 ps, out +86.6 ps
-     - in +26.8 ps, out +100.7 ps
+     - in +160.8 ps, out +36.5 ps
+     - in +23.2 ps, out +95.1 ps
    * - AHB-Lite
      - ``ahb_*``
      - ``hclk``
      - 1,125 ps, 1,125 ps
-     - in +850.7 ps, out +1,177.5 ps
-     - in +11.7 ps, out +53.9 ps
+     - in +867.9 ps, out +1,172.6 ps
+     - in +12.0 ps, out +54.7 ps
    * - Fabric reset
      - ``hresetn``
      - ``hclk``
      - 1,125 ps in
-     - +1,113.1 ps
-     - +12.2 ps
+     - +1,098.1 ps
+     - +22.2 ps
    * - ``hclk`` chain
      - ``scan_in[10]``, ``scan_out[10]``
      - ``hclk``
      - 1,125 ps, 1,125 ps
-     - +1,033.3 ps
-     - +36.6 ps
+     - +1,009.7 ps
+     - +43.1 ps
 
 In ``scan`` every data port has 2,500 ps in and out on its own clock, and both
 clocks run at 100 MHz. The ``ahb_burst``, ``ahb_prot`` and ``ahb_trans[0]``
 inputs are not read (Moville-DBF interface, AHB-Lite slave), so they have no
 path and no margin. The budgets are those of the committed SDCs, which
-sign-off read in run top-9. The margins come from an STA session of our own
-on run top-9's sign-off database and parasitics with the same SDC, which gives
-sign-off's worst setup (+8.3 ps at SS, ``out_ready`` to the enable of an
-output-stage clock gate) and worst hold (+6.8 ps at FF) exactly.
+sign-off read in the closure run. The margins come from the script's session
+on the signed-off database and sign-off's parasitics with the same SDC, whose
+worst setup (+13.0 ps at SS) and worst hold (+8.6 ps at FF) equal
+sign-off's.
 
 Scan
 ----
@@ -354,7 +352,7 @@ The design has full scan. In ``func`` the chip must hold ``scan_en`` at 0. In
 shift, ``scan_en`` is 1 and both clocks run at 100 MHz. Each chain stays in one
 clock domain.
 
-.. list-table:: Scan chains of ``dbf_top`` (run top-9, scan flush check)
+.. list-table:: Scan chains of ``dbf_top`` (closure run, scan flush check)
    :header-rows: 1
 
    * - Chains
@@ -382,29 +380,29 @@ The scan cells give an inverted output, and each cell inverts the bit that it
 passes on. A bit therefore leaves a chain of even length as it entered, and
 chain 10, of 83 flip-flops, inverts it. The longest chain takes 29.12 us to
 load at 100 MHz. The scan flush check (``scripts/scan_shift.py``) shifts a
-pattern through all 11 chains of the gate-level netlist and passed in run
-top-9.
+pattern through all 11 chains of the gate-level netlist and passed in the
+closure run.
 
 Power and static IR drop
 ------------------------
 
-.. list-table:: Power at TT (0.7 V, 25 °C) on the workload of the top testbench (run top-9, tiles from run tile-5)
+.. list-table:: Power at TT (0.7 V, 25 °C) on the workload of the top testbench (closure run)
    :header-rows: 1
 
    * - Part
      - Power
    * - The top's own cells
-     - 13.4 mW
+     - 12.9 mW
    * - Nine SRAMs, from their Liberty views
      - 30.9 mW
    * - Nine SRAMs, the specification's power for IR analysis
      - 27.0 mW
-   * - Eight tiles, 14.93 mW each from the tile's own workload
-     - 119.4 mW
+   * - Eight tiles, 14.88 mW each from the tile's own workload
+     - 119.1 mW
    * - Block
-     - 190.8 mW
+     - 189.9 mW
 
-The workload is the sustained run of the top testbench (60.8 us, 11,601 nJ).
+The workload is the sustained run of the top testbench (60.8 us, 11,548 nJ).
 Sign-off adds the specification's SRAM powers to what the SRAMs' Liberty views
 state, so both SRAM rows count.
 
@@ -422,17 +420,17 @@ M7 pins.
      - Share
      - Run
    * - ``dbf_top``
-     - 0.975% (6.83 mV)
-     - 0.977% (6.84 mV)
+     - 0.822% (5.75 mV)
+     - 0.856% (6.00 mV)
      - 2.0%
-     - top-9
+     - closure
    * - ``dbf_tile``
-     - 0.229% (1.60 mV)
+     - 0.230% (1.61 mV)
      - 0.241% (1.69 mV)
      - 1.0%
-     - tile-5
+     - closure
 
-Inside the block the two levels add up to at most 1.22% of the supply. The
+Inside the block the two levels add up to at most 1.10% of the supply. The
 chip's own drop up to the block's M7 pins comes on top of the block's 3%, and
 the chip has to budget it separately.
 
@@ -445,28 +443,27 @@ These figures rest on estimates:
   The SDCs derate their delays by 10% each way at every corner, and every
   timing, power and drop figure that involves them is an estimate.
 - A Liberty arc holds one table, and the tile views' tables hold the late
-  path. The top's SDC derates the tile cell's early arcs, by 0.88 in run top-9
-  and from now on by the generated file ``dbf_tile_early_derate.sdc`` of the
-  tile's views. Hold at the tile ports rests on that factor.
+  path. The top's SDC derates the tile cell's early arcs by the generated
+  file ``dbf_tile_early_derate.sdc`` of the tile's views, 0.88 in the closure
+  run. Hold at the tile ports rests on that factor.
 
 These items are not signed off:
 
 - The top's outline. Its utilization of the area that the macros leave free is
-  12.0% against the specification's 52% (design review R9), and its die area of
-  97,117.8 um² exceeds the specification's 64,400 um², a limit that joined the
-  sign-off configuration after run top-9. The level verdict of ``dbf_top`` is
-  OPEN on the first of these.
+  11.9% against the specification's 52% (design review R9), and its die area of
+  97,117.8 um² exceeds the specification's 64,400 um². The level verdict of
+  ``dbf_top`` is OPEN on both.
 - The top's Liberty views are not compared with flat timing, because the
-  specification asks that only of the tile. The tile's views lie within 7.1 ps
-  of flat timing on every tile port path (run top-9).
+  specification asks that only of the tile. The tile's views lie within
+  8.4 ps of flat timing on every tile port path.
 
-The margins are thin: setup +8.3 ps at SS, hold +6.8 ps at FF and a clock
-spread of 91.1 ps against 100 ps (run top-9).
+The margins are thin: setup +13.0 ps at SS, hold +8.6 ps at FF and a
+clock spread of 91.3 ps against 100 ps.
 
 Hand-off
 --------
 
-``make handoff RUN=top-9`` makes the stages of both levels current, which does
+``make handoff RUN=closure`` makes the stages of both levels current, which does
 nothing when they already are, and writes one folder for each level under
 ``build/handoff/``. It fails when a view is missing or empty, or when no run is
 named. Each folder holds a ``manifest.txt`` with the size and SHA-256 of every
@@ -512,8 +509,8 @@ The kit's extraction rules hold a single corner, so sign-off extracts the
 layout once and times SS (maximum RC), TT and FF (minimum RC) on the same
 parasitics. The hand-off does the same. It extracts the ECO database with the
 kit's rules and writes the result under each corner's name. On the databases of
-run top-9 this extraction equals sign-off's parasitics of both levels byte for
-byte, but for the date line. It is made afresh from the database, because
+the closure run this extraction equals sign-off's parasitics of both levels
+byte for byte, but for the date line. It is made afresh from the database, because
 sign-off empties its own run folder at each run.
 
 The SDCs are the committed ones. They take the reference of each port budget
@@ -525,4 +522,4 @@ The tile's folder is part of the hand-over, although the chip places only
 ``dbf_top``. The tile is 52.758 x 103.68 um and is routed on M1 to M6. Its
 ``psum_in`` and ``psum_out`` pins are on M4 on the west and east edges, bit for
 bit at the same height, and every other pin is on M5 on the south edge. VDD
-and VSS are 19 M6 stripes each (run tile-5).
+and VSS are 19 M6 stripes each.

@@ -345,8 +345,11 @@ buffer levels above the register leaf nearest to it. Leaving out those two
 levels and adding one buffer was meant to clock the SRAM 40 to 60 ps ahead of
 its registers. The clock stage then delays an SRAM clock that comes more than
 60 ps ahead of the register target, but it cannot bring a late one earlier.
-In run top-9 the SRAM clock pins come 449.3 to 526.9 ps after the ``clk`` pin
-at SS (late arrival), against 488.4 to 565.2 ps at the top's flip-flops
+In the closure run the SRAM clock pins come 435.5 to 484.9 ps at SS against
+top flip-flops from 473.6 ps, and sign-off's worst hold into an SRAM is
++42.0 ps at SS and +12.0 ps at FF. The rest of this section gives run
+top-9's figures. There the SRAM clock pins come 449.3 to 526.9 ps after the
+``clk`` pin at SS (late arrival), against 488.4 to 565.2 ps at the top's flip-flops
 (clock check on the ECO database). Seven SRAMs come 5.5 to 39.1 ps ahead of
 the earliest flip-flop, none of them 60 ps. The two staging banks sit at the
 west end, where the register tree is late, and come 37 to 39 ps after it.
@@ -431,9 +434,9 @@ middle. The grid has M1 and M2 rails and M5 and M6 stripes, with the supply
 pins on M6.
 
 The specification's outline for the tile is 5,380 to 5,750 um² of die. The
-closure run's tile has 50.598 x 101.52 um of core in a 1.08 um ring, 52.758 x 103.68 um
-(5,470 um²) of die, at 59.6% utilization. The die is the size in the tile's
-LEF view.
+closure run's tile has 50.598 x 101.52 um of core in a 1.08 um ring,
+52.758 x 103.68 um (5,470 um²) of die, at 59.6% utilization. The die is the
+size in the tile's LEF view.
 
 .. figure:: images/dbf_tile_route.png
    :width: 240px
@@ -531,31 +534,35 @@ that second path is the top's worst setup path, +8.3 ps at SS.
 Open items and known weaknesses
 -------------------------------
 
-The closure run (runs, closure) built both levels with ``make -j4 signoff``
-from an empty build folder at one commit. The tile gave SIGNOFF PASS and its
-level passes. The top's first start gave SIGNOFF FAIL on one hold path at FF
-(-8.0 ps), mended in the ECO stage by ``12a7586``, and the run goes on from
-that stage. The other figures below that name runs tile-5 and top-9 are
-theirs.
+The closure run (run record closure) built both levels with ``make -j4 signoff``
+from an empty build folder. The tile gave SIGNOFF PASS and its level passes.
+The top's first start gave SIGNOFF FAIL on one hold path at FF (-8.0 ps),
+which the ECO stage now mends (``12a7586``). Its second start, from the ECO
+stage at that commit, gave SIGNOFF OPEN on the outline goal alone. Figures
+below that name runs tile-5, top-9 or top-10 are theirs.
 
 - **Outline of the top.** Utilization of the free area is 11.9% against 52%,
   and the die is 97,118 um² against at most 64,400 um² (closure run). No
   outline that the specification allows meets either (Outline and
   utilization above, design review R9). Both stay on the pending list, so the
   top's level verdict is OPEN and the design is not signed off.
-- **The closure run.** Run tile-5 built the tile from an empty folder, and
-  run top-9 signed the top off over three starts at three commits. The
-  closure run built both from an empty folder at ``883c911``. Its tile views
-  differed from the committed ones and were committed as ``b353727`` while
-  the top was built, which no stage hashes. Its top missed hold on one scan
-  path after the ECO's first reroute, with no cell to swap on it. The ECO
-  stage now adds hold buffers on the routed wires in that case (``12a7586``).
-  In the run's clone ``signoff`` reports its lock check as not applicable,
-  while ``signoff lock`` in the project's checkout passes.
-- **Thin margins.** Setup is +8.3 ps at SS, hold +6.8 ps at FF and the flat
-  clock skew 91.1 ps against 100 ps (run top-9). Hold into the SRAMs is
-  +9.3 ps at FF (SRAM clocks above). In run top-10 setup was +12.9 ps and
-  hold +6.3 ps, and the clock check failed (next item).
+- **The closure run.** The tile and the top up to ``6_final`` were built at
+  ``883c911``, and the top's ECO stage and everything after it at
+  ``12a7586``, whose other stage inputs hash the same. The tile's views
+  differed from the committed ones and were committed as ``b353727`` while the
+  top was built, which no stage hashes. The second start ran in a copy of the
+  first start's build folder, not in the same folder. In the run's clones
+  ``signoff`` reports its lock check as not applicable, while ``signoff lock``
+  in the project's checkout passes.
+- **Hold after the ECO's reroute.** The first start's ECO met hold before its
+  first reroute, and the reroute left one scan path at -8.0 ps at FF with only
+  its flip-flop and a hold buffer on it, which no flavour swap could slow. The
+  ECO stage now adds hold buffers on the routed wires when the swaps leave a
+  hold miss, and routes once more (2 buffers in the second start). A miss
+  that the last reroute makes would still reach sign-off.
+- **Thin margins.** Setup is +13.0 ps at SS, hold +8.6 ps at FF and the flat
+  clock skew 91.3 ps against 100 ps (closure run). Hold into the SRAMs is
+  +12.0 ps at FF. Run top-9 had +8.3 ps, +6.8 ps and 91.1 ps.
 - **Tile clock trunk after routing.** The detailed router takes the two
   halves of the tile trunk along different paths from run to run. In run
   top-10 they came about 20 ps apart on both detailed routes, the late half
@@ -566,15 +573,18 @@ theirs.
   reroute. Tried with the ECO on run top-10's routed database, the clock
   check passed with 573.3 to 578.2 ps of insertion and 98.1 ps of flat
   skew, so the ECO now raises early leaves to 16 ps under the limit, not 8
-  (run top-10). Neither change has been in a whole run.
-- **SRAM clocks.** The SRAM clock pins come 449.3 to 526.9 ps at SS against
-  top flip-flops from 488.4 ps (run top-9), not 60 ps ahead of them all as
-  planned. Hold is met by hold buffers (SRAM clocks above, design review
-  R11).
+  (run top-10). In the closure run the balance took one delay buffer off the
+  trunk's root and put one on the early half (275.0 and 288.4 ps before), the
+  tile clock pins came 260.9 to 287.9 ps at SS, and the clock check passed with
+  564.9 ps of insertion and 91.3 ps of flat skew.
+- **SRAM clocks.** The SRAM clock pins come 435.5 to 484.9 ps at SS against
+  top flip-flops from 473.6 ps (closure run), not 60 ps ahead of them
+  all as planned. Hold is met by hold buffers (+42.0 ps at SS and
+  +12.0 ps at FF into the SRAMs, SRAM clocks above, design review R11).
 - **Early arcs of the tile views.** The views' tables hold the late path, and
   one early derate on the tile cell stands for every output. From ``d9fb090``
   the views stage writes it (0.95 times the lowest of the corners' median
-  early to late ratios, 0.88 for run tile-5's tile) beside the views, and
+  early to late ratios, 0.88 for the closure run's tile) beside the views, and
   signoff holds the committed copy to the rebuilt one. A figure from the
   lowest ratio (0.87) made the scan hops between tiles read up to 10.9 ps
   earlier than flat timing. With the median, psum_in hold can read up to
@@ -589,7 +599,8 @@ theirs.
   each stage report, and in ``fc5545b``, where the routing and extraction
   stages read their SPEF back before they report. Read again on run top-9's
   ``6_final``, the SDC leaves the worst setup at -53.0 ps, so the order
-  explains none of that pre-ECO miss (run top-10).
+  explains none of that pre-ECO miss (run top-10). In the closure run the
+  top's ``6_final`` read -39.4 ps at SS before its ECO.
 - **ECO stamps.** The tile's ECO stamp did not cover ``scripts/flow_gds.py``,
   which its extraction stage runs, while the top's GDS stage did. Addressed
   in ``9bd32f0``, where every stage's stamp covers the scripts that it
@@ -606,12 +617,15 @@ theirs.
   ``flow/common.tcl``, and the tile's ECO still rerouted every wire, its clock
   tree's too. In ``9bd32f0`` one procedure serves both levels and both ECOs
   keep the wires of clock nets whose pins are unchanged (249 of 254 in run
-  tile-6, 1,645 of 1,688 in run top-10). The repair stage's reroute keeps
-  them too since the trunk balance.
+  tile-6, 1,645 of 1,688 in run top-10; 252 of 254 and 1,606 of 1,632 in the top's first reroute in the
+  closure run). The repair stage's reroute keeps them too since the trunk
+  balance.
 - **An unexplained ECO reading.** In run top-10 the ECO session read
   -695.69 ps after its flavour swaps, where a fresh session on the same
-  database and SPEF reads +12.89 ps. That figure only decides whether the
-  size step runs; sign-off reads the database afresh.
+  database and SPEF reads +12.89 ps. The closure run's second start read
+  -1515.65 ps after its last swaps, where the extraction stage read +13.0 ps.
+  That figure only decides whether a later step runs; sign-off reads the
+  database afresh.
 - **Size step on a hold buffer.** The ECO's size step (``size_up_paths``)
   resized a hold buffer on ``out_ready`` (BUFx2 to BUFx6f) for setup in run
   top-8. It keeps 10 ps of hold slack at the cell's output, read with both
@@ -625,4 +639,6 @@ theirs.
   same.
 - **Output stage timing.** The two findings of run top-3 under RTL freeze
   above may still call for an RTL change. Both paths meet timing in run
-  top-9, the second with +8.3 ps at SS.
+  top-9, the second with +8.3 ps at SS. In the closure run the ECO's size step
+  brought ``out_ready`` to an output-stage clock gate's enable to +7.1 ps on
+  its own wires, and sign-off's worst setup is +13.0 ps, from u_iq_sequencer.step to read_bank.

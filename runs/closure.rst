@@ -1,8 +1,10 @@
-closure: both levels from an empty build folder at one commit
-=============================================================
+closure: both levels from an empty build folder
+===============================================
 
 The release run. Both levels were built by ``make`` from committed files in a
-fresh clone whose ``build/`` was empty, and signed off in the same make call.
+fresh clone whose ``build/`` was empty. The first start stopped on a hold
+miss at the top, and the second start went on from the top's ECO stage after
+its fix.
 
 Where and how it ran
 --------------------
@@ -16,8 +18,8 @@ Where and how it ran
   moved to that commit. No stage hashes ``views/``, so nothing reran, and the
   top's flow had already read the fresh views from the build folder.
 - 01:33 to 04:36: the top from synthesis to its ECO database, on the fresh
-  tile views. 04:36 to 05:24: GDS, ``signoff`` and the own checks, the flat timing
-  check last (23 minutes). The top gave SIGNOFF FAIL on one hold path
+  tile views. 04:36 to 05:24: GDS, ``signoff`` and the own checks, the flat
+  timing check last (23 minutes). The top gave SIGNOFF FAIL on one hold path
   (below), and make stopped with ``level dbf_top: FAIL``.
 - 04:41: the hold fix in the top's ECO stage was committed as ``12a7586``. The
   build folder, without its sign-off folders, was copied to a second clone at
@@ -160,3 +162,96 @@ this run's ECO database and SPEF that step added one buffer and read hold
    * - Power at TT
      - 190.8 mW
      - 189.9 mW
+
+Top, second start
+-----------------
+
+At ``12a7586``, in a copy of the first start's build folder:
+
+- 04:41 to 06:18: ``make LEVEL=dbf_top eco``. Only the ECO stage reran.
+- 06:18 to 06:54: ``make -j4 signoff SIGNOFF_ARGS=--record``. It built the
+  top's GDS, ran ``signoff`` at both levels and every own check, and wrote
+  ``runs/signoff.csv``. The tile's stages were current, so its sign-off
+  judged the first start's tile databases again. Make ended with an error,
+  as it does whenever a level is OPEN or FAIL (``level dbf_top: OPEN``).
+
+The ECO stage's own lines::
+
+    route: wires of 1606 clock nets kept, 26 clock nets rerouted (7_eco)
+    worst slack max -25.65
+    worst slack min -8.00
+    eco: 140 cells to SLVT on paths under 12 ps
+    eco: 2 hold buffers on routed wires (7_eco)
+    worst slack max -0.52
+    worst slack min 8.48
+    eco: 3 cells resized on paths under 6 ps
+    route: wires of 1595 clock nets kept, 0 clock nets rerouted (7_eco_sized)
+    worst slack max -9.83
+    worst slack min 8.56
+    eco: 26 cells to SLVT on paths under 12 ps
+    worst slack max -1515.65
+    stage 7_eco: cells 34064 flops 5164 | slow wns 13.0 tns 0.0 hold 14.5 | fast wns 115.8 tns 0.0 hold 8.6
+    signoff: SIGNOFF OPEN dbf_top (not signed off): 28 passed; open: goals; not applicable: lock, frozen, antenna, faults, record
+
+The first routed pass gave the same -8.0 ps hold miss as in the first start,
+and the new step mended it with two buffers. After the last swaps the session
+read -1515.65 ps of setup, as run top-10's ECO session once read -695.69 ps.
+The extraction stage, a session of its own on the saved database, reads
++13.0 ps, and so does a session on sign-off's parasitics
+(``scripts/integration_figures.tcl``). The cause is not known. The reading
+only decides whether another step runs, and none was left.
+
+.. list-table:: Second start against the first
+   :header-rows: 1
+
+   * - Figure
+     - first start
+     - second start
+   * - Setup at SS
+     - +12.2 ps
+     - +13.0 ps (``u_iq_sequencer.step`` to ``read_bank``)
+   * - Output setup at SS
+     - +35.9 ps
+     - +36.5 ps
+   * - Hold, worst corner
+     - -8.0 ps at FF
+     - +8.6 ps at FF (``tile_wt_data[113]`` to the scan input of ``tile_wt_data[81]``)
+   * - Hold into the SRAMs, SS and FF
+     - +39.2 ps, +12.4 ps
+     - +42.0 ps, +12.0 ps
+   * - Port skew at SS
+     - 28.1 ps
+     - 27.3 ps against 40.69
+   * - Clock pin slew at TT, slew at SS
+     - 40.6 ps, 207.4 ps
+     - 40.0 ps, 224.4 ps
+   * - Clock insertion, flat skew (clock check)
+     - 561.0 ps, 88.0 ps
+     - 564.9 ps, 91.3 ps
+   * - Placed cells, utilization of the free area
+     - 34,045, 11.9%
+     - 34,047, 11.9%
+   * - IR drop (VDD, VSS), DRC, LVS
+     - 0.82%, 0.86%, 0, pass
+     - 0.82%, 0.86%, 0, pass
+   * - Power at TT
+     - 189.9 mW
+     - 189.9 mW
+   * - Flat timing, worst gap to the Liberty view
+     - 8.4 ps
+     - 8.4 ps
+   * - SLVT share
+     - 3.3%
+     - 3.3%
+
+The own checks: clock PASS, scan flush PASS (11 chains), reset X PASS, SLVT
+PASS, floorplan OPEN on the outline as listed, flat timing PASS (every tile port path within 8.4 ps of the Liberty view). The
+tile's sign-off in this start gave SIGNOFF PASS again, with the same figures.
+
+``make handoff RUN=closure`` then built both hand-off folders from these
+databases (manifests in ``runs/handoff/``). The SPEF that it extracts equals
+sign-off's parasitics of both levels byte for byte, but for the date line.
+
+Not run or not checked: the lock comparison inside the clones (``signoff
+lock`` passes in the checkout), and a whole run in one folder after
+``12a7586``.

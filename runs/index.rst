@@ -219,3 +219,13 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0
      - 34,045 cells, 11.9% of the free area
      - :doc:`closure`
+   * - closure
+     - ``dbf_top``
+     - same run, second start from the ECO stage at ``12a7586``: ECO, GDS, full ``signoff`` and own checks
+     - 13.0 (signoff)
+     - 0
+     - 8.6 (signoff, FF)
+     - 0
+     - 0
+     - 34,047 cells, 11.9% of the free area
+     - :doc:`closure`

@@ -13,16 +13,16 @@ dbf_tile,synth_cells,17622
 dbf_tile,timed_endpoints,12030
 dbf_tile,wire_length_um,101879
 dbf_top,bench_symbol_cycles,38057
-dbf_top,cell_area_um2,4753.5
+dbf_top,cell_area_um2,4753.65
 dbf_top,core_area_um2,94180.2
 dbf_top,die_area_um2,97117.8
 dbf_top,excepted_endpoints,308
 dbf_top,exceptions,10
-dbf_top,hold_slack_ns,-0.008042
+dbf_top,hold_slack_ns,0.008555
 dbf_top,max_delays_ns,10.8138
 dbf_top,period_ns,0.8138
-dbf_top,power_mw,189.935
-dbf_top,setup_slack_ns,0.012215
+dbf_top,power_mw,189.94
+dbf_top,setup_slack_ns,0.013015
 dbf_top,synth_cells,19341
 dbf_top,timed_endpoints,28076
-dbf_top,wire_length_um,331540
+dbf_top,wire_length_um,331851

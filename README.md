@@ -16,20 +16,21 @@ eight tiles (blue) stand along the north edge and the nine SRAMs (orange) along
 the south edge. The top's own cells are green, flip-flops dark. Drawn from the
 DEF by `scripts/layout_picture.py`.*
 
-**The design is not signed off.** In the closure run, made by `make -j4 signoff`
-from an empty build folder at one commit, the tile gives SIGNOFF PASS with
-every own check passing. The top's first start gave SIGNOFF FAIL on one hold
-path (-8.0 ps at FF), now mended in its ECO stage, and the run goes on from
-that stage. The top also misses the specification's outline: 11.9%
-utilization of the free area against 52%, and 97,118 um² of die against at
-most 64,400 um². No outline that the specification allows can meet either
-(design review R9), so both stay on `signoff/pending`.
+**The design is not signed off.** In the closure run, made by `make -j4
+signoff` from an empty build folder, the tile gives SIGNOFF PASS and the top
+SIGNOFF OPEN on its die area goal alone, with every other check and every own
+check passing but the top's utilization. The top misses the specification's
+outline: 11.9% utilization of the free area against 52%, and 97,118 um² of
+die against at most 64,400 um². No outline that the specification allows can
+meet either (design review R9), so both stay on `signoff/pending` and the
+top's level verdict is OPEN.
 
 ## Targets
 
-All figures come from the closure run (`runs/closure.rst`): the tile at
-commit `883c911`, whose views were committed as `b353727`, and the top's first
-start at the same commits.
+All figures come from the closure run (`runs/closure.rst`). The tile was
+built at commit `883c911`, with its views committed as `b353727`, and the top's
+ECO stage and everything after it at `12a7586` (second start), whose other
+stage inputs hash the same.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -41,12 +42,12 @@ start at the same commits.
 | Tile utilization | 58% | 59.6% | `signoff`, floorplan check |
 | Tile die area | 5,380 to 5,750 um² | 5,470 um² | `signoff` |
 | Tile cascade latency | at most 4 cycles | 3 | `signoff` bench |
-| Top setup at SS, 5% OCV | >= 0 | +12.2 ps (`tile_wt_data[122]` to `u_tile_7/wt_data[122]`), outputs +35.9 ps | `signoff` |
-| Top hold at SS, TT and FF | >= 0 | -8.0 ps at FF and -0.5 ps at TT, one scan path, open | `signoff` |
-| Top port skew at SS | at most 40.69 ps | 28.1 ps | `signoff` |
-| Top clock pin slew at TT | at most 60 ps | 40.6 ps | `signoff` |
-| Top slew at SS | at most 250 ps | 207.4 ps | `signoff` |
-| Top clock, root to any flip-flop | at most 595 ps, skew 100 ps | 561.0 ps, skew 88.0 ps | clock check |
+| Top setup at SS, 5% OCV | >= 0 | +13.0 ps (`u_iq_sequencer.step` to `read_bank`), outputs +36.5 ps | `signoff` |
+| Top hold at SS, TT and FF | >= 0 | +8.6 ps at FF | `signoff` |
+| Top port skew at SS | at most 40.69 ps | 27.3 ps | `signoff` |
+| Top clock pin slew at TT | at most 60 ps | 40.0 ps | `signoff` |
+| Top slew at SS | at most 250 ps | 224.4 ps | `signoff` |
+| Top clock, root to any flip-flop | at most 595 ps, skew 100 ps | 564.9 ps, skew 91.3 ps | clock check |
 | Top utilization of the free area | 52% | 11.9%, open | floorplan check |
 | Top die area | at most 64,400 um² | 97,118 um², open | `signoff` |
 | Tile Liberty against flat timing | within 10 ps | 8.4 ps at most (tile to top, setup at SS) | flat timing check |
@@ -62,16 +63,17 @@ start at the same commits.
 Closed:
 
 - The tile: timing, electrical limits, clock, IR drop, DRC, LVS, scan and
-  the outline goal (closure run, SIGNOFF PASS, level PASS).
-- At the top: setup, electrical limits, port skew, flat clock insertion and
-  skew, IR drop, DRC, LVS and the scan flush (closure run, first start).
+  its outline goal (SIGNOFF PASS, level PASS).
+- The top: timing, electrical limits, port skew, flat clock insertion and
+  skew, agreement of the tile's Liberty views with flat timing, SRAM hold,
+  IR drop, DRC, LVS and the scan flush.
+- The top's hold miss in the closure run's first start, mended in its ECO
+  stage (`12a7586`, `runs/closure.rst`).
 
 Open:
 
-- Top hold on one scan path in the first start. The ECO stage's fix
-  (`12a7586`) is being run from that stage.
 - The top's outline, both utilization and die area (design review R9,
-  `signoff/pending`).
+  `signoff/pending`). The top's level verdict is OPEN on it.
 - Thin margins and the other known weaknesses are listed in the plan, Open
   items and known weaknesses.
 
@@ -105,6 +107,22 @@ The picture above is drawn with
 
 ## Release
 
-No release has been made. Release 1.0 will be cut with `make handoff` from
-the closure run once the top's second start has been signed off, and this
-section will then name its commit and run and state what is signed off.
+Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and flow are
+those that the closure run built (`12a7586`). The commits after it add
+`scripts/integration_figures.tcl`, which no stage runs, and documents.
+
+`make handoff RUN=closure` built the hand-off from that run's databases. The
+folders are not committed; their manifests, with the size and SHA-256 of
+every file, are in `runs/handoff/`.
+
+- `dbf_tile`: GDS, LEF, Liberty at SS, TT and FF, pin order, gate-level
+  netlist, SPEF for each corner, SDC for `func` and `scan`, and the early
+  derate file of the tile view.
+- `dbf_top`: GDS, LEF, Liberty at SS, TT and FF, pin order, gate-level
+  netlist, SPEF for each corner, SDC for `func` and `scan`.
+
+`dbf_tile` is signed off (SIGNOFF PASS, level PASS). `dbf_top` is not: its
+sign-off is OPEN on the die area goal and its level on the outline (design
+review R9), while every other check passes. The design as a whole is
+therefore not signed off. `doc/integration.rst` gives the chip team the
+outline, pins, clocks, budgets, scan, power and what rests on estimates.
