@@ -189,7 +189,7 @@ set interfaces {
   hclk-chain {scan_in[10] scan_out[10]}
 }
 
-proc worst_slack {delay args} {
+proc group_worst_slack {delay args} {
   set worst ""
   foreach path [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
     set slack [get_property $path slack]
@@ -235,8 +235,8 @@ dict for {interface patterns} $interfaces {
       continue
     }
     set endpoint [expr {$direction eq "in" ? "-from" : "-to"}]
-    puts [format "port %s %s setup %.1f" $interface $direction [worst_slack max $endpoint $group]]
-    puts [format "port %s %s hold %.1f" $interface $direction [worst_slack min $endpoint $group]]
+    puts [format "port %s %s setup %.1f" $interface $direction [group_worst_slack max $endpoint $group]]
+    puts [format "port %s %s hold %.1f" $interface $direction [group_worst_slack min $endpoint $group]]
   }
   dict for {reason names} $untimed {
     puts "port $interface $reason [join [lsort -dictionary $names]]"
