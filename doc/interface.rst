@@ -42,8 +42,8 @@ both sides.
 Core reset alone (``rst_n`` low, ``hresetn`` high):
 
 - The datapath, the staging buffer pointers, the section queues, the tag valid
-  bits and slot counts, the error counters and sticky bits, the parsers and the
-  clk side of the AHB crossing are cleared.
+  bits and slot counts, the error counters, ``SATURATIONS`` and the sticky
+  bits, the parsers and the clk side of the AHB crossing are cleared.
 - ``up_ready``, ``cp_ready`` and ``out_valid`` are low while ``rst_n`` is low.
   Data in flight is lost. Both parsers come out of reset dropping beats up to
   the next beat with ``up_first`` (``cp_first``) set, and are ready from the
@@ -60,7 +60,9 @@ Core reset alone (``rst_n`` low, ``hresetn`` high):
   falls and sees it end within 4 ``hclk`` cycles after ``rst_n`` rises. An
   access whose address phase falls in either window may end with ERROR and no
   effect, or with OKAY and its full effect. ``ID`` and ``CORE_STATUS`` answer
-  OKAY in every case.
+  OKAY in every case. No output beat leaves in the first 260 cycles after
+  ``rst_n`` rises, so a read of ``SATURATIONS`` in the first cycle after the
+  reset ends with ERROR or returns 0.
 
 Fabric reset alone (``hresetn`` low, ``rst_n`` high):
 
@@ -69,7 +71,11 @@ Fabric reset alone (``hresetn`` low, ``rst_n`` high):
 - An access in flight is abandoned. If the clk side had already taken it, it
   takes full effect once (a commit runs to its end); otherwise it has no effect.
 - The core keeps running, and the U-plane, C-plane and output ports are not
-  affected.
+  affected. The counters and sticky bits keep their values, and saturated
+  beats taken during the reset are counted.
+- An access in the first ``hclk`` cycle after ``hresetn`` rises is taken
+  normally. A read of ``SATURATIONS`` there ends with OKAY (unless the core is
+  in reset) and returns the count as it stands.
 
 With both resets low together, everything above is cleared.
 
@@ -254,6 +260,16 @@ For branch ``b`` of an RE, with layer ``k`` sample ``d_k`` and branch weight
 A layer with no section for the PRB, or whose section's beam missed in the
 cache, contributes zero.
 
+From release 1.1 the output stage counts saturated beats. A beat is saturated
+when ``sat16`` clips at least one I or Q part in it, that is when
+``round(sum / 512)`` lies outside -32768 to 32767. A part that rounds to
+exactly -32768 or 32767 is not clipped, and the zero slots of the last group
+never count. A saturated beat is counted once, at the rising edge of ``clk``
+that takes it (``out_valid`` and ``out_ready`` both high), however long it
+waited. The flag passes through one register in the output stage and one in
+the register block, so for a beat taken at edge n, ``SATURATIONS`` and
+``STATUS`` bit 6 take their new values at edge n + 2.
+
 Ordering rules
 --------------
 
@@ -303,7 +319,8 @@ order is free, the results do not depend on it.
        layer first), C-plane write, commit. No visible effect on results
        beyond the rules above.
    * - A counter increment and a ``STATUS_CLEAR`` write in one cycle
-     - The clear wins.
+     - The clear wins, and the event is not counted. For a saturated beat
+       taken at edge n, the increment is at edge n + 2.
 
 Because descriptors come in position order, every section that a waiting write
 depends on is needed by the array before the write, so the waits above cannot
@@ -403,13 +420,13 @@ clk-side registers cross to ``clk`` by a request/acknowledge handshake and hold
      - clk
      - bit 0: commit pending; bit 1: U-plane framing error seen; bit 2:
        exponent error seen; bit 3: C-plane error seen; bit 4: beam miss seen;
-       bit 5: discard seen
+       bit 5: discard seen; bit 6: saturated beat seen (release 1.1)
    * - 0x014
      - ``STATUS_CLEAR``
      - WO
      - clk
-     - writing 1 to bits 1 to 5 clears those sticky bits and the matching
-       counters
+     - writing 1 to bits 1 to 6 clears those sticky bits and the matching
+       counters (bit 6 from release 1.1)
    * - 0x018
      - ``UP_ERRORS``
      - RO
@@ -437,6 +454,12 @@ clk-side registers cross to ``clk`` by a request/acknowledge handshake and hold
      - RO
      - clk
      - sections discarded unused, 16 bits, saturating
+   * - 0x02C
+     - ``SATURATIONS``
+     - RO
+     - clk
+     - saturated output beats, 16 bits, holds at 0xFFFF. Added in release
+       1.1; in release 1.0 a read of 0x02C ends with ERROR
    * - 0x030
      - ``COMMIT``
      - WO
