@@ -20,7 +20,9 @@ all: tile top
 tile:
 	$(MAKE) LEVEL=dbf_tile views
 
-top:
+# The top's sub-make also builds the tile's views, so the two never run side
+# by side: make -j4 all once ran three tile builds in one folder.
+top: tile
 	$(MAKE) LEVEL=dbf_top eco gds
 
 # Level and stage, for example dbf_tile-place
@@ -45,8 +47,9 @@ dbf_tile_MACRO_VIEWS :=
 dbf_top_MACRO_VIEWS := $(TILE_VIEWS)/dbf_tile.lef $(TILE_VIEWS)/dbf_tile_ss.lib \
   $(TILE_VIEWS)/dbf_tile_tt.lib $(TILE_VIEWS)/dbf_tile_ff.lib $(TILE_VIEWS)/dbf_tile_early_derate.sdc
 
+# One recipe for the group, so that make -j starts one tile build, not one a view.
 ifeq ($(LEVEL),dbf_top)
-$(dbf_top_MACRO_VIEWS) $(BUILD)/dbf_tile/7_eco.gds $(BUILD)/dbf_tile/7_eco.odb:
+$(dbf_top_MACRO_VIEWS) $(BUILD)/dbf_tile/7_eco.gds $(BUILD)/dbf_tile/7_eco.odb &:
 	$(MAKE) LEVEL=dbf_tile views
 endif
 
@@ -184,3 +187,4 @@ FORCE:
 include ci.mk
 include signoff.mk
 include handoff.mk
+include eco.mk

@@ -1,12 +1,13 @@
 # CI
-# Every landing: the bench, mutants and coverage at both levels, the model's
-# own tests, the tile through global placement with its checks, the early
-# sign-off run of each level, and the floorplan and scan targets.
+# Every landing: the bench, mutants and coverage at both levels and on the
+# release 1.1 copy, the model's own tests, the tile through global placement
+# with its checks, the early sign-off run of each level, and the floorplan and
+# scan targets.
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-tile-function ci-top-function ci-tile-early ci-top-early ci-floorplan
-ci: ci-model ci-tile-function ci-top-function ci-tile-early ci-top-early ci-floorplan
+.PHONY: ci ci-model ci-tile-function ci-top-function ci-eco1-function ci-tile-early ci-top-early ci-floorplan
+ci: ci-model ci-tile-function ci-top-function ci-eco1-function ci-tile-early ci-top-early ci-floorplan
 	@echo "ci: $(words $^) passed, 0 failed"
 
 ci-model:
@@ -22,6 +23,14 @@ ci-top-function:
 	signoff run signoff/dbf_top.toml --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/dbf_top_function \
 	  | tee $(CI_OUT)/dbf_top_function.log
 	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_OUT)/dbf_top_function.log
+
+# The patched copy of release 1.1, with its own model tests.
+ci-eco1-function:
+	$(MAKE) eco1-source
+	cd $(BUILD)/dbf_top_eco1/src && python3 -m pytest -q model
+	signoff run signoff/dbf_top_eco1.toml --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/dbf_top_eco1_function \
+	  | tee $(CI_OUT)/dbf_top_eco1_function.log
+	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_OUT)/dbf_top_eco1_function.log
 
 ci-tile-early: ci-place
 	signoff run signoff/dbf_tile.toml --early $(BUILD)/dbf_tile/3_1_global.odb --out $(CI_OUT)/dbf_tile_early \

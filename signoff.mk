@@ -22,20 +22,26 @@ check_scan_shift = python3 scripts/scan_shift.py $(1)
 check_reset_xcheck = python3 scripts/reset_xcheck.py designs/$(1).json
 check_flat_timing = openroad -no_init -exit scripts/flat_timing.tcl
 
-.PHONY: signoff signoff-dbf_tile signoff-dbf_top build-dbf_tile build-dbf_top
-signoff: signoff-dbf_tile signoff-dbf_top
-	@cat $(VERDICTS)/dbf_tile.txt $(VERDICTS)/dbf_top.txt
-	@! grep -q "^level .*: \(OPEN\|FAIL\)" $(VERDICTS)/dbf_tile.txt $(VERDICTS)/dbf_top.txt
+.PHONY: signoff signoff-dbf_tile signoff-dbf_top signoff-dbf_top_eco1 build-dbf_tile build-dbf_top build-dbf_top_eco1
+# Release 1.1: the tile and the ECO top. The released top's own sign-off is
+# make signoff-dbf_top.
+signoff: signoff-dbf_tile signoff-dbf_top_eco1
+	@cat $(VERDICTS)/dbf_tile.txt $(VERDICTS)/dbf_top_eco1.txt
+	@! grep -q "^level .*: \(OPEN\|FAIL\)" $(VERDICTS)/dbf_tile.txt $(VERDICTS)/dbf_top_eco1.txt
 
 build-dbf_tile:
 	$(MAKE) -j1 LEVEL=dbf_tile views
 build-dbf_top: build-dbf_tile
 	$(MAKE) -j1 LEVEL=dbf_top eco gds
+build-dbf_top_eco1: build-dbf_top
+	$(MAKE) -j1 eco1
 
 # The top's signoff reads the tile's run (levels), and flat timing reads both
 # levels' sign-off layouts and parasitics.
 check-dbf_top-signoff: check-dbf_tile-signoff
 check-dbf_top-flat_timing: check-dbf_top-signoff check-dbf_tile-signoff
+check-dbf_top_eco1-signoff: check-dbf_tile-signoff
+check-dbf_top_eco1-flat_timing: check-dbf_top_eco1-signoff check-dbf_tile-signoff
 
 # One check: its log and a one-line outcome in VERDICTS/LEVEL/: pass, OPEN
 # where the check reports a miss that signoff/pending lists, or FAIL. The
@@ -48,8 +54,8 @@ check-$(1)-%: build-$(1)
 	@rm -f $(VERDICTS)/$(1)/$$*.txt
 	@log=$(VERDICTS)/$(1)/$$*.log; \
 	  if [ "$$*" = signoff ]; then \
-	    { $$(call check_$$*,$(1)) ; } > $$$$log 2>&1 || true; outcome=$$$$(tail -1 $$$$log); \
-	  elif ! { $$(call check_$$*,$(1)) ; } > $$$$log 2>&1 || grep -q FAIL $$$$log; then \
+	    { $$(call $$(if $$(value $(1)_check_$$*),$(1)_check_$$*,check_$$*),$(1)) ; } > $$$$log 2>&1 || true; outcome=$$$$(tail -1 $$$$log); \
+	  elif ! { $$(call $$(if $$(value $(1)_check_$$*),$(1)_check_$$*,check_$$*),$(1)) ; } > $$$$log 2>&1 || grep -q FAIL $$$$log; then \
 	    outcome="FAIL, see $$$$log"; \
 	  elif grep -q "OPEN" $$$$log; then outcome="OPEN, on the pending list, see $$$$log"; \
 	  else outcome=pass; fi; \
