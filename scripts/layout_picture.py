@@ -21,6 +21,7 @@ STYLE = {
     "flop": (3, 0x1b5e20, 0x1b5e20, 0),
     "block": (4, 0x9db8e8, 0x2a4d8f, 0),
     "sram": (5, 0xf2bd7c, 0xa65f14, 0),
+    "new": (7, 0xd62728, 0xd62728, 0),
     "label": (6, 0x000000, 0x000000, 1),
 }
 
@@ -76,10 +77,20 @@ def macro_label(name, box):
 
 
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: layout_picture.py DEF PNG [MACRO_LEF ...]")
-    definition, picture = sys.argv[1], sys.argv[2]
-    macro_lefs = [os.path.abspath(lef) for lef in sys.argv[3:]]
+    # An ECO's picture marks every standard cell that a list of the start
+    # database's instances (--released FILE, one name a line) lacks.
+    arguments = sys.argv[1:]
+    released = None
+    if "--released" in arguments:
+        at = arguments.index("--released")
+        if at + 1 >= len(arguments) or not os.path.isfile(arguments[at + 1]):
+            sys.exit("layout_picture: --released needs a list of instance names")
+        released = {line.strip().replace("\\", "") for line in open(arguments[at + 1]) if line.strip()}
+        del arguments[at:at + 2]
+    if len(arguments) < 2:
+        sys.exit("usage: layout_picture.py DEF PNG [--released FILE] [MACRO_LEF ...]")
+    definition, picture = arguments[0], arguments[1]
+    macro_lefs = [os.path.abspath(lef) for lef in arguments[2:]]
     for path in [definition, TECH_LEF, *CELL_LEFS, *macro_lefs]:
         if not os.path.isfile(path):
             sys.exit(f"layout_picture: missing input {path}")
@@ -119,6 +130,8 @@ def main():
         if master in macros:
             kind = "sram" if SRAM.match(master) else "block"
             cell.shapes(layers["label"]).insert(macro_label(label(name), box))
+        elif released is not None and name.replace("\\", "") not in released:
+            kind = "new"
         else:
             kind = "flop" if SEQUENTIAL.match(master) else "logic"
         cell.shapes(layers[kind]).insert(box)
@@ -150,7 +163,7 @@ def main():
     scale = WIDTH / max(box.width(), box.height())
     view.save_image(picture, round(box.width() * scale), round(box.height() * scale))
     print(f"layout_picture: {picture} from {definition}, " +
-          ", ".join(f"{counts[kind]} {kind}" for kind in ("block", "sram", "flop", "logic")))
+          ", ".join(f"{counts[kind]} {kind}" for kind in ("block", "sram", "flop", "logic", "new")))
 
 
 main()
