@@ -47,10 +47,12 @@ dbf_tile_MACRO_VIEWS :=
 dbf_top_MACRO_VIEWS := $(TILE_VIEWS)/dbf_tile.lef $(TILE_VIEWS)/dbf_tile_ss.lib \
   $(TILE_VIEWS)/dbf_tile_tt.lib $(TILE_VIEWS)/dbf_tile_ff.lib $(TILE_VIEWS)/dbf_tile_early_derate.sdc
 
-# One recipe for the group, so that make -j starts one tile build, not one a view.
+# The tile's other files wait on its abstract, so that make -j starts one
+# tile build, not one a view.
 ifeq ($(LEVEL),dbf_top)
-$(dbf_top_MACRO_VIEWS) $(BUILD)/dbf_tile/7_eco.gds $(BUILD)/dbf_tile/7_eco.odb &:
+$(TILE_VIEWS)/dbf_tile.lef:
 	$(MAKE) LEVEL=dbf_tile views
+$(filter-out %.lef,$(dbf_top_MACRO_VIEWS)) $(BUILD)/dbf_tile/7_eco.gds $(BUILD)/dbf_tile/7_eco.odb: $(TILE_VIEWS)/dbf_tile.lef ;
 endif
 
 # SYNTHESIS
