@@ -82,9 +82,13 @@ testbench (``dbf_tile_tb``) select them with ``+test=``.
        cells (closure run), 18.5% at best against 52%, and need at least
        81,866 um² of die against the specification's 64,400 um².
      - high
-     - None that the requirements allow. The outline stays close to the
-       macros, and both misses stay listed with their figures (11.9% and
-       97,118 um² in the closure run).
+     - None that the requirements allow. The weight SRAMs cannot be turned
+       to lower the strip: their M4 pins would lie on a horizontal edge,
+       where neither a horizontal M4 wire nor a V4 with its M4 enclosure
+       clears the SRAM's full-area M4 obstruction (LEF rules alone, no
+       router trial). The outline stays close to the macros, and both misses
+       stay listed with their figures (11.9% and 97,118 um² in the closure
+       run).
      - the utilization check and ``signoff``'s die area goal on every placed
        top
    * - R10
@@ -150,3 +154,137 @@ testbench (``dbf_tile_tb``) select them with ``+test=``.
      - Before a PRB starts, queued and prefetched sections that end before it
        are discarded, counted and their slot use released.
      - ``dbf_top_tb`` run ``order_queues`` (lost header)
+
+Release 1.1 change
+------------------
+
+The saturation count of release 1.1 (interface specification, ``SATURATIONS``)
+is made as an ECO on the released top, so its review covered the RTL patch in
+``eco/``, the interface text and the ECO scripts in ``flow/dbf_top_eco1/``. A
+first review of the plan for the change gave E1 to E5. A second reviewer, with
+no part in the change, worked cases through the patch and the ECO script on
+the released database and gave E6 to E12, each shown on placement estimates
+before any routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The released ECO session's false setup reading (-1515.65 ps) is
+       printed by procedures that every stage of both levels hashes. A fix
+       there reruns both levels and moves the released database.
+     - high
+     - The cause (a stale worst-slack record in OpenSTA after cell swaps,
+       while path queries read +13.0 ps) is fixed only in
+       ``flow/dbf_top_eco1/session_timing.tcl``, which only the new ECO stage
+       reads. The rebuilt released netlist is held to its manifest before the
+       ECO runs.
+     - the ECO stage's start check and its session figures against the
+       extraction stage (``runs/release-1.1.rst``)
+   * - E2
+     - A count taken in the handshake's cycle and carried across the die
+       misses setup on ``out_ready``, and new resets taken from the ``rst_n``
+       port net load a net cut to two loads.
+     - medium-high
+     - The flag is registered in the output stage and again in the register
+       block, and the count follows the handshake edge by two cycles. New
+       resets come from the reset tree.
+     - ``signoff`` timing of the ECO top; ``dbf_top_tb`` run ``saturation``
+   * - E3
+     - The mutants check draws over the whole design, and a 0xFFFF hold
+       tested outside the bench runs is invisible to it.
+     - medium
+     - Coverage and mutants run on the patched copy. The hold at 0xFFFF is
+       the bench run ``saturation_hold``. Mutants of the new logic drawn under
+       other seeds are listed with their verdicts.
+     - ``signoff`` coverage and mutants of ``dbf_top_eco1`` in CI
+   * - E4
+     - Self-contained hand-off SDCs with a numeric clock reference are right
+       at one corner only (468.2 ps at SS, 282.9 ps at FF).
+     - medium
+     - The hand-off SDCs name the reference register pin.
+     - ``scripts/handoff_sdc_compare.tcl`` in ``make handoff``
+   * - E5
+     - The frozen check counts every net with a changed shape, and the
+       detailed router also moves neighbours.
+     - medium-low
+     - Cell figures are bounded from the ECO's plan. Rerouted nets are
+       recorded without a bound.
+     - ``signoff`` frozen and goals of ``dbf_top_eco1``
+   * - E6
+     - The clipping detection copied with a 22-bit rounding carry hangs 269
+       new loads on the last tile's ``psum_out`` nets, 60 um from the pins,
+       and misses setup by 32.5 ps at SS while the rounding paths fall from
+       +29.1 to +2.6 ps.
+     - high
+     - The patch finds clipping from the truncated value and the rounding bit,
+       without the carry (the same function on 2.03 million values, every
+       edge included). New cells are pulled towards a tile's pin, not its
+       centre.
+     - ``signoff`` setup of ``dbf_top_eco1``; ``dbf_top_tb`` run
+       ``saturation``
+   * - E7
+     - New flip-flops behind a clock gate hang on the gate's output, about
+       60 ps ahead of every other ``clk`` flip-flop, with 150 ps of clock slew.
+     - high
+     - A new flip-flop takes the leaf of the nearest released flip-flop under
+       the same gate, or under ``clk`` alone.
+     - the clock check and ``signoff`` clocks of ``dbf_top_eco1``
+   * - E8
+     - Nearest-leaf clocking takes two leaves to 30 and 26 sinks against the
+       SDC's fanout limit of 24.
+     - medium
+     - A leaf takes a new flip-flop only while it stays within 24 sinks.
+     - ``signoff`` electrical check of ``dbf_top_eco1``
+   * - E9
+     - The new nets are not buffered: the flag's crossing reaches 459.6 ps of
+       slew against 250.
+     - medium
+     - The ECO repairs slew, capacitance and wire length on the new and
+       changed nets, with the unchanged nets kept out and released cells at
+       their own size. Run eco1-4 still left two pins at 261.3 and 256.1 ps
+       behind a released cell that the repair could not resize, so such a
+       cell's new loads now go behind a buffer beside it, and touched nets
+       are held to 240 ps after routing (not yet run to its end).
+     - ``signoff`` electrical check of ``dbf_top_eco1`` (open, pending
+       list)
+   * - E10
+     - The flag's synchronous reset was folded into the ``out_valid`` gate,
+       which then takes a new load (``out_valid`` margin 6.18 to 3.77 ps on
+       estimates).
+     - low
+     - The flag register has no reset. ``output_valid`` is reset, so the
+       flag is 0 from the second reset cycle.
+     - ``dbf_top_tb`` runs ``reset_core`` and ``saturation``; output margins
+       of the ECO top
+   * - E11
+     - Stitching a new flip-flop to its predecessor's output leaves the hold
+       buffer ahead of the next scan input without a load.
+     - low
+     - The new flip-flop goes right ahead of the next scan input, behind the
+       hold buffer.
+     - the scan flush check of ``dbf_top_eco1``
+   * - E12
+     - The patch copied 98 synthesis buffers of fanout chains.
+     - low
+     - The derivation looks through buffers, and the ECO buffers the new
+       nets itself (E9).
+     - the cell counts of the ECO's patch log
+
+The second reviewer also worked these cases through and found no fault: a
+saturated beat held for many cycles under backpressure counts once (a
+simulation of 14,111 beats against a reference count); a clear and an event
+in one cycle leave the event uncounted, as specified; a core reset clears the
+flag, the second register, the count and the sticky bit, and no beat is taken
+in a reset cycle; after a fabric reset alone the count goes on and the first
+read returns it; the count holds at 0xFFFF (182,896 beats in simulation); the
+padded lanes are always zero; a write to 0x02C ends with ERROR on the fabric
+side; the widened skid entry moves its new bit in step with the data; and a
+read whose address phase comes at or after a beat's handshake sees the count
+that includes it.

@@ -16,6 +16,31 @@ Estimates and open items). The clock and port tables are printed by
 ``scripts/integration_figures.tcl`` on the signed-off databases and
 sign-off's parasitics.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the output saturation count (``SATURATIONS`` at 0x02C and
+``STATUS`` bit 6, interface specification). It is made as an ECO on release
+1.0's top, so for the chip:
+
+- pins, pin order, outline, the tile and its views, the power grid and the
+  port budgets are those of release 1.0;
+- the software sees one new read-only register and one new sticky bit, and a
+  read of 0x02C no longer ends with ERROR;
+- the top has 34,501 cells after the ECO, and its power is 190.0 mW on
+  the sign-off workload (release 1.0: 189.9 mW);
+- the 25 new flip-flops are scan flip-flops in the top's ``clk`` chains, which
+  grow from 2,532 to 2,550 (chain 8) and 2,539 (chain 9) flip-flops.
+  Chain 10 and the chains through the tiles are unchanged, so the longest
+  chain is still 2,912 flip-flops and takes 29.12 us to load at 100 MHz.
+
+The figures of this section are from run eco1-4 (``runs/release-1.1.rst``),
+whose sign-off failed on two slew pins inside the block (261.3 ps against
+250 ps), away from every port. The clock insertion (564.9 ps at SS), the port
+register spread (27.3 ps at SS) and the hand-off views' pins are as in
+release 1.0. The other sections give release 1.0's figures where 1.1 does not
+change them.
+
 Outline and placement
 ---------------------
 
@@ -368,7 +393,8 @@ clock domain.
    * - 8, 9
      - ``scan_in[8]`` to ``scan_out[8]``, ``scan_in[9]`` to ``scan_out[9]``
      - ``clk``
-     - 2,532
+     - 2,532 each in release 1.0; 2,550 and 2,539 in release 1.1 (run
+       eco1-4)
      - the top's registers
    * - 10
      - ``scan_in[10]`` to ``scan_out[10]``
@@ -496,8 +522,9 @@ database and GDS that it judged, so the two can be compared.
      - parasitics
      - ``build/LEVEL/7_eco.odb``, by ``scripts/handoff_spef.tcl``
    * - ``LEVEL_func.sdc``, ``LEVEL_scan.sdc``
-     - constraints by mode, as signed off
-     - ``constraints/LEVEL/``
+     - constraints by mode, self-contained
+     - ``constraints/LEVEL/`` and the hand-off database, by
+       ``scripts/handoff_sdc.tcl``
    * - ``dbf_tile_early_derate.sdc`` (tile only)
      - early derate of the tile cell, read by the top's SDCs
      - ``build/dbf_tile/views/``
@@ -513,10 +540,93 @@ the closure run this extraction equals sign-off's parasitics of both levels
 byte for byte, but for the date line. It is made afresh from the database, because
 sign-off empties its own run folder at each run.
 
-The SDCs are the committed ones. They take the reference of each port budget
-from the ``at_mean_arrival`` procedure of the sign-off command's ``sdc.tcl``,
-and the top's SDCs also read the tile's early derate file. A chip flow without
-that procedure needs the references of the clock table above.
+The hand-off SDCs (``LEVEL_func.sdc`` and ``LEVEL_scan.sdc``) are the
+committed SDCs with the reference of each port budget written out as a
+register clock pin (``-reference_pin``), so that they need none of the
+sign-off command's own procedures. ``scripts/handoff_sdc.tcl`` writes them from
+the hand-off database. It takes the register that ``at_mean_arrival`` chooses
+with the slow, typical and fast corners loaded together, because one SDC serves
+every corner, while sign-off, timing one corner a session, takes the register
+nearest the mean at each corner alone. ``scripts/handoff_sdc_compare.tcl`` then
+times the committed and the hand-off SDCs on the same database, one corner a
+session, and fails on a difference over 5 ps. On the closure run's databases
+the whole-block worst slacks are equal on the top and within 0.9 ps on the
+tile, and single port paths within 3.9 ps, the difference in arrival between
+the two registers. The top's SDCs read the tile's early derate file from the
+folder named by the Tcl variable ``tile_views``, which can be the tile's
+hand-off folder.
+
+.. list-table:: Worst slack in ps with the committed and the hand-off SDCs (closure run, one corner a session)
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup, committed
+     - Setup, hand-off
+     - Hold, committed
+     - Hold, hand-off
+   * - ``dbf_tile``
+     - ``func``
+     - SS
+     - 23.2
+     - 23.6
+     - 34.0
+     - 34.0
+   * - ``dbf_tile``
+     - ``func``
+     - FF
+     - 147.4
+     - 148.0
+     - 10.6
+     - 11.5
+   * - ``dbf_tile``
+     - ``scan``
+     - SS
+     - 7,075.4
+     - 7,075.8
+     - 34.0
+     - 34.0
+   * - ``dbf_tile``
+     - ``scan``
+     - FF
+     - 7,281.1
+     - 7,281.7
+     - 10.6
+     - 11.5
+   * - ``dbf_top``
+     - ``func``
+     - SS
+     - 13.0
+     - 13.0
+     - 14.5
+     - 14.5
+   * - ``dbf_top``
+     - ``func``
+     - FF
+     - 115.8
+     - 115.8
+     - 8.6
+     - 8.6
+   * - ``dbf_top``
+     - ``scan``
+     - SS
+     - 4,691.5
+     - 4,691.5
+     - 14.5
+     - 14.5
+   * - ``dbf_top``
+     - ``scan``
+     - FF
+     - 4,772.6
+     - 4,772.6
+     - 8.6
+     - 8.6
+
+On the tile the hand-off SDC reads its port paths 0.35 ps (setup at SS) and
+0.86 ps (hold at FF) better than sign-off does, which is the optimistic side.
+On the top, ``out_ready`` reads +15.8 ps of setup against sign-off's +19.7 ps.
+The committed SDCs stay the ones that sign-off judges.
 
 The tile's folder is part of the hand-over, although the chip places only
 ``dbf_top``. The tile is 52.758 x 103.68 um and is routed on M1 to M6. Its

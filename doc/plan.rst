@@ -493,8 +493,12 @@ the tallest SRAM directly beneath them, in the top's 2.16 um core ring:
 
 The SRAM row is only 125.4 um wide, so most of the strip under the tiles stays
 free whatever its height. The strip cannot be lower than the weight macros,
-and they cannot be turned, because their M4 pins would then lie on a
-horizontal edge. At 52% the least free area would need 13,871 um² of top
+and they cannot be turned. Their pins are M4 shapes on the west edge, M4 is
+horizontal in the technology LEF with tracks in that direction only, and each
+SRAM's obstruction covers its whole area on M1 to M4. Turned by 90 degrees, a
+pin would lie on a horizontal edge, where it can take neither a horizontal M4
+wire nor a V4 via, whose M4 enclosure would reach into the obstruction. This
+rests on the LEF rules alone: no router trial with turned SRAMs was made. At 52% the least free area would need 13,871 um² of top
 cells, 2.8 times what the function needs, and logic added to reach a size is
 out of scope. The smallest die is 27% above the outline limit.
 
@@ -541,6 +545,14 @@ which the ECO stage now mends (``12a7586``). Its second start, from the ECO
 stage at that commit, gave SIGNOFF OPEN on the outline goal alone. Figures
 below that name runs tile-5, top-9 or top-10 are theirs.
 
+- **Release 1.1.** The saturation count is made as an ECO on the released top
+  (run record release-1.1). In run eco1-4 its sign-off failed on two slew pins
+  (261.3 and 256.1 ps against 250), where a released cell whose cone the patch
+  replaced drives a new cell 40 um away; the ECO stage's fix (``58b1383``) was
+  not run to its end. Setup at SS is +3.9 ps, on the new read multiplexer
+  cone, and hold at FF +6.2 ps. Release 1.1 has no run from an empty build
+  folder at one commit; its runs worked in copies of the closure run's build
+  folder, whose top equals release 1.0 by its manifest.
 - **Outline of the top.** Utilization of the free area is 11.9% against 52%,
   and the die is 97,118 um² against at most 64,400 um² (closure run). No
   outline that the specification allows meets either (Outline and
@@ -620,12 +632,21 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   tile-6, 1,645 of 1,688 in run top-10; 252 of 254 and 1,606 of 1,632 in the top's first reroute in the
   closure run). The repair stage's reroute keeps them too since the trunk
   balance.
-- **An unexplained ECO reading.** In run top-10 the ECO session read
+- **A false ECO reading in release 1.0.** In run top-10 the ECO session read
   -695.69 ps after its flavour swaps, where a fresh session on the same
   database and SPEF reads +12.89 ps. The closure run's second start read
   -1515.65 ps after its last swaps, where the extraction stage read +13.0 ps.
-  That figure only decides whether a later step runs; sign-off reads the
-  database afresh.
+  The cause was found on the closure run's database: after ``replace_cell``,
+  OpenSTA refreshes its worst-slack record from stored required times, and
+  the hold queries between the swaps had searched required times only down to
+  a level below ``held_index[1]``, whose stored required time stayed at zero
+  (slack = 0 - 1515.65 ps of arrival). Path queries compute their own required
+  times and read +13.01 ps throughout. Release 1.0 keeps its ECO stage as
+  built, so its session still prints the false figure and decides its later
+  steps on it. The release 1.1 ECO reads its timing through
+  ``flow/dbf_top_eco1/session_timing.tcl``, which extracts the database,
+  reads the parasitics back (dropping every arrival and the record) and stops
+  when the record and the worst path ends differ by more than 0.05 ps.
 - **Size step on a hold buffer.** The ECO's size step (``size_up_paths``)
   resized a hold buffer on ``out_ready`` (BUFx2 to BUFx6f) for setup in run
   top-8. It keeps 10 ps of hold slack at the cell's output, read with both

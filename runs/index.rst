@@ -229,3 +229,43 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0
      - 34,047 cells, 11.9% of the free area
      - :doc:`closure`
+   * - eco1-1
+     - ``dbf_top_eco1``
+     - ECO detailed route, stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - 4,628 after the first iteration
+     - 896 cells added
+     - :doc:`release-1.1`
+   * - eco1-2
+     - ``dbf_top_eco1``
+     - ECO routed, stopped
+     - -7.37 (session, extracted)
+     - not read
+     - -22.85
+     - 0
+     - 0
+     - 524 cells added, 201 removed, 77 buffers
+     - :doc:`release-1.1`
+   * - eco1-3
+     - ``dbf_top_eco1``
+     - ECO routed, second route stopped
+     - -0.41 (session, extracted)
+     - not read
+     - 6.18 (FF)
+     - 0
+     - 0
+     - 655 cells added, 201 removed
+     - :doc:`release-1.1`
+   * - eco1-4
+     - ``dbf_top_eco1``
+     - ECO, GDS, full ``signoff`` and own checks
+     - 3.9 (signoff)
+     - 0
+     - 6.2 (signoff, FF)
+     - 0
+     - 0
+     - 34,501 cells, 655 added, 201 removed, 12.0% of the free area
+     - :doc:`release-1.1`

@@ -1,0 +1,275 @@
+release-1.1: the saturation count as an ECO on the released top
+===============================================================
+
+Release 1.1 adds the output saturation count (interface specification,
+``SATURATIONS``) to release 1.0's top without touching its RTL, scripts or
+database: ``make eco1`` applies ``eco/saturation_count.patch`` to a copy of the
+sources, synthesizes the copy and edits ``build/dbf_top/7_eco.odb`` into
+``build/dbf_top_eco1/8_eco1.odb`` (``flow/dbf_top_eco1/eco.tcl``). This record
+covers the runs that shaped the ECO stage (eco1-1 to eco1-4), the run whose
+figures the documents give (eco1-4 and its sign-off), and what was not run.
+
+Where it ran
+------------
+
+The ECO runs worked on a copy of the closure run's build folder, whose
+release 1.0 databases are those of the release (its ``7_eco.v`` equals the
+SHA-256 in ``runs/handoff/dbf_top_manifest.txt``, and make found every 1.0
+stage current). Run eco1-1 was the ECO script run by hand at four threads;
+the others were ``make eco1`` at eight threads a stage in a clone of the
+working tree:
+
+- eco1-1: first derivation and ECO, before the second design review.
+- eco1-2: after the review's fixes (design review E6 to E12), stopped after
+  its first route. Two starts before it stopped in the script, on a
+  legalization that failed around released cells that the repair had
+  resized (DPL-0033), and on a buffer that the repair could not insert
+  ahead of locked loads (RSZ-3006).
+- eco1-3: with repairs before routing, stopped in its second route. A start
+  after it crashed in OpenSTA (signal 11 in ``PathExpanded``) in the new
+  flavour swaps, which read paths after a query in the other direction; the
+  swaps now take the pins by name first.
+- eco1-4: with flavour swaps for the last setup miss, then ``make -j4
+  signoff SIGNOFF_ARGS=--record`` on it. The flow files of eco1-4 are those
+  of commit ``9d632c5``.
+
+A release run from an empty build folder (``make build-dbf_top`` in a fresh
+clone from 12:37 UTC, then ``make -j4 signoff`` at the release commit) was
+started but had not reached the ECO when this record was written. Its first
+try, ``make -j4 all``, ran three builds of the tile in one folder, because
+the top's sub-make asked for each tile view with its own recipe; it was
+stopped, the Makefile groups those targets now, and the run restarted from an
+empty folder with ``make build-dbf_top``.
+
+The start
+---------
+
+Before the ECO runs, the rebuilt release 1.0 netlist is held to the manifest::
+
+    eco start: build/dbf_top/7_eco.v equals release 1.0 (3381757bf46dd37cd43afa6f5d043562e9f7151cbb2575b25eb8cd6e76c439b7)
+
+With the manifest's hash changed, the same target stops::
+
+    eco start: FAIL, build/dbf_top/7_eco.v is 3381757b..., release 1.0 is 0000000b...
+
+The netlist patch
+-----------------
+
+Yosys names some registers differently in the two syntheses (the output
+stage's flag line as ``flag_line[0][13]`` for ``flag_line[3][1]``, the
+feeder's ``next_valid`` halves). Paired by name in index order (eco1-1), 12
+flag-line registers were paired with the wrong stage, and 52 released inputs
+then looked changed. Pairing by structure from the matched end of each line,
+with buffers looked through, pairs all 111. ``equiv_simple`` then leaves
+exactly the inputs that the change touches unproven (25,654 proven, 22 not):
+``access_rdata[15:0]``, ``held_index[4:2]``, ``state[3]`` and the write data
+gate of the AHB slave, and ``ahb_resp``::
+
+    eco patch: 111 registers renamed, 25 new registers, 499 new cells, 22 released pins reconnected
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - New cells
+     - Why
+   * - eco1-1
+     - 871 and 25 registers
+     - the clipping test copied with the rounding carry, 98 synthesis buffers
+       copied, cones not cut through buffers
+   * - eco1-2 to eco1-4
+     - 499 and 25 registers
+     - clipping found without the carry (patch), buffers looked through
+
+Runs eco1-1 to eco1-3
+---------------------
+
+eco1-1 placed every new cell at the mean place of its connections, with the
+tiles pulling from their centres, and routed: 4,628 violations after the
+first iteration of the detailed router, which was stopped. The second review
+(design review E6 to E12) showed on placement estimates what that placement
+would give: a -32.5 ps setup miss at the last tile's ``psum_out``, new
+flip-flops 60 ps early on clock gate outputs, two clock leaves over the
+fanout limit, 459.6 ps of slew on the flag's crossing, and three hold buffers
+left without a load by the stitching. The fixes went into the patch and the
+ECO script together.
+
+eco1-2 added 524 cells, removed 201, buffered the new nets with 77 buffers
+and routed clean (0 violations) in about 28 minutes, but read -7.37 ps of
+setup and -22.85 ps of hold at SS on its own extraction:
+
+- setup: a released ``AO22x1`` of the read multiplexer drove 14.6 fF to the
+  new cone (185 ps of slew), ``access_index[0]`` to ``access_rdata[4]``;
+- hold: the scan path from the new ``saturation`` flip-flop to
+  ``flag_line[17][2]/SI``, whose leaf sits 68 ps later;
+- the hold repair added nothing, because the frozen net set was taken after
+  routing and held every net.
+
+eco1-3 repaired slew, setup and hold before routing (101, 1 and 29 buffers)
+and routed clean in about 28 minutes: setup -0.41 ps, hold +18.40 ps at SS
+and +6.18 ps at FF. The script then repaired and routed again; that second
+route was stopped, and flavour swaps, which keep every wire, now come first.
+
+Run eco1-4
+----------
+
+``make eco1`` from 15:00 to 15:38 UTC; only the ECO, extraction and GDS
+stages ran. The stage's own lines::
+
+    eco start: build/dbf_top/7_eco.v equals release 1.0 (3381757b...)
+    stage 8_eco1_before: cells 34064 flops 5164 | slow wns 13.0 tns 0.0 hold 14.5 | fast wns 115.8 tns 0.0 hold 8.6
+    eco: 524 cells added, 201 cells of old cones removed
+    eco: 35410 unchanged nets kept out of repair
+    eco: 101 buffers added for the new nets, 37 released cells kept their size
+    eco: 30 buffers added for timing, 3 released cells kept their size
+    eco: 589 nets touched (8_eco1_route)
+    route: 0 violations after the ECO routing (8_eco1_route)
+    eco: 8_eco1_route slow setup -0.41 hold 18.40 ps
+    eco: 8_eco1_route fast setup 117.96 hold 6.18 ps
+    eco: 11 cells to SLVT on paths under 3 ps
+    eco: 8_eco1 slow setup 3.88 hold 18.40 ps
+    eco: 8_eco1 fast setup 117.96 hold 6.18 ps
+    stage 8_eco1: cells 34518 flops 5189 | slow wns 3.9 tns 0.0 hold 18.4 | fast wns 118.0 tns 0.0 hold 6.2
+    gds: build/dbf_top_eco1/8_eco1.gds from the folded DEF, no wire joined
+
+The incremental route took about 28 minutes at eight threads: 2,939
+violations after the first iteration, 0 after the sixth. The new registers
+went into chain 8 (18, now 2,550 flip-flops) and chain 9 (7, now 2,539).
+
+The session's last reading, taken by ``session_timing.tcl`` on its own
+extraction, and the extraction stage's reading of the written database agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - ECO session, last
+     - +3.88 ps
+     - +18.40 ps
+     - +117.96 ps
+     - +6.18 ps
+   * - Extraction stage
+     - +3.9 ps
+     - +18.4 ps
+     - +118.0 ps
+     - +6.2 ps
+   * - ``signoff``
+     - +3.9 ps
+     - +18.4 ps
+     - +118.0 ps
+     - +6.2 ps
+
+The stage log ``logs/8_eco1.log`` of this run was overwritten at 16:18 by a
+start of the ECO stage in the same folder, stopped at once; the lines above
+are make's copy of them.
+
+Sign-off
+--------
+
+``make -j4 signoff SIGNOFF_ARGS=--record`` from 15:39, in the same folder.
+
+- Tile: SIGNOFF PASS (26 passed), every own check passing, level PASS, with
+  the closure run's figures.
+- ECO top (``dbf_top_eco1``): SIGNOFF FAIL, 28 passed, failed: electrical,
+  open: goals (die area)::
+
+      FAIL  electrical   17 of 19 items passed
+          fail slew/func/SS: 2 pins over; worst eco1__26857_/A2 0.2613 ns (at most 0.25), _26930_/Y 0.2561 ns (at most 0.25)
+      PASS  frozen       6 of 6 items passed
+      PASS  equiv        6 of 6 items passed
+      PASS  drc          3 of 3 items passed
+      PASS  lvs          7 of 7 items passed
+      OPEN  goals        4 of 5 items passed
+      figures: ... cells_added=655 cells_removed=201 cells_resized=13 cells_moved=0 nets_rerouted=1702
+
+  Equivalence proved the layout's 5,183 registers, 135 outputs and 3,779
+  macro inputs against the patched synthesis, with the 111 registers that
+  Yosys named differently matched by the check itself. The lock check was
+  not applicable in the clone, which lies outside the working tree's
+  folder; ``signoff lock`` and ``signoff run signoff/dbf_top_eco1.toml
+  --only lock`` pass in the working tree.
+- Own checks of the ECO top: clock pass (564.9 ps, skew 90.4 ps), SLVT share
+  pass (3.4%), reset X check pass, floorplan OPEN on the outline alone (12.0%
+  of the free area, chains 2,550, 2,539 and 83), scan flush pass (11 chains), flat
+  timing pass (8.4 ps at most between flat and Liberty timing). The level
+  verdict is FAIL, on the slew miss.
+
+The slew miss: the released ``_26930_`` (``AO221x1``) lost its old load with
+the replaced cone and now drives only the new ``eco1__26857_``, 40 um away,
+which the repair did not buffer and whose size the ECO keeps. The fix
+(``58b1383``) puts the new loads of such a released cell behind a buffer
+beside it before routing (254 buffers in its run), and after routing holds
+every touched net to 240 ps, with one more repair and route when one misses.
+Its run (eco1-5, in a second copy of the build folder) was stopped in its
+first route by a mistaken stop of the other folder's processes, and a
+restart did not finish in the session. The miss stays on the pending list.
+
+.. list-table:: ECO targets, bounded from the plan before the run
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+     - eco1-4
+   * - ``cells_added``
+     - at most 1,334 (864 in eco1-4's configuration)
+     - the patch's 524 cells, one isolating buffer for each of the 470
+       released nets that feed new cells, and one percent of the top's
+       34,047 cells in repair buffers (eco1-4's bound had no isolating
+       buffers)
+     - 655
+   * - ``cells_removed``
+     - at most 201
+     - the cones of the 22 changed register inputs, swept on the start
+       database
+     - 201
+   * - ``cells_moved``
+     - 0
+     - released cells are locked while new ones are legalized
+     - 0
+   * - ``nets_rerouted``
+     - recorded
+     - the router moves neighbours of the 589 touched nets (design review E5)
+     - 1,702
+
+Not done, and weaknesses
+------------------------
+
+- **No release run from an empty build folder.** The release run (release
+  1.0's stages from an empty folder, then ``make -j4 signoff`` at the release
+  commit) was started at 12:37 UTC and reached the top's ``6_final`` at 15:31.
+  It was stopped at 15:57, in the top's 1.0 ECO stage, to free memory for the
+  ECO runs, because it could not have finished within the session. So release
+  1.1 has no run in one folder at one commit, and its figures come from runs
+  in copies of the closure run's build folder, whose 1.0 top equals the
+  release by its manifest.
+- **The slew miss** above, with its fix unrun to its end.
+- **A mistaken stop.** Stopping a stray start in one build folder by a
+  command-line pattern also stopped run eco1-5 in the other folder.
+- **Thin margins.** Setup at SS is +3.9 ps, on the read multiplexer's new
+  cone (``access_index[0]`` to ``access_rdata[28]``), and hold at FF +6.2 ps.
+- **The ECO's placement.** New cells go to the mean place of their
+  connections, which puts a cell that reads high-fanout released nets far
+  from some of its drivers; the repairs then add buffers (131 in eco1-4,
+  385 with the fix).
+- **The read multiplexer is rebuilt.** The patch replaces the cones of
+  ``access_rdata[15:0]`` (201 released cells out, most of the 499 new ones
+  in), because the two syntheses map the multiplexer differently. A
+  rectification at the flip-flop inputs would touch fewer cells; no tool here
+  computes one.
+- **Hand-off.** The 1.1 hand-off was gathered from run eco1-4's databases by
+  the commands of ``make handoff`` (the eco1-views recipe by hand, then ``make
+  handoff-dbf_tile handoff-dbf_top RUN=eco1-4``), because the folder's ECO
+  stamp had moved with the fix, at 16:37. Its manifests record the clone's
+  commit ``98f7c1a`` with the release 1.1 files as 21 changed paths. The
+  self-contained SDCs held to the committed ones: ``handoff_sdc_compare:
+  PASS`` at both levels, every figure within 1 ps (top: worst setup and hold
+  the same at SS and FF in both modes).
+- **Renamed registers.** 111 registers carry their release 1.0 names in the
+  layout and other names in the patched synthesis. ``signoff``'s equivalence
+  matched them, and the derivation's pairing is checked by the Yosys proof
+  before any edit.

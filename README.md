@@ -9,54 +9,66 @@ copies of `dbf_tile` (one per layer, three MAC lanes each) in a row under
 `dbf_top`, which holds the nine SRAMs, the U-plane and C-plane units, the
 weight feeder, the AHB-Lite slave and the output stage.
 
-<img src="doc/images/dbf_top_route.png" width="640" alt="dbf_top after its ECO stage, closure run">
+<img src="doc/images/dbf_top_eco1.png" width="640" alt="dbf_top of release 1.1 after its ECO, run eco1-4">
 
-*`dbf_top` after its ECO stage in the closure run (483.5 x 200.9 um die). The
-eight tiles (blue) stand along the north edge and the nine SRAMs (orange) along
-the south edge. The top's own cells are green, flip-flops dark. Drawn from the
-DEF by `scripts/layout_picture.py`.*
+*`dbf_top` of release 1.1 after its ECO in run eco1-4 (483.5 x 200.9 um die).
+The eight tiles (blue) stand along the north edge and the nine SRAMs (orange)
+along the south edge. The top's own cells are green, flip-flops dark, and the
+655 cells that the ECO added are red: the saturation flag by the output stage
+at the east edge, the counter and read multiplexer by the register block.
+Drawn from the DEF by `scripts/layout_picture.py`.*
 
-**The design is not signed off.** In the closure run, made by `make -j4
-signoff` from an empty build folder, the tile gives SIGNOFF PASS and the top
-SIGNOFF OPEN on its die area goal alone, with every other check and every own
-check passing but the top's utilization. The top misses the specification's
-outline: 11.9% utilization of the free area against 52%, and 97,118 um² of
-die against at most 64,400 um². No outline that the specification allows can
-meet either (design review R9), so both stay on `signoff/pending` and the
-top's level verdict is OPEN.
+Release 1.1 adds an output saturation count (`SATURATIONS` at 0x02C,
+`STATUS` bit 6) as an ECO on release 1.0's top: the released RTL, flow and
+database stay as they are, the change is a patch in `eco/`, and
+`flow/dbf_top_eco1/` edits the released top's database.
+
+**The design is not signed off.** The tile gives SIGNOFF PASS. The release
+1.1 top (sign-off configuration `dbf_top_eco1`) gave SIGNOFF FAIL in run
+eco1-4 on two slew pins (261.3 ps against 250), which a later fix of the ECO
+stage addresses but whose run did not finish, and is OPEN on the die area
+goal, which no outline that the specification allows can meet (design review
+R9). Every other check passes, equivalence and the frozen start included, and
+every own check passes but the outline.
 
 ## Targets
 
-All figures come from the closure run (`runs/closure.rst`). The tile was
-built at commit `883c911`, with its views committed as `b353727`, and the top's
-ECO stage and everything after it at `12a7586` (second start), whose other
-stage inputs hash the same.
+The tile is release 1.0's in both releases, with the closure run's figures
+(`runs/closure.rst`); run eco1-4's own sign-off of the tile gave SIGNOFF PASS
+with the same figures. The top's figures are the closure run's for release
+1.0 (commit `12a7586`) and run eco1-4's for release 1.1 (`runs/release-1.1.rst`,
+ECO flow of commit `9d632c5` on a copy of the closure run's build folder).
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Tile setup at SS, 5% OCV | >= 0 | +23.2 ps (`iq_valid` to `active_enable`) | `signoff` |
-| Tile hold at SS, TT and FF | >= 0 | +10.6 ps at FF | `signoff` |
-| Tile clock insertion at SS | at most 350 ps | 277.0 ps | clock check |
-| Tile clock skew | at most 80 ps | 29.2 ps | clock check |
-| Tile clock pin slew at TT | at most 60 ps | 24.7 ps | `signoff` |
-| Tile utilization | 58% | 59.6% | `signoff`, floorplan check |
-| Tile die area | 5,380 to 5,750 um² | 5,470 um² | `signoff` |
-| Tile cascade latency | at most 4 cycles | 3 | `signoff` bench |
-| Top setup at SS, 5% OCV | >= 0 | +13.0 ps (`u_iq_sequencer.step` to `read_bank`), outputs +36.5 ps | `signoff` |
-| Top hold at SS, TT and FF | >= 0 | +8.6 ps at FF | `signoff` |
-| Top port skew at SS | at most 40.69 ps | 27.3 ps | `signoff` |
-| Top clock pin slew at TT | at most 60 ps | 40.0 ps | `signoff` |
-| Top slew at SS | at most 250 ps | 224.4 ps | `signoff` |
-| Top clock, root to any flip-flop | at most 595 ps, skew 100 ps | 564.9 ps, skew 91.3 ps | clock check |
-| Top utilization of the free area | 52% | 11.9%, open | floorplan check |
-| Top die area | at most 64,400 um² | 97,118 um², open | `signoff` |
-| Tile Liberty against flat timing | within 10 ps | 8.4 ps at most (tile to top, setup at SS) | flat timing check |
-| Symbol cycles, 273 PRBs | at most 43,840 | 38,057 | `signoff` bench |
-| SLVT share | at most 25% | tile 0.4%, top 3.3% | SLVT check |
-| Static IR drop | tile 1.0%, top 2.0% | tile 0.24%, top 0.86% | `signoff` |
-| DRC, LVS | clean | 0 DRC, LVS pass at both levels | `signoff` |
-| Scan flush through every chain | pass | tile 8 chains, top 11 | scan check |
-| Coverage, mutants | 90% lines and branches, 85% mutants | tile 100%, top 99.6% and 99.1%, every mutant caught at both levels | `signoff` |
+| Target | Limit | Release 1.0 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Tile setup at SS, 5% OCV | >= 0 | +23.2 ps (`iq_valid` to `active_enable`) | same tile | `signoff` |
+| Tile hold at SS, TT and FF | >= 0 | +10.6 ps at FF | same tile | `signoff` |
+| Tile clock insertion at SS | at most 350 ps | 277.0 ps | same tile | clock check |
+| Tile clock skew | at most 80 ps | 29.2 ps | same tile | clock check |
+| Tile clock pin slew at TT | at most 60 ps | 24.7 ps | same tile | `signoff` |
+| Tile utilization | 58% | 59.6% | same tile | `signoff`, floorplan check |
+| Tile die area | 5,380 to 5,750 um² | 5,470 um² | same tile | `signoff` |
+| Tile cascade latency | at most 4 cycles | 3 | same tile | `signoff` bench |
+| Top setup at SS, 5% OCV | >= 0 | +13.0 ps, outputs +36.5 ps | +3.9 ps (`access_index[0]` to `access_rdata[28]`), outputs +32.0 ps | `signoff` |
+| Top hold at SS, TT and FF | >= 0 | +8.6 ps at FF | +6.2 ps at FF | `signoff` |
+| Top port skew at SS | at most 40.69 ps | 27.3 ps | 27.3 ps | `signoff` |
+| Top clock pin slew at TT | at most 60 ps | 40.0 ps | 40.0 ps | `signoff` |
+| Top slew at SS | at most 250 ps | 224.4 ps | 261.3 ps, fail (2 pins) | `signoff` |
+| Top clock, root to any flip-flop | at most 595 ps, skew 100 ps | 564.9 ps, skew 91.3 ps | 564.9 ps, skew 90.4 ps | clock check |
+| Top utilization of the free area | 52% | 11.9%, open | 12.0%, open | floorplan check |
+| Top die area | at most 64,400 um² | 97,118 um², open | 97,118 um², open | `signoff` |
+| Tile Liberty against flat timing | within 10 ps | 8.4 ps at most | 8.4 ps at most | flat timing check |
+| Symbol cycles, 273 PRBs | at most 43,840 | 38,057 | 38,057 | `signoff` bench |
+| SLVT share | at most 25% | tile 0.4%, top 3.3% | top 3.4% | SLVT check |
+| Static IR drop | tile 1.0%, top 2.0% | tile 0.24%, top 0.86% | top 0.86% | `signoff` |
+| DRC, LVS | clean | 0 DRC, LVS pass at both levels | 0 DRC, LVS pass | `signoff` |
+| Scan flush through every chain | pass | tile 8 chains, top 11 | top 11 chains, pass | scan check |
+| Coverage, mutants | 90% lines and branches, 85% mutants | tile 100%, top 99.6% and 99.1%, every mutant caught | 99.6% and 99.3%, every mutant caught | `signoff` |
+| Equivalence to the synthesized RTL | proved | pass | pass, 5,183 registers | `signoff` |
+| ECO: pins, pin order, outline, placement, clock tree of 1.0 | kept | | kept; 201 removed cells and 25 new clock sinks listed | `signoff` frozen |
+| ECO: cells added, removed, moved | plan's bounds (runs/release-1.1.rst) | | 655, 201, 0 | `signoff` goals |
+| ECO: nets rerouted | recorded | | 1,702 | `signoff` frozen |
+| Power on the workload at TT | | 189.9 mW | 190.0 mW | `signoff` |
 
 ## Status
 
@@ -64,16 +76,22 @@ Closed:
 
 - The tile: timing, electrical limits, clock, IR drop, DRC, LVS, scan and
   its outline goal (SIGNOFF PASS, level PASS).
-- The top: timing, electrical limits, port skew, flat clock insertion and
-  skew, agreement of the tile's Liberty views with flat timing, SRAM hold,
-  IR drop, DRC, LVS and the scan flush.
-- The top's hold miss in the closure run's first start, mended in its ECO
-  stage (`12a7586`, `runs/closure.rst`).
+- The release 1.0 top: every check but the outline (closure run).
+- The release 1.1 change: specified, modelled and tested (bench, coverage
+  and mutants on the patched copy, in CI), and made by the ECO stage on the
+  released top with equivalence to the patched synthesis, the frozen start
+  (pins, pin order, outline, placement, clock tree) and its cell targets
+  passing (run eco1-4).
 
 Open:
 
 - The top's outline, both utilization and die area (design review R9,
-  `signoff/pending`). The top's level verdict is OPEN on it.
+  `signoff/pending`). The top's level verdict is OPEN on it in both releases.
+- Release 1.1: two slew pins at 261.3 and 256.1 ps against 250 in run
+  eco1-4 (`signoff/pending`). The ECO stage's fix (`58b1383`) was not run to
+  its end.
+- Release 1.1 has not been built by one `make signoff` from an empty build
+  folder at one commit (`runs/release-1.1.rst`).
 - Thin margins and the other known weaknesses are listed in the plan, Open
   items and known weaknesses.
 
@@ -82,7 +100,7 @@ Open:
 Required tools: the installed `signoff` command (the project's sign-off), Yosys
 with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout's
 Python module (`$PYTHON_EXE`), the ASAP7 platform of OpenROAD-flow-scripts at
-`$FLOW_HOME`, and Python 3 with pytest.
+`$FLOW_HOME`, GNU patch, and Python 3 with pytest.
 
 Make `build/` a link to a folder outside the checkout before a long run. Then:
 
@@ -90,39 +108,72 @@ Make `build/` a link to a folder outside the checkout before a long run. Then:
     make tile                   # tile to its ECO database and views
     make top                    # top to its ECO database and GDS
     make dbf_tile-place         # one level up to one stage
+    make eco1                   # release 1.0, then the release 1.1 ECO on its top
     make -j4 signoff            # both levels from scratch, signoff and the own checks
-    make handoff RUN=closure    # hand-off views of both levels, under build/handoff/
+    make handoff RUN=eco1-4     # hand-off views of the tile and the ECO top, under build/handoff/
     make views-commit           # copy the tile's LEF, Liberty and pin order into views/
+    make eco1-frozen            # copy the ECO's [frozen] exceptions into signoff/
 
 Stages rerun when the content of their inputs changes. The last stage of each
 level is a scripted ECO on the routed database, and `7_eco.odb` and
-`7_eco.gds` are what `signoff` judges. `make signoff` runs for hours outside CI
+`7_eco.gds` are what `signoff` judges at release 1.0; at release 1.1 the top's
+are `build/dbf_top_eco1/8_eco1.odb` and `8_eco1.gds`. `make signoff` runs for hours outside CI
 and writes one verdict per level to `build/verdicts/`. A level passes only on
 SIGNOFF PASS with every own check passing.
 
 The picture above is drawn with
 
-    $PYTHON_EXE scripts/layout_picture.py build/dbf_top/7_eco.def doc/images/dbf_top_route.png \
+    $PYTHON_EXE scripts/layout_picture.py build/dbf_top_eco1/8_eco1.def doc/images/dbf_top_eco1.png \
+      --released build/dbf_top_eco1/start_instances.txt \
       views/dbf_tile.lef $FLOW_HOME/platforms/asap7/lef/fakeram*.lef
 
-## Release
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and flow are
-those that the closure run built (`12a7586`). The commits after it add
-`scripts/integration_figures.tcl`, which no stage runs, and documents.
+| Release | Commit | Run | What it is |
+|---|---|---|---|
+| 1.0 | `e9969e7` | closure (`runs/closure.rst`) | the hardened tile and top |
+| 1.1 | RELEASE11 | eco1-4 (`runs/release-1.1.rst`) | 1.0 and the output saturation count, as an ECO on 1.0's top |
 
-`make handoff RUN=closure` built the hand-off from that run's databases. The
-folders are not committed; their manifests, with the size and SHA-256 of
-every file, are in `runs/handoff/`.
+### Release 1.0
 
-- `dbf_tile`: GDS, LEF, Liberty at SS, TT and FF, pin order, gate-level
-  netlist, SPEF for each corner, SDC for `func` and `scan`, and the early
-  derate file of the tile view.
-- `dbf_top`: GDS, LEF, Liberty at SS, TT and FF, pin order, gate-level
-  netlist, SPEF for each corner, SDC for `func` and `scan`.
+Release 1.0 is commit `e9969e7`. Its RTL, constraints and flow are those that
+the closure run built (`12a7586`). The commits after it add
+`scripts/integration_figures.tcl`, which no stage runs, and documents, and the
+release 1.1 files, which no release 1.0 stage reads: every file that a 1.0
+stage hashes is as released, and the ECO stage holds the rebuilt 1.0 netlist
+to the SHA-256 in `runs/handoff/dbf_top_manifest.txt` before it starts.
+
+`make handoff RUN=closure` at `e9969e7` built the hand-off from that run's
+databases. Its manifests are `runs/handoff/dbf_tile_manifest.txt` and
+`runs/handoff/dbf_top_manifest.txt`.
 
 `dbf_tile` is signed off (SIGNOFF PASS, level PASS). `dbf_top` is not: its
 sign-off is OPEN on the die area goal and its level on the outline (design
-review R9), while every other check passes. The design as a whole is
-therefore not signed off. `doc/integration.rst` gives the chip team the
-outline, pins, clocks, budgets, scan, power and what rests on estimates.
+review R9), while every other check passes.
+
+### Release 1.1
+
+What changed: a read-only register `SATURATIONS` (0x02C) counts output beats
+in which an I or Q part clipped, `STATUS` bit 6 and `STATUS_CLEAR` bit 6 go
+with it, and a read of 0x02C no longer ends with ERROR (interface
+specification). Pins, pin order, outline, the tile, the power grid and the
+port budgets are release 1.0's.
+
+How it is built: `make eco1` builds release 1.0 as released, copies the
+sources, applies `eco/saturation_count.patch`, synthesizes the copy, derives
+the netlist patch from the two syntheses and edits the released top into
+`build/dbf_top_eco1/8_eco1.odb` (`flow/dbf_top_eco1/`). `make signoff` signs
+off the tile and the ECO top (configuration `signoff/dbf_top_eco1.toml`, the
+locked limits with a `[frozen]` table and the ECO's own targets), and `make
+handoff RUN=...` gathers the tile's folder and the ECO top's.
+
+The figures above are run eco1-4's, the ECO stage at `9d632c5` on a copy of
+the closure run's build folder. Its hand-off (`runs/handoff/release-1.1/`)
+was gathered by the commands of `make handoff` on that run's databases: the
+ECO top's GDS, LEF, Liberty at SS, TT and FF, pin order, netlist, SPEF and
+self-contained SDCs by mode, and the tile's folder, whose files equal release
+1.0's but for the self-contained SDCs and the SPEF's date line. Each level's
+self-contained SDCs gave the committed SDCs' worst slacks within 1 ps at SS
+and FF in both modes. The ECO top is not signed off: its sign-off failed on
+two slew pins and is OPEN on the die area goal.
+
