@@ -249,9 +249,9 @@ before any routing.
      - The ECO repairs slew, capacitance and wire length on the new and
        changed nets, with the unchanged nets kept out and released cells at
        their own size. Run eco1-4 still left two pins at 261.3 and 256.1 ps
-       behind a released cell that the repair could not resize, so such a
-       cell's new loads now go behind a buffer beside it, and touched nets
-       are held to 240 ps after routing (not yet run to its end).
+       behind a released cell that the repair could not resize. Putting such
+       a cell's new loads behind a buffer made timing worse (run eco1-5) and
+       was taken out.
      - ``signoff`` electrical check of ``dbf_top_eco1`` (open, pending
        list)
    * - E10

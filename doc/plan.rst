@@ -548,8 +548,8 @@ below that name runs tile-5, top-9 or top-10 are theirs.
 - **Release 1.1.** The saturation count is made as an ECO on the released top
   (run record release-1.1). In run eco1-4 its sign-off failed on two slew pins
   (261.3 and 256.1 ps against 250), where a released cell whose cone the patch
-  replaced drives a new cell 40 um away; the ECO stage's fix (``58b1383``) was
-  not run to its end. Setup at SS is +3.9 ps, on the new read multiplexer
+  replaced drives a new cell 40 um away; a fix that put such loads behind a
+  buffer made timing worse (run eco1-5) and was taken out. Setup at SS is +3.9 ps, on the new read multiplexer
   cone, and hold at FF +6.2 ps. Release 1.1 has no run from an empty build
   folder at one commit; its runs worked in copies of the closure run's build
   folder, whose top equals release 1.0 by its manifest.

@@ -269,3 +269,13 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0
      - 34,501 cells, 655 added, 201 removed, 12.0% of the free area
      - :doc:`release-1.1`
+   * - eco1-5
+     - ``dbf_top_eco1``
+     - ECO routed, second route crashed (DRT signal 11)
+     - -123.39 (session, extracted), -70.93 after swaps
+     - not read
+     - 6.66 (FF)
+     - 0
+     - 0
+     - 254 isolating buffers, 597.5 ps of slew on touched nets
+     - :doc:`release-1.1`

@@ -35,11 +35,11 @@ working tree:
 
 A release run from an empty build folder (``make build-dbf_top`` in a fresh
 clone from 12:37 UTC, then ``make -j4 signoff`` at the release commit) was
-started but had not reached the ECO when this record was written. Its first
-try, ``make -j4 all``, ran three builds of the tile in one folder, because
-the top's sub-make asked for each tile view with its own recipe; it was
-stopped, the Makefile groups those targets now, and the run restarted from an
-empty folder with ``make build-dbf_top``.
+started and stopped before the ECO (below). Its first try, ``make -j4 all``,
+ran three builds of the tile in one folder, because the top's sub-make asked
+for each tile view with a recipe of its own; it was stopped, the tile's other
+views now wait on its abstract's rule, and the run restarted from an empty
+folder with ``make build-dbf_top``.
 
 The start
 ---------
@@ -57,10 +57,13 @@ The netlist patch
 
 Yosys names some registers differently in the two syntheses (the output
 stage's flag line as ``flag_line[0][13]`` for ``flag_line[3][1]``, the
-feeder's ``next_valid`` halves). Paired by name in index order (eco1-1), 12
-flag-line registers were paired with the wrong stage, and 52 released inputs
-then looked changed. Pairing by structure from the matched end of each line,
-with buffers looked through, pairs all 111. ``equiv_simple`` then leaves
+feeder's ``next_valid`` halves), and which names move changes with the RTL.
+After the RTL fixes, pairing the unmatched names in index order paired 12
+flag-line registers with the wrong stage (a patched register kept a released
+name that meant another stage), and 74 released inputs looked changed, 52 of
+them in the flag line. Pairing by structure from the matched end of each
+line, over every register of an array whose names moved and with buffers
+looked through, pairs all 111. ``equiv_simple`` then leaves
 exactly the inputs that the change touches unproven (25,654 proven, 22 not):
 ``access_rdata[15:0]``, ``held_index[4:2]``, ``state[3]`` and the write data
 gate of the AHB slave, and ``ahb_resp``::
@@ -200,13 +203,25 @@ Sign-off
 
 The slew miss: the released ``_26930_`` (``AO221x1``) lost its old load with
 the replaced cone and now drives only the new ``eco1__26857_``, 40 um away,
-which the repair did not buffer and whose size the ECO keeps. The fix
-(``58b1383``) puts the new loads of such a released cell behind a buffer
-beside it before routing (254 buffers in its run), and after routing holds
-every touched net to 240 ps, with one more repair and route when one misses.
-Its run (eco1-5, in a second copy of the build folder) was stopped in its
-first route by a mistaken stop of the other folder's processes, and a
-restart did not finish in the session. The miss stays on the pending list.
+which the repair did not buffer and whose size the ECO keeps.
+
+Run eco1-5 tried a fix (``58b1383``), in a second copy of the build folder:
+the new loads of such a released cell went behind a ``BUFx4f`` given the
+driver's place (254 buffers before routing), and after routing every touched
+net was held to 240 ps. It made things worse::
+
+    eco: 8_eco1_route slow setup -123.39 hold 16.56 ps
+    eco: after the swaps, setup -70.93 ps at SS, hold 16.56 ps at SS and 6.66 ps at FF
+    eco: worst slew on touched nets 597.5 ps at SS
+    eco: 434 buffers added on routed wires, 17 released cells kept their size
+
+and its second route crashed in the detailed router (signal 11 in
+``FlexGCWorker::initDesign``). The buffers' place was not checked; the
+``-location`` of ``insert_buffer`` may not be in microns, which would put
+them far from their drivers. The fix was taken out again, so the committed
+ECO stage is eco1-4's, and the miss stays on the pending list. A first start
+of eco1-5 had been stopped in its first route by a mistaken stop of the other
+folder's processes.
 
 .. list-table:: ECO targets, bounded from the plan before the run
    :header-rows: 1
@@ -216,11 +231,9 @@ restart did not finish in the session. The miss stays on the pending list.
      - Derivation
      - eco1-4
    * - ``cells_added``
-     - at most 1,334 (864 in eco1-4's configuration)
-     - the patch's 524 cells, one isolating buffer for each of the 470
-       released nets that feed new cells, and one percent of the top's
-       34,047 cells in repair buffers (eco1-4's bound had no isolating
-       buffers)
+     - at most 864
+     - the patch's 524 cells and one percent of the top's 34,047 cells in
+       repair buffers
      - 655
    * - ``cells_removed``
      - at most 201
@@ -247,15 +260,15 @@ Not done, and weaknesses
   1.1 has no run in one folder at one commit, and its figures come from runs
   in copies of the closure run's build folder, whose 1.0 top equals the
   release by its manifest.
-- **The slew miss** above, with its fix unrun to its end.
+- **The slew miss** above. The one fix tried (eco1-5) made timing worse and
+  was taken out.
 - **A mistaken stop.** Stopping a stray start in one build folder by a
   command-line pattern also stopped run eco1-5 in the other folder.
 - **Thin margins.** Setup at SS is +3.9 ps, on the read multiplexer's new
   cone (``access_index[0]`` to ``access_rdata[28]``), and hold at FF +6.2 ps.
 - **The ECO's placement.** New cells go to the mean place of their
   connections, which puts a cell that reads high-fanout released nets far
-  from some of its drivers; the repairs then add buffers (131 in eco1-4,
-  385 with the fix).
+  from some of its drivers; the repairs then add buffers (131 in eco1-4).
 - **The read multiplexer is rebuilt.** The patch replaces the cones of
   ``access_rdata[15:0]`` (201 released cells out, most of the 499 new ones
   in), because the two syntheses map the multiplexer differently. A
@@ -264,7 +277,7 @@ Not done, and weaknesses
 - **Hand-off.** The 1.1 hand-off was gathered from run eco1-4's databases by
   the commands of ``make handoff`` (the eco1-views recipe by hand, then ``make
   handoff-dbf_tile handoff-dbf_top RUN=eco1-4``), because the folder's ECO
-  stamp had moved with the fix, at 16:37. Its manifests record the clone's
+  stamp had moved with the fix of eco1-5, at 16:37. Its manifests record the clone's
   commit ``98f7c1a`` with the release 1.1 files as 21 changed paths. The
   self-contained SDCs held to the committed ones: ``handoff_sdc_compare:
   PASS`` at both levels, every figure within 1 ps (top: worst setup and hold

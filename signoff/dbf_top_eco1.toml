@@ -22,14 +22,13 @@ reason = "new registers hang on released clock leaves, and the released cones of
 
 # ECO TARGETS
 # Bounded from the ECO's plan before the run (runs/release-1.1.rst): the
-# patch's 524 cells, at most one buffer for each of the 470 released nets that
-# feed new cells, and at most one percent of the top's 34,047 cells in repair
+# patch's 524 cells and at most one percent of the top's 34,047 cells in
 # buffers; the 201 cells of the replaced cones; no released cell moved. The
 # router also moves neighbours of the touched nets, so rerouted nets are only
 # recorded.
 [[goal]]
 figure = "cells_added"
-max = 1334
+max = 864
 
 [[goal]]
 figure = "cells_removed"

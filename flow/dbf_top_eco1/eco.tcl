@@ -517,55 +517,6 @@ proc restore_released_masters {} {
   return $restored
 }
 
-# A released cell whose cone the patch replaced can be left driving a long
-# new wire, and the repair may not resize it. Its new loads go behind a
-# buffer beside it when the farthest lies over the reach (um) or a new load's
-# slew is over the limit (ps).
-proc isolate_new_loads {reach slew_limit} {
-  global block start_status start_pins dbu
-  set count 0
-  dict for {name pins} [routed_net_pins] {
-    if {![dict exists $start_pins $name] || [dict get $start_pins $name] eq $pins} {
-      continue
-    }
-    set net [$block findNet $name]
-    set driver ""
-    set new_loads {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        set driver $inst
-      } elseif {![dict exists $start_status [$inst getName]]} {
-        lappend new_loads $iterm
-      }
-    }
-    if {$driver eq "" || ![dict exists $start_status [$driver getName]] || ![llength $new_loads]} {
-      continue
-    }
-    lassign [$driver getLocation] x0 y0
-    set far 0
-    foreach iterm $new_loads {
-      lassign [[$iterm getInst] getLocation] x y
-      set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
-      set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-      if {$distance > $reach || ($slew ne "" && $slew > $slew_limit)} {
-        set far 1
-      }
-    }
-    if {!$far} {
-      continue
-    }
-    set load_pins [lmap iterm $new_loads {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-    insert_buffer -net [sta::find_net $name] -load_pins $load_pins -buffer_cell BUFx4f_ASAP7_75t_L \
-      -location [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]] \
-      -buffer_name eco1_isolate_$::isolated -net_name eco1_isolate_net_$::isolated
-    incr ::isolated
-    incr count
-  }
-  return $count
-}
-set isolated 0
-
 set frozen_nets [freeze_released 1]
 puts "eco: $frozen_nets unchanged nets kept out of repair"
 estimate_parasitics -placement
@@ -575,7 +526,6 @@ set_dont_use $weak_buffers
 repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 120
 unset_dont_use $weak_buffers
 puts "eco: [expr {[llength [$block getInsts]] - $cells}] buffers added for the new nets, [restore_released_masters] released cells kept their size"
-puts "eco: [isolate_new_loads 20.0 200.0] released cells' new loads put behind a buffer"
 lock_released_and_legalize
 
 # The new paths are repaired for setup and hold on the same estimates, so
@@ -679,27 +629,7 @@ if {[lindex [dict get $figures slow] 0] < 3.0} {
 set second_route 0
 set worst_setup [lindex [dict get $figures slow] 0]
 set worst_hold [expr {min([lindex [dict get $figures slow] 1], [lindex [dict get $figures fast] 1])}]
-# Released nets already reach over the flow's 200 ps in places, so only the
-# nets that the ECO touched are held to 240 ps, under sign-off's 250.
-proc worst_touched_slew {} {
-  global block start_pins
-  set worst 0.0
-  dict for {name pins} [routed_net_pins] {
-    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq $pins} {
-      continue
-    }
-    foreach iterm [[$block findNet $name] getITerms] {
-      set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-      if {$slew ne "" && $slew > $worst} {
-        set worst $slew
-      }
-    }
-  }
-  return $worst
-}
-set touched_slew [worst_touched_slew]
-puts [format "eco: worst slew on touched nets %.1f ps at SS" $touched_slew]
-if {$worst_setup < 0 || $worst_hold < 0 || $touched_slew > 240.0} {
+if {$worst_setup < 0 || $worst_hold < 0} {
   set second_route 1
   set cells [llength [$block getInsts]]
   global_route -start_incremental
@@ -707,8 +637,6 @@ if {$worst_setup < 0 || $worst_hold < 0 || $touched_slew > 240.0} {
   set_dont_use $weak_buffers
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 120
   unset_dont_use $weak_buffers
-  restore_released_masters
-  puts "eco: [isolate_new_loads 20.0 200.0] released cells' new loads put behind a buffer"
   repair_timing -setup -setup_margin 5 -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
   freeze_released 0

@@ -25,8 +25,8 @@ database stay as they are, the change is a patch in `eco/`, and
 
 **The design is not signed off.** The tile gives SIGNOFF PASS. The release
 1.1 top (sign-off configuration `dbf_top_eco1`) gave SIGNOFF FAIL in run
-eco1-4 on two slew pins (261.3 ps against 250), which a later fix of the ECO
-stage addresses but whose run did not finish, and is OPEN on the die area
+eco1-4 on two slew pins (261.3 ps against 250), which the one fix tried made
+worse, and is OPEN on the die area
 goal, which no outline that the specification allows can meet (design review
 R9). Every other check passes, equivalence and the frozen start included, and
 every own check passes but the outline.
@@ -88,8 +88,9 @@ Open:
 - The top's outline, both utilization and die area (design review R9,
   `signoff/pending`). The top's level verdict is OPEN on it in both releases.
 - Release 1.1: two slew pins at 261.3 and 256.1 ps against 250 in run
-  eco1-4 (`signoff/pending`). The ECO stage's fix (`58b1383`) was not run to
-  its end.
+  eco1-4 (`signoff/pending`), behind a released cell whose cone the patch
+  replaced. A fix that put such loads behind a buffer made timing worse (run
+  eco1-5) and was taken out.
 - Release 1.1 has not been built by one `make signoff` from an empty build
   folder at one commit (`runs/release-1.1.rst`).
 - Thin margins and the other known weaknesses are listed in the plan, Open
