@@ -133,7 +133,7 @@ The picture above is drawn with
 | Release | Commit | Run | What it is |
 |---|---|---|---|
 | 1.0 | `e9969e7` | closure (`runs/closure.rst`) | the hardened tile and top |
-| 1.1 | `f33bd32` | eco1-4 (`runs/release-1.1.rst`) | 1.0 and the output saturation count, as an ECO on 1.0's top |
+| 1.1 | `e58747d` | eco1-4 (`runs/release-1.1.rst`) | 1.0 and the output saturation count, as an ECO on 1.0's top |
 
 ### Release 1.0
 
