@@ -84,6 +84,26 @@ gate of the AHB slave, and ``ahb_resp``::
      - 499 and 25 registers
      - clipping found without the carry (patch), buffers looked through
 
+Bench, coverage and mutants of the patched copy
+-----------------------------------------------
+
+``signoff run signoff/dbf_top_eco1.toml --only lock,design,bench,coverage,mutants``
+on the final patch (as CI runs it): bench 16 of 16 runs, lines 99.565%,
+branches 99.339%, mutants 30 of 30 and 20 of 20 caught. One drawn mutant
+falls in the new logic, and it is caught::
+
+    13,all,caught,"test=reset_fabric,cases=cases","build/dbf_top_eco1/src/rtl/top/dbf_output_stage.sv:112: bit 5 of a constant inverted in 'high != '1', in the logic of u_output_stage.lane_saturated ..."
+
+On the patch before the review's fixes, draws with other seeds (1 to 6) gave
+four mutants in the new logic, all caught: ``saturation`` stuck at 1
+(``reset_fabric``) and at 0 (``extremes``), the ``12'h02c`` decode inverted
+(``extremes``), and the sign term of the clipping test stuck at 1
+(``saturation``). Three hand-made mutations of the new logic cannot be caught
+by any test within the specification (the padded-lane mask, ``output_valid``
+in the flag, the reset of ``saturation_seen`` against the 32-cycle minimum
+reset); none was drawn. The bench cannot see the exact two-cycle latency
+through the AHB crossing.
+
 Runs eco1-1 to eco1-3
 ---------------------
 
