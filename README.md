@@ -168,7 +168,9 @@ off the tile and the ECO top (configuration `signoff/dbf_top_eco1.toml`, the
 locked limits with a `[frozen]` table and the ECO's own targets), and `make
 handoff RUN=...` gathers the tile's folder and the ECO top's.
 
-The figures above are run eco1-4's, the ECO stage at `9d632c5` on a copy of
+Release 1.1 is commit `e58747d`; the commits after it add run records only.
+The figures above are run eco1-4's, the ECO stage at `9d632c5` (the same as
+at `e58747d`) on a copy of
 the closure run's build folder. Its hand-off (`runs/handoff/release-1.1/`)
 was gathered by the commands of `make handoff` on that run's databases: the
 ECO top's GDS, LEF, Liberty at SS, TT and FF, pin order, netlist, SPEF and
