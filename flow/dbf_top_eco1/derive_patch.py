@@ -226,7 +226,6 @@ def main():
     for bit, (name, pin) in gold.driver.items():
         if name is None or name in placed:
             gold_net.setdefault(gold_id(bit), (name, pin))
-    gold_roots = dict(gold.roots())
 
     # CHANGED ROOTS
     # Inputs that the equivalence run left unproven, by released cell and pin.
@@ -239,18 +238,17 @@ def main():
         fail(f"no equivalence summary in {args.changed}")
     gate_root_bits = {}
     for (name, pin, index), bit in gate.roots():
-        gate_root_bits[(rename.get(name, name), pin, index)] = (name, bit)
+        gate_root_bits[(rename.get(name, name), pin, index)] = bit
     changed = []
     for name, pin in sorted(unproven):
         if name not in gold.cells:
             continue
         if (name, pin, 0) not in gate_root_bits:
             fail(f"unproven input {name}/{pin} is not an input of the patched netlist")
-        changed.append(((name, pin, 0), gate_root_bits[(name, pin, 0)][1]))
+        changed.append(((name, pin, 0), gate_root_bits[(name, pin, 0)]))
 
     # CONES
     cells = {}
-    nets = {}
 
     def reference(bit):
         if isinstance(bit, str):
@@ -293,8 +291,6 @@ def main():
         registers.append(entry)
     reconnect = []
     for (name, pin, index), bit in changed:
-        if name is None:
-            fail(f"output port {pin} changed, which the ECO does not allow")
         reconnect.append({"inst": db_name(name), "pin": pin, "ref": reference(bit)})
 
     # Registers clocked straight from clk, for the leaves of new registers.
