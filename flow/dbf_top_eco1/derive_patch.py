@@ -229,20 +229,33 @@ def main():
 
     # CHANGED ROOTS
     # Inputs that the equivalence run left unproven, by released cell and pin.
+    # Every unproven point must be a released cell's input: a changed output
+    # port, or a line of another form, is a change that this derivation does
+    # not make, and stops it.
     unproven = set()
+    unproven_lines = 0
+    summary = None
     for line in open(args.changed):
-        found = re.match(r"\s*Unproven \$equiv \S+ \\(\S+)\.(\w+)_gold ", line)
-        if found:
+        if "Unproven" in line:
+            unproven_lines += 1
+            found = re.match(r"\s*Unproven \$equiv \S+ \\(\S+)\.(\w+)_gold ", line)
+            if not found:
+                fail(f"unproven point of an unknown form in {args.changed}: {line.strip()}")
             unproven.add((found.group(1), found.group(2)))
-    if not any(line.startswith("  Of those cells") or "Found" in line for line in open(args.changed)):
+        found = re.match(r"\s*Of those cells (\d+) are proven and (\d+) are unproven", line)
+        if found:
+            summary = int(found.group(2))
+    if summary is None:
         fail(f"no equivalence summary in {args.changed}")
+    if summary != unproven_lines:
+        fail(f"{args.changed} gives {summary} unproven points but lists {unproven_lines}")
     gate_root_bits = {}
     for (name, pin, index), bit in gate.roots():
         gate_root_bits[(rename.get(name, name), pin, index)] = bit
     changed = []
     for name, pin in sorted(unproven):
         if name not in gold.cells:
-            continue
+            fail(f"unproven point {name}/{pin} is not a cell of the released netlist")
         if (name, pin, 0) not in gate_root_bits:
             fail(f"unproven input {name}/{pin} is not an input of the patched netlist")
         changed.append(((name, pin, 0), gate_root_bits[(name, pin, 0)]))

@@ -211,14 +211,16 @@ close $file
 # Each new cell goes to the mean place of the cells that it connects to,
 # released ones fixed, repeated until the new ones settle. Clock, scan and
 # supply nets do not pull.
+set scan_en_net [[port_net scan_en] getName]
 proc neighbours {inst side} {
+  global scan_en_net
   set result {}
   foreach iterm [$inst getITerms] {
     if {($side eq "inputs" && ![$iterm isInputSignal]) || ($side eq "loads" && ![$iterm isOutputSignal])} {
       continue
     }
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [$net getName] eq [[port_net scan_en] getName]} {
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [$net getName] eq $scan_en_net} {
       continue
     }
     if {[llength [$net getITerms]] > 40} {
@@ -255,7 +257,6 @@ set pulled_by_loads {u_beam_path.u_registers.saturation_seen$_SDFF_PN0_}
 
 set die [$block getDieArea]
 set centre [list [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
-set new_names [lmap inst $new_insts {$inst getName}]
 foreach inst $new_insts {
   dict set places [$inst getName] $centre
   set side both
@@ -580,6 +581,86 @@ route_touched 8_eco1_route
 # nets are routed again.
 set figures [eco_session_timing 8_eco1_route]
 
+# SLEW ON ROUTED WIRES
+# A released driver that the patch left with a new load far away can pass
+# sign-off's slew limit once routed: run eco1-4 read 261.3 ps at
+# eco1__26857_/A2 behind _26930_, an LVT AO221x1 40 um away, against 250 ps.
+# The driver of each touched net whose slowest pin reads over the limit at
+# SS goes to its SLVT twin, which has the same layout, so no wire changes
+# (on eco1-4's database: 227.2 ps at that pin). A driver with little hold
+# slack keeps its flavour and is named. Buffers beside such drivers, tried
+# in run eco1-5, cost 123 ps of setup and a second route.
+proc worst_touched_slews {} {
+  global block start_pins
+  set result {}
+  dict for {name pins} [routed_net_pins] {
+    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq $pins} {
+      continue
+    }
+    set worst 0.0
+    set driver ""
+    foreach iterm [[$block findNet $name] getITerms] {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    dict set result $name [list $worst $driver]
+  }
+  return $result
+}
+
+proc strengthen_slow_drivers {limit hold_spare} {
+  set swapped 0
+  dict for {name entry} [worst_touched_slews] {
+    lassign $entry worst driver
+    if {$worst <= $limit || $driver eq ""} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*_ASAP7_75t)_(L|R)$} $master -> base]} {
+      puts [format "eco: %s reads %.1f ps, and its driver %s is already SLVT" $name $worst [get_full_name $cell]]
+      continue
+    }
+    if {[get_property $driver slack_min] < $hold_spare} {
+      puts [format "eco: %s reads %.1f ps, and its driver %s has under %.0f ps of hold slack" $name $worst [get_full_name $cell] $hold_spare]
+      continue
+    }
+    replace_cell [get_full_name $cell] ${base}_SL
+    puts [format "eco: %s reads %.1f ps at SS, its driver %s goes from %s to SLVT" $name $worst [get_full_name $cell] $master]
+    incr swapped
+  }
+  return $swapped
+}
+
+proc report_touched_slew {name} {
+  set worst 0.0
+  set where ""
+  dict for {net entry} [worst_touched_slews] {
+    if {[lindex $entry 0] > $worst} {
+      set worst [lindex $entry 0]
+      set where $net
+    }
+  }
+  puts [format "eco: worst slew on touched nets %.1f ps at SS (%s, net %s)" $worst $name $where]
+}
+
+report_touched_slew 8_eco1_route
+set strengthened [strengthen_slow_drivers 230.0 10.0]
+puts "eco: $strengthened drivers to SLVT for slew"
+if {$strengthened} {
+  report_touched_slew "8_eco1_route, after the swaps"
+  dict set figures slow [list [worst_path_slack slow max] [worst_path_slack slow min]]
+  dict set figures fast [list [worst_path_slack fast max] [worst_path_slack fast min]]
+  puts [format "eco: after the slew swaps, setup %.2f ps at SS, hold %.2f ps at SS and %.2f ps at FF" \
+    [lindex [dict get $figures slow] 0] [lindex [dict get $figures slow] 1] [lindex [dict get $figures fast] 1]]
+}
+
 # A setup miss is first met by flavour swaps, which keep every wire: each
 # LVT or RVT cell on a path under the margin at SS goes to SLVT, unless its
 # hold slack is short.
@@ -626,11 +707,9 @@ if {[lindex [dict get $figures slow] 0] < 3.0} {
     [lindex [dict get $figures slow] 0] [lindex [dict get $figures slow] 1] [lindex [dict get $figures fast] 1]]
 }
 
-set second_route 0
 set worst_setup [lindex [dict get $figures slow] 0]
 set worst_hold [expr {min([lindex [dict get $figures slow] 1], [lindex [dict get $figures fast] 1])}]
 if {$worst_setup < 0 || $worst_hold < 0} {
-  set second_route 1
   set cells [llength [$block getInsts]]
   global_route -start_incremental
   freeze_released 1
@@ -652,6 +731,7 @@ check_placement -verbose
 
 # TIMING ON EXTRACTED WIRES
 set figures [eco_session_timing 8_eco1]
+report_touched_slew 8_eco1
 
 # FINAL VIEWS
 save_stage 8_eco1
