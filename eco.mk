@@ -84,7 +84,9 @@ $(E)/patch.json: $(E)/stamps/patch.hash
 	  RENAMES=$(E)/renames.ys STATUS=$(E)/changed.txt yosys -c flow/dbf_top_eco1/changed_registers.tcl \
 	  > $(E)/logs/patch_equiv.log 2>&1 || { tail -20 $(E)/logs/patch_equiv.log; exit 1; }
 	python3 flow/dbf_top_eco1/derive_patch.py --gold $(E)/released.json --gate $(E)/patched.json \
-	  --instances $(E)/start_instances.txt --changed $(E)/changed.txt --out $@ | tee $(E)/logs/patch.log | head -1
+	  --instances $(E)/start_instances.txt --changed $(E)/changed.txt --out $@ \
+	  > $(E)/logs/patch.log || { cat $(E)/logs/patch.log; exit 1; }
+	head -1 $(E)/logs/patch.log
 
 # ECO STAGE
 # The edit, then the released extraction stage on the result.
