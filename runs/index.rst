@@ -279,3 +279,13 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0
      - 254 isolating buffers, 597.5 ps of slew on touched nets
      - :doc:`release-1.1`
+   * - eco1-6
+     - ``dbf_top_eco1``
+     - ECO with the slew swaps (``db306e7``), GDS, full ``signoff`` and four own checks
+     - 8.6 (signoff)
+     - 0
+     - 5.6 (signoff, FF)
+     - 0
+     - 0
+     - 655 added, 201 removed, worst slew 227.8 ps, SIGNOFF OPEN on the die area alone
+     - :doc:`release-1.1`

@@ -243,6 +243,56 @@ ECO stage is eco1-4's, and the miss stays on the pending list. A first start
 of eco1-5 had been stopped in its first route by a mistaken stop of the other
 folder's processes.
 
+Run eco1-6: the slew fix
+------------------------
+
+The fix kept (``d7d494d``, with ``db306e7``) changes no wire: after the
+first route, the driver of each touched net whose slowest pin reads over
+230 ps at SS goes to its SLVT twin, which has the same layout, unless its hold
+slack is under 10 ps. On run eco1-4's database, read in a session of its own,
+this swap took ``eco1__26857_/A2`` from 261.3 to 227.2 ps and left the worst
+setup and hold as they were.
+
+``make eco1`` at ``db306e7`` (17:23 to 18:06 UTC, in the second copy of the
+closure run's build folder, eight threads a stage). A first start at
+``d7d494d`` stopped in the patch stage with make error 141: its recipe piped
+the derivation's output through ``tee`` into ``head -1``, which had exited,
+and make deleted ``patch.json``; ``db306e7`` writes the log first. The
+stage's own lines::
+
+    eco: 524 cells added, 201 cells of old cones removed
+    eco: 101 buffers added for the new nets, 37 released cells kept their size
+    eco: 30 buffers added for timing, 3 released cells kept their size
+    eco: 589 nets touched (8_eco1_route)
+    route: 0 violations after the ECO routing (8_eco1_route)
+    eco: 8_eco1_route slow setup -5.38 hold 17.68 ps
+    eco: 8_eco1_route fast setup 118.04 hold 5.55 ps
+    eco: worst slew on touched nets 258.1 ps at SS (8_eco1_route, net _13602_)
+    eco: _09124_ reads 234.3 ps at SS, its driver _21113_ goes from INVx1_ASAP7_75t_L to SLVT
+    eco: _13602_ reads 258.1 ps at SS, its driver _26930_ goes from AO221x1_ASAP7_75t_L to SLVT
+    eco: worst slew on touched nets 227.8 ps at SS (8_eco1_route, after the swaps, net _13557_)
+    eco: 18 cells to SLVT on paths under 3 ps
+    eco: 8_eco1 slow setup 8.64 hold 17.68 ps
+    eco: 8_eco1 fast setup 118.04 hold 5.55 ps
+    stage 8_eco1: cells 34518 flops 5189 | slow wns 8.6 tns 0.0 hold 17.7 | fast wns 118.0 tns 0.0 hold 5.6
+
+The start database and SPEF, the patch and the scan chains equal eco1-4's
+byte for byte, and up to the first route the script differs from eco1-4's
+only in an unread variable removed and one lookup made once. The cell counts
+and the touched nets are eco1-4's, but the first route read -5.38 ps of setup
+where eco1-4 read -0.41, and 5.55 ps of hold at FF for 6.18. So the stage's
+result is not repeatable from run to run; where it varies (repair, placement
+or the router) was not traced, and each run's figures are its own.
+
+``signoff run signoff/dbf_top_eco1.toml -j 4 --out build/signoff_eco1-6`` on
+it (18:06 to 18:44 UTC, without ``--record``): SIGNOFF OPEN, 30 passed, open
+on the die area goal alone, the lock not applicable in the copy. Electrical
+passed with ``eco1__26812_/A2`` at 227.8 ps worst; setup +8.6 ps at SS, hold
++5.6 ps at FF; ``cells_added`` 655, ``cells_removed`` 201, ``cells_resized``
+16, ``cells_moved`` 0, ``nets_rerouted`` 1,696; power 190.0 mW. Own checks run
+by their commands on its database: clock pass (565.0 ps, skew 91.5 ps), SLVT
+share pass (3.4%), floorplan OPEN on the outline alone (chains 2,550, 2,539 and 83).
+
 .. list-table:: ECO targets, bounded from the plan before the run
    :header-rows: 1
 
