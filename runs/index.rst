@@ -281,7 +281,7 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - :doc:`release-1.1`
    * - eco1-6
      - ``dbf_top_eco1``
-     - ECO with the slew swaps (``db306e7``), GDS, full ``signoff`` and four own checks
+     - ECO with the slew swaps (``db306e7``), GDS, full ``signoff`` and own checks
      - 8.6 (signoff)
      - 0
      - 5.6 (signoff, FF)

@@ -292,8 +292,9 @@ passed with ``eco1__26812_/A2`` at 227.8 ps worst; setup +8.6 ps at SS, hold
 16, ``cells_moved`` 0, ``nets_rerouted`` 1,696; power 190.0 mW. Own checks run
 by their commands on its database: clock pass (565.0 ps, skew 91.5 ps), SLVT
 share pass (3.4%), floorplan OPEN on the outline alone (chains 2,550, 2,539
-and 83), scan flush pass (11 chains). The reset X check and flat timing were
-not run on it.
+and 83), scan flush pass (11 chains), reset X check pass, flat timing pass
+(every tile port path within 8.4 ps of the Liberty model, run against this
+sign-off's folder).
 
 .. list-table:: ECO targets, bounded from the plan before the run
    :header-rows: 1
