@@ -251,9 +251,11 @@ before any routing.
        their own size. Run eco1-4 still left two pins at 261.3 and 256.1 ps
        behind a released cell that the repair could not resize. Putting such
        a cell's new loads behind a buffer made timing worse (run eco1-5) and
-       was taken out.
-     - ``signoff`` electrical check of ``dbf_top_eco1`` (open, pending
-       list)
+       was taken out. After the first route, the driver of a touched net
+       over 230 ps at SS now goes to its SLVT twin, which keeps every wire:
+       run eco1-6 read 227.8 ps at worst, and its electrical check passed.
+     - ``signoff`` electrical check of ``dbf_top_eco1`` (runs eco1-6 and
+       release-1.1)
    * - E10
      - The flag's synchronous reset was folded into the ``out_valid`` gate,
        which then takes a new load (``out_valid`` margin 6.18 to 3.77 ps on

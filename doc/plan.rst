@@ -549,10 +549,13 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   (run record release-1.1). In run eco1-4 its sign-off failed on two slew pins
   (261.3 and 256.1 ps against 250), where a released cell whose cone the patch
   replaced drives a new cell 40 um away; a fix that put such loads behind a
-  buffer made timing worse (run eco1-5) and was taken out. Setup at SS is +3.9 ps, on the new read multiplexer
-  cone, and hold at FF +6.2 ps. Release 1.1 has no run from an empty build
-  folder at one commit; its runs worked in copies of the closure run's build
-  folder, whose top equals release 1.0 by its manifest.
+  buffer made timing worse (run eco1-5) and was taken out. The ECO stage now
+  swaps such a driver to its SLVT twin after the first route, which keeps
+  every wire: run eco1-6 read 227.8 ps at worst and gave SIGNOFF OPEN on the
+  die area alone, with setup +8.6 ps at SS and hold +5.6 ps at FF. The
+  stage's result is not repeatable from run to run (eco1-4 and eco1-6 differ
+  after the same start). The release run from an empty build folder at one
+  commit is in the run record.
 - **Outline of the top.** Utilization of the free area is 11.9% against 52%,
   and the die is 97,118 um² against at most 64,400 um² (closure run). No
   outline that the specification allows meets either (Outline and

@@ -289,3 +289,13 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0
      - 655 added, 201 removed, worst slew 227.8 ps, SIGNOFF OPEN on the die area alone
      - :doc:`release-1.1`
+   * - release-1.1
+     - ``dbf_tile``
+     - release run: ``make -j4 signoff`` from an empty folder at ``db306e7``, full ``signoff`` and own checks
+     - closure run's stage lines
+     - 0
+     - closure run's stage lines
+     - 0
+     - 0
+     - ``7_eco.odb`` equal to release 1.0's; SIGNOFF PASS, level PASS
+     - :doc:`release-1.1`

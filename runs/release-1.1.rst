@@ -322,23 +322,52 @@ sign-off's folder).
      - the router moves neighbours of the 589 touched nets (design review E5)
      - 1,702
 
+Release run
+-----------
+
+``make -j4 signoff SIGNOFF_ARGS=--record`` in a fresh clone at ``db306e7``
+(``/work/release11``, beside the working tree, so that the lock check
+applies), with ``build/`` a link to an empty folder, from 17:23 UTC. Two
+earlier starts in the same clone were stopped by their process ids: one at
+``7e0b359`` after a few minutes, when the slew fix was ready, and one at
+``d7d494d``, when a trial of that commit's ECO stage showed the patch recipe's
+error 141. Each restart began from an empty build folder.
+
+- Tile, 17:23 to 18:31 UTC: every stage line equals the closure run's, and
+  ``7_eco.odb`` equals the SHA-256 in ``runs/handoff/dbf_tile_manifest.txt``.
+  Its sign-off: SIGNOFF PASS, 27 passed, lock passing; level PASS with every
+  own check passing.
+- Release 1.0 top, 18:32 to 21:48 UTC: every stage line equals the closure
+  run's, ``7_eco.odb`` equals the SHA-256 in
+  ``runs/handoff/dbf_top_manifest.txt``, and the ECO start check passed::
+
+      eco start: build/dbf_top/7_eco.v equals release 1.0 (3381757bf46dd37cd43afa6f5d043562e9f7151cbb2575b25eb8cd6e76c439b7)
+      eco patch: 111 registers renamed, 25 new registers, 499 new cells, 22 released pins reconnected
+
+- ECO top: the ECO stage started at 21:50 UTC and was running when this
+  record was last written.
+
 Not done, and weaknesses
 ------------------------
 
-- **No release run from an empty build folder.** The release run (release
-  1.0's stages from an empty folder, then ``make -j4 signoff`` at the release
-  commit) was started at 12:37 UTC and reached the top's ``6_final`` at 15:31.
-  It was stopped at 15:57, in the top's 1.0 ECO stage, to free memory for the
-  ECO runs, because it could not have finished within the session. So release
-  1.1 has no run in one folder at one commit, and its figures come from runs
-  in copies of the closure run's build folder, whose 1.0 top equals the
-  release by its manifest.
-- **The slew miss** above. The one fix tried (eco1-5) made timing worse and
-  was taken out.
+- **The release run.** The first release run (release 1.0's stages from an
+  empty folder, then ``make -j4 signoff`` at the release commit) was started
+  at 12:37 UTC and stopped at 15:57
+  in the top's 1.0 ECO stage, to free memory for the ECO runs. The release run
+  at ``db306e7`` is described under Release run below.
+- **The slew miss** of eco1-4 is mended in eco1-6 by the swap of two released
+  drivers to SLVT. The swap is bounded: a driver that is already SLVT, or has
+  under 10 ps of hold slack, is only named, and a net over 230 ps behind it
+  would stay so; none was in eco1-6.
+- **Not repeatable.** With the same start, patch and chains, eco1-4 and
+  eco1-6 read different slack after the first route (-0.41 and -5.38 ps of
+  setup at SS), so a run's figures hold for that run only.
 - **A mistaken stop.** Stopping a stray start in one build folder by a
   command-line pattern also stopped run eco1-5 in the other folder.
-- **Thin margins.** Setup at SS is +3.9 ps, on the read multiplexer's new
-  cone (``access_index[0]`` to ``access_rdata[28]``), and hold at FF +6.2 ps.
+- **Thin margins.** In eco1-4 setup at SS was +3.9 ps, on the read
+  multiplexer's new cone (``access_index[0]`` to ``access_rdata[28]``), and
+  hold at FF +6.2 ps; in eco1-6 setup was +8.6 ps (``u_iq_sequencer.step`` to
+  ``read_bank``) and hold at FF +5.6 ps, on the new counter's scan path.
 - **The ECO's placement.** New cells go to the mean place of their
   connections, which puts a cell that reads high-fanout released nets far
   from some of its drivers; the repairs then add buffers (131 in eco1-4).

@@ -24,20 +24,21 @@ database stay as they are, the change is a patch in `eco/`, and
 `flow/dbf_top_eco1/` edits the released top's database.
 
 **The design is not signed off.** The tile gives SIGNOFF PASS. The release
-1.1 top (sign-off configuration `dbf_top_eco1`) gave SIGNOFF FAIL in run
-eco1-4 on two slew pins (261.3 ps against 250), which the one fix tried made
-worse, and is OPEN on the die area
-goal, which no outline that the specification allows can meet (design review
-R9). Every other check passes, equivalence and the frozen start included, and
-every own check passes but the outline.
+1.1 top (sign-off configuration `dbf_top_eco1`) gave SIGNOFF OPEN in run
+eco1-6, on the die area goal alone, which no outline that the specification
+allows can meet (design review R9). Every other check passes, equivalence and
+the frozen start included, and every own check passes but the outline. Run
+eco1-4's slew miss (261.3 ps against 250) is mended by a flavour swap of the
+released drivers concerned (227.8 ps in run eco1-6).
 
 ## Targets
 
 The tile is release 1.0's in both releases, with the closure run's figures
-(`runs/closure.rst`); run eco1-4's own sign-off of the tile gave SIGNOFF PASS
-with the same figures. The top's figures are the closure run's for release
-1.0 (commit `12a7586`) and run eco1-4's for release 1.1 (`runs/release-1.1.rst`,
-ECO flow of commit `9d632c5` on a copy of the closure run's build folder).
+(`runs/closure.rst`); the release 1.1 run's sign-off of the tile, rebuilt
+from an empty folder at `db306e7`, gave SIGNOFF PASS. The top's figures are
+the closure run's for release 1.0 (commit `12a7586`) and run eco1-6's for
+release 1.1 (`runs/release-1.1.rst`, ECO flow of commit `db306e7` on a copy
+of the closure run's build folder).
 
 | Target | Limit | Release 1.0 | Release 1.1 | Source |
 |---|---|---|---|---|
@@ -49,12 +50,12 @@ ECO flow of commit `9d632c5` on a copy of the closure run's build folder).
 | Tile utilization | 58% | 59.6% | same tile | `signoff`, floorplan check |
 | Tile die area | 5,380 to 5,750 um² | 5,470 um² | same tile | `signoff` |
 | Tile cascade latency | at most 4 cycles | 3 | same tile | `signoff` bench |
-| Top setup at SS, 5% OCV | >= 0 | +13.0 ps, outputs +36.5 ps | +3.9 ps (`access_index[0]` to `access_rdata[28]`), outputs +32.0 ps | `signoff` |
-| Top hold at SS, TT and FF | >= 0 | +8.6 ps at FF | +6.2 ps at FF | `signoff` |
-| Top port skew at SS | at most 40.69 ps | 27.3 ps | 27.3 ps | `signoff` |
+| Top setup at SS, 5% OCV | >= 0 | +13.0 ps, outputs +36.5 ps | +8.6 ps (`u_iq_sequencer.step` to `read_bank`), outputs +35.7 ps | `signoff` |
+| Top hold at SS, TT and FF | >= 0 | +8.6 ps at FF | +5.6 ps at FF | `signoff` |
+| Top port skew at SS | at most 40.69 ps | 27.3 ps | 27.7 ps | `signoff` |
 | Top clock pin slew at TT | at most 60 ps | 40.0 ps | 40.0 ps | `signoff` |
-| Top slew at SS | at most 250 ps | 224.4 ps | 261.3 ps, fail (2 pins) | `signoff` |
-| Top clock, root to any flip-flop | at most 595 ps, skew 100 ps | 564.9 ps, skew 91.3 ps | 564.9 ps, skew 90.4 ps | clock check |
+| Top slew at SS | at most 250 ps | 224.4 ps | 227.8 ps | `signoff` |
+| Top clock, root to any flip-flop | at most 595 ps, skew 100 ps | 564.9 ps, skew 91.3 ps | 565.0 ps, skew 91.5 ps | clock check |
 | Top utilization of the free area | 52% | 11.9%, open | 12.0%, open | floorplan check |
 | Top die area | at most 64,400 um² | 97,118 um², open | 97,118 um², open | `signoff` |
 | Tile Liberty against flat timing | within 10 ps | 8.4 ps at most | 8.4 ps at most | flat timing check |
@@ -67,7 +68,7 @@ ECO flow of commit `9d632c5` on a copy of the closure run's build folder).
 | Equivalence to the synthesized RTL | proved | pass | pass, 5,183 registers | `signoff` |
 | ECO: pins, pin order, outline, placement, clock tree of 1.0 | kept | | kept; 201 removed cells and 25 new clock sinks listed | `signoff` frozen |
 | ECO: cells added, removed, moved | plan's bounds (runs/release-1.1.rst) | | 655, 201, 0 | `signoff` goals |
-| ECO: nets rerouted | recorded | | 1,702 | `signoff` frozen |
+| ECO: nets rerouted | recorded | | 1,696 | `signoff` frozen |
 | Power on the workload at TT | | 189.9 mW | 190.0 mW | `signoff` |
 
 ## Status
@@ -87,12 +88,10 @@ Open:
 
 - The top's outline, both utilization and die area (design review R9,
   `signoff/pending`). The top's level verdict is OPEN on it in both releases.
-- Release 1.1: two slew pins at 261.3 and 256.1 ps against 250 in run
-  eco1-4 (`signoff/pending`), behind a released cell whose cone the patch
-  replaced. A fix that put such loads behind a buffer made timing worse (run
-  eco1-5) and was taken out.
-- Release 1.1 has not been built by one `make signoff` from an empty build
-  folder at one commit (`runs/release-1.1.rst`).
+- Release 1.1 has not yet been built by one `make signoff` from an empty
+  build folder at one commit: the release run at `db306e7` started at 17:23
+  UTC and had reached the ECO stage when this was written
+  (`runs/release-1.1.rst`).
 - Thin margins and the other known weaknesses are listed in the plan, Open
   items and known weaknesses.
 
@@ -111,7 +110,7 @@ Make `build/` a link to a folder outside the checkout before a long run. Then:
     make dbf_tile-place         # one level up to one stage
     make eco1                   # release 1.0, then the release 1.1 ECO on its top
     make -j4 signoff            # both levels from scratch, signoff and the own checks
-    make handoff RUN=eco1-4     # hand-off views of the tile and the ECO top, under build/handoff/
+    make handoff RUN=release-1.1  # hand-off views of the tile and the ECO top, under build/handoff/
     make views-commit           # copy the tile's LEF, Liberty and pin order into views/
     make eco1-frozen            # copy the ECO's [frozen] exceptions into signoff/
 
@@ -133,7 +132,7 @@ The picture above is drawn with
 | Release | Commit | Run | What it is |
 |---|---|---|---|
 | 1.0 | `e9969e7` | closure (`runs/closure.rst`) | the hardened tile and top |
-| 1.1 | `e58747d` | eco1-4 (`runs/release-1.1.rst`) | 1.0 and the output saturation count, as an ECO on 1.0's top |
+| 1.1 | `db306e7` | eco1-6; release run from an empty folder in progress (`runs/release-1.1.rst`) | 1.0 and the output saturation count, as an ECO on 1.0's top |
 
 ### Release 1.0
 
@@ -168,15 +167,18 @@ off the tile and the ECO top (configuration `signoff/dbf_top_eco1.toml`, the
 locked limits with a `[frozen]` table and the ECO's own targets), and `make
 handoff RUN=...` gathers the tile's folder and the ECO top's.
 
-Release 1.1 is commit `e58747d`; the commits after it add run records only.
-The figures above are run eco1-4's, the ECO stage at `9d632c5` (the same as
-at `e58747d`) on a copy of
-the closure run's build folder. Its hand-off (`runs/handoff/release-1.1/`)
-was gathered by the commands of `make handoff` on that run's databases: the
-ECO top's GDS, LEF, Liberty at SS, TT and FF, pin order, netlist, SPEF and
+Release 1.1 is commit `db306e7`; the commits after it add run records,
+documents and tests, and change no file that a stage reads. It adds to the
+first 1.1 commit (`e58747d`) the slew swaps of the ECO stage, a stricter
+reading of the equivalence report in the patch derivation, and a fix of the
+patch stage's recipe. The figures above are run eco1-6's, the ECO stage at
+`db306e7` on a copy of the closure run's build folder. The hand-off in
+`runs/handoff/release-1.1/` is still run eco1-4's (ECO stage of `e58747d`),
+gathered by the commands of `make handoff` on that run's databases: the ECO
+top's GDS, LEF, Liberty at SS, TT and FF, pin order, netlist, SPEF and
 self-contained SDCs by mode, and the tile's folder, whose files equal release
 1.0's but for the self-contained SDCs and the SPEF's date line. Each level's
 self-contained SDCs gave the committed SDCs' worst slacks within 1 ps at SS
-and FF in both modes. The ECO top is not signed off: its sign-off failed on
-two slew pins and is OPEN on the die area goal.
+and FF in both modes. The ECO top is not signed off: its sign-off is OPEN on
+the die area goal.
 
