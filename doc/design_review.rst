@@ -253,7 +253,8 @@ before any routing.
        a cell's new loads behind a buffer made timing worse (run eco1-5) and
        was taken out. After the first route, the driver of a touched net
        over 230 ps at SS now goes to its SLVT twin, which keeps every wire:
-       run eco1-6 read 227.8 ps at worst, and its electrical check passed.
+       runs eco1-6 and release-1.1 read 227.8 and 224.1 ps at worst, and
+       their electrical checks passed.
      - ``signoff`` electrical check of ``dbf_top_eco1`` (runs eco1-6 and
        release-1.1)
    * - E10

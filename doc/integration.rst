@@ -34,13 +34,12 @@ Release 1.1 adds the output saturation count (``SATURATIONS`` at 0x02C and
   Chain 10 and the chains through the tiles are unchanged, so the longest
   chain is still 2,912 flip-flops and takes 29.12 us to load at 100 MHz.
 
-The figures of this section are from run eco1-6 (``runs/release-1.1.rst``),
-whose sign-off is OPEN on the die area goal alone; run eco1-4, from which the
-hand-off views were gathered, failed on two slew pins inside the block
-(261.3 ps against 250 ps), away from every port. The clock insertion (565.0 ps
-at SS in eco1-6, 564.9 ps in release 1.0), the port register spread (27.7 ps
-at SS, 27.3 ps in release 1.0) and the hand-off views' pins change little or
-not at all. The other sections give release 1.0's figures where 1.1 does not
+The figures of this section are from the release run release-1.1
+(``runs/release-1.1.rst``: ``make -j4 signoff`` from an empty build folder at
+``db306e7``, then ``make handoff RUN=release-1.1``), whose sign-off is OPEN on
+the die area goal alone. The clock insertion (565.0 ps at SS, 564.9 ps in
+release 1.0) and the port register spread (28.1 ps at SS, 27.3 ps in release
+1.0) change little, and the hand-off views' pins not at all. The other sections give release 1.0's figures where 1.1 does not
 change them.
 
 Outline and placement
@@ -395,8 +394,8 @@ clock domain.
    * - 8, 9
      - ``scan_in[8]`` to ``scan_out[8]``, ``scan_in[9]`` to ``scan_out[9]``
      - ``clk``
-     - 2,532 each in release 1.0; 2,550 and 2,539 in release 1.1 (runs
-       eco1-4 and eco1-6)
+     - 2,532 each in release 1.0; 2,550 and 2,539 in release 1.1 (release
+       run)
      - the top's registers
    * - 10
      - ``scan_in[10]`` to ``scan_out[10]``

@@ -551,11 +551,11 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   replaced drives a new cell 40 um away; a fix that put such loads behind a
   buffer made timing worse (run eco1-5) and was taken out. The ECO stage now
   swaps such a driver to its SLVT twin after the first route, which keeps
-  every wire: run eco1-6 read 227.8 ps at worst and gave SIGNOFF OPEN on the
-  die area alone, with setup +8.6 ps at SS and hold +5.6 ps at FF. The
-  stage's result is not repeatable from run to run (eco1-4 and eco1-6 differ
-  after the same start). The release run from an empty build folder at one
-  commit is in the run record.
+  every wire. The release run (one ``make -j4 signoff`` from an empty build
+  folder at ``db306e7``) read 224.1 ps at worst and gave SIGNOFF OPEN on the
+  die area alone, with setup +8.0 ps at SS and hold +6.4 ps at FF. The stage's
+  result is not repeatable from run to run (eco1-4, eco1-6 and the release run
+  differ after the same start).
 - **Outline of the top.** Utilization of the free area is 11.9% against 52%,
   and the die is 97,118 um² against at most 64,400 um² (closure run). No
   outline that the specification allows meets either (Outline and

@@ -299,3 +299,13 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0
      - ``7_eco.odb`` equal to release 1.0's; SIGNOFF PASS, level PASS
      - :doc:`release-1.1`
+   * - release-1.1
+     - ``dbf_top_eco1``
+     - same run: 1.0 top, ECO, GDS, full ``signoff`` and own checks, then ``make handoff``
+     - 8.0 (signoff)
+     - 0
+     - 6.4 (signoff, FF)
+     - 0
+     - 0
+     - 655 added, 201 removed, worst slew 224.1 ps, SIGNOFF OPEN on the die area alone
+     - :doc:`release-1.1`

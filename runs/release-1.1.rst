@@ -6,8 +6,9 @@ Release 1.1 adds the output saturation count (interface specification,
 database: ``make eco1`` applies ``eco/saturation_count.patch`` to a copy of the
 sources, synthesizes the copy and edits ``build/dbf_top/7_eco.odb`` into
 ``build/dbf_top_eco1/8_eco1.odb`` (``flow/dbf_top_eco1/eco.tcl``). This record
-covers the runs that shaped the ECO stage (eco1-1 to eco1-4), the run whose
-figures the documents give (eco1-4 and its sign-off), and what was not run.
+covers the runs that shaped the ECO stage (eco1-1 to eco1-6), the release run
+whose figures the documents give (release-1.1: one ``make -j4 signoff`` from
+an empty build folder at ``db306e7``), and what was not run.
 
 Where it ran
 ------------
@@ -303,24 +304,29 @@ sign-off's folder).
      - Bound
      - Derivation
      - eco1-4
+     - release-1.1
    * - ``cells_added``
      - at most 864
      - the patch's 524 cells and one percent of the top's 34,047 cells in
        repair buffers
+     - 655
      - 655
    * - ``cells_removed``
      - at most 201
      - the cones of the 22 changed register inputs, swept on the start
        database
      - 201
+     - 201
    * - ``cells_moved``
      - 0
      - released cells are locked while new ones are legalized
+     - 0
      - 0
    * - ``nets_rerouted``
      - recorded
      - the router moves neighbours of the 589 touched nets (design review E5)
      - 1,702
+     - 1,693
 
 Release run
 -----------
@@ -344,8 +350,53 @@ error 141. Each restart began from an empty build folder.
       eco start: build/dbf_top/7_eco.v equals release 1.0 (3381757bf46dd37cd43afa6f5d043562e9f7151cbb2575b25eb8cd6e76c439b7)
       eco patch: 111 registers renamed, 25 new registers, 499 new cells, 22 released pins reconnected
 
-- ECO top: the ECO stage started at 21:50 UTC and was running when this
-  record was last written.
+- ECO top, 21:48 to 22:22 UTC: patch, ECO, extraction and GDS. The stage's
+  own lines::
+
+      eco: 589 nets touched (8_eco1_route)
+      route: 0 violations after the ECO routing (8_eco1_route)
+      eco: 8_eco1_route slow setup -2.06 hold 17.05 ps
+      eco: 8_eco1_route fast setup 118.03 hold 6.43 ps
+      eco: worst slew on touched nets 239.0 ps at SS (8_eco1_route, net _13536_)
+      eco: _09128_ reads 233.1 ps at SS, its driver _21119_ goes from INVx1_ASAP7_75t_L to SLVT
+      eco: _13536_ reads 239.0 ps at SS, its driver _26861_ goes from AO221x1_ASAP7_75t_L to SLVT
+      eco: 2 drivers to SLVT for slew
+      eco: worst slew on touched nets 224.1 ps at SS (8_eco1_route, after the swaps, net _09124_)
+      eco: 6 cells to SLVT on paths under 3 ps
+      eco: after the swaps, setup 7.95 ps at SS, hold 17.05 ps at SS and 6.43 ps at FF
+      stage 8_eco1: cells 34518 flops 5189 | slow wns 8.0 tns 0.0 hold 17.0 | fast wns 118.0 tns 0.0 hold 6.4
+
+  Its first route read differently again from eco1-4's and eco1-6's, and the
+  slew swaps took other released drivers than in eco1-6.
+- ECO top sign-off, 22:22 to 22:36 UTC: SIGNOFF OPEN, 30 passed, open on the
+  die area goal alone, with lock, equivalence (5,183 registers, 135 outputs,
+  3,779 macro inputs), frozen (0 changes outside the listed exceptions), DRC,
+  LVS, levels and rebuilt passing::
+
+      PASS  electrical   slew/func/SS: 0 pins over; worst eco1__26971_/B1 0.2241 ns (at most 0.25)
+      PASS  slack        setup/func/SS: 0.007954 ns, u_iq_sequencer.step$_DFF_P_/QN to read_bank$_DFFE_PP_/D
+                         hold/func/FF: 0.006426 ns, u_beam_path.u_registers.counter[5][6] to counter[5][13]/SI
+      OPEN  goals        fail die_area_um2: 97118 (at most 64400) [open: ... (design review R9)]
+      figures: cells_added=655 cells_removed=201 cells_resized=12 cells_moved=0 nets_rerouted=1693 power_mw=190.03
+
+  Bench 16 of 16 runs, lines 99.565%, branches 99.339%, mutants 30 of 30 and
+  20 of 20. The tile's sign-off figures written by ``--record`` equal the
+  committed rows of ``runs/signoff.csv``; the ECO top's rows changed to this
+  run's (setup, hold, power, wire length).
+- Own checks of the ECO top: clock pass (565.0 ps, skew 91.6 ps), SLVT share
+  pass (3.3%), reset X check pass, scan flush pass (11 chains), floorplan OPEN
+  on the outline alone (12.0% of the free area; chains 2,550, 2,539 and 83).
+  Flat timing: see below.
+- Hand-off: ``make handoff RUN=release-1.1`` in the same clone from 22:37 to
+  22:51 UTC, while flat timing ran. Both comparisons of the self-contained
+  SDCs with the committed ones passed (``handoff_sdc_compare: PASS, ...
+  every figure within 5.0 ps``) at both levels. The tile's folder equals run
+  eco1-4's hand-off but for the GDS and SPEF hashes, whose files keep their
+  sizes (date lines). The manifests (``runs/handoff/release-1.1/``) name commit
+  ``db306e7`` with one changed path, ``runs/signoff.csv``, written by the
+  sign-off's ``--record``.
+- The picture in the README is drawn from this run's DEF.
+
 
 Not done, and weaknesses
 ------------------------
@@ -354,7 +405,7 @@ Not done, and weaknesses
   empty folder, then ``make -j4 signoff`` at the release commit) was started
   at 12:37 UTC and stopped at 15:57
   in the top's 1.0 ECO stage, to free memory for the ECO runs. The release run
-  at ``db306e7`` is described under Release run below.
+  at ``db306e7`` is described under Release run above.
 - **The slew miss** of eco1-4 is mended in eco1-6 by the swap of two released
   drivers to SLVT. The swap is bounded: a driver that is already SLVT, or has
   under 10 ps of hold slack, is only named, and a net over 230 ps behind it

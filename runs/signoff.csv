@@ -32,11 +32,11 @@ dbf_top_eco1,core_area_um2,94180.2
 dbf_top_eco1,die_area_um2,97117.8
 dbf_top_eco1,excepted_endpoints,308
 dbf_top_eco1,exceptions,10
-dbf_top_eco1,hold_slack_ns,0.006178
+dbf_top_eco1,hold_slack_ns,0.006426
 dbf_top_eco1,max_delays_ns,10.8138
 dbf_top_eco1,period_ns,0.8138
-dbf_top_eco1,power_mw,190.034
-dbf_top_eco1,setup_slack_ns,0.003877
+dbf_top_eco1,power_mw,190.032
+dbf_top_eco1,setup_slack_ns,0.007954
 dbf_top_eco1,synth_cells,19361
 dbf_top_eco1,timed_endpoints,28176
-dbf_top_eco1,wire_length_um,340672
+dbf_top_eco1,wire_length_um,340583

@@ -9,9 +9,9 @@ copies of `dbf_tile` (one per layer, three MAC lanes each) in a row under
 `dbf_top`, which holds the nine SRAMs, the U-plane and C-plane units, the
 weight feeder, the AHB-Lite slave and the output stage.
 
-<img src="doc/images/dbf_top_eco1.png" width="640" alt="dbf_top of release 1.1 after its ECO, run eco1-4">
+<img src="doc/images/dbf_top_eco1.png" width="640" alt="dbf_top of release 1.1 after its ECO, release run release-1.1">
 
-*`dbf_top` of release 1.1 after its ECO in run eco1-4 (483.5 x 200.9 um die).
+*`dbf_top` of release 1.1 after its ECO in the release run release-1.1 (483.5 x 200.9 um die).
 The eight tiles (blue) stand along the north edge and the nine SRAMs (orange)
 along the south edge. The top's own cells are green, flip-flops dark, and the
 655 cells that the ECO added are red: the saturation flag by the output stage
@@ -24,21 +24,22 @@ database stay as they are, the change is a patch in `eco/`, and
 `flow/dbf_top_eco1/` edits the released top's database.
 
 **The design is not signed off.** The tile gives SIGNOFF PASS. The release
-1.1 top (sign-off configuration `dbf_top_eco1`) gave SIGNOFF OPEN in run
-eco1-6, on the die area goal alone, which no outline that the specification
-allows can meet (design review R9). Every other check passes, equivalence and
+1.1 top (sign-off configuration `dbf_top_eco1`) gave SIGNOFF OPEN in the
+release run, one `make -j4 signoff` from an empty build folder at `db306e7`,
+on the die area goal alone, which no outline that the specification allows
+can meet (design review R9). Every other check passes, lock, equivalence and
 the frozen start included, and every own check passes but the outline. Run
 eco1-4's slew miss (261.3 ps against 250) is mended by a flavour swap of the
-released drivers concerned (227.8 ps in run eco1-6).
+released drivers concerned (224.1 ps at worst in the release run).
 
 ## Targets
 
 The tile is release 1.0's in both releases, with the closure run's figures
-(`runs/closure.rst`); the release 1.1 run's sign-off of the tile, rebuilt
-from an empty folder at `db306e7`, gave SIGNOFF PASS. The top's figures are
-the closure run's for release 1.0 (commit `12a7586`) and run eco1-6's for
-release 1.1 (`runs/release-1.1.rst`, ECO flow of commit `db306e7` on a copy
-of the closure run's build folder).
+(`runs/closure.rst`); the release 1.1 run rebuilt it from an empty folder at
+`db306e7` to the same database and sign-off figures (SIGNOFF PASS). The top's
+figures are the closure run's for release 1.0 (commit `12a7586`) and the
+release run's for release 1.1 (`runs/release-1.1.rst`: `make -j4 signoff`
+from an empty build folder at `db306e7`).
 
 | Target | Limit | Release 1.0 | Release 1.1 | Source |
 |---|---|---|---|---|
@@ -50,17 +51,17 @@ of the closure run's build folder).
 | Tile utilization | 58% | 59.6% | same tile | `signoff`, floorplan check |
 | Tile die area | 5,380 to 5,750 um² | 5,470 um² | same tile | `signoff` |
 | Tile cascade latency | at most 4 cycles | 3 | same tile | `signoff` bench |
-| Top setup at SS, 5% OCV | >= 0 | +13.0 ps, outputs +36.5 ps | +8.6 ps (`u_iq_sequencer.step` to `read_bank`), outputs +35.7 ps | `signoff` |
-| Top hold at SS, TT and FF | >= 0 | +8.6 ps at FF | +5.6 ps at FF | `signoff` |
-| Top port skew at SS | at most 40.69 ps | 27.3 ps | 27.7 ps | `signoff` |
+| Top setup at SS, 5% OCV | >= 0 | +13.0 ps, outputs +36.5 ps | +8.0 ps (`u_iq_sequencer.step` to `read_bank`), outputs +37.8 ps | `signoff` |
+| Top hold at SS, TT and FF | >= 0 | +8.6 ps at FF | +6.4 ps at FF | `signoff` |
+| Top port skew at SS | at most 40.69 ps | 27.3 ps | 28.1 ps | `signoff` |
 | Top clock pin slew at TT | at most 60 ps | 40.0 ps | 40.0 ps | `signoff` |
-| Top slew at SS | at most 250 ps | 224.4 ps | 227.8 ps | `signoff` |
-| Top clock, root to any flip-flop | at most 595 ps, skew 100 ps | 564.9 ps, skew 91.3 ps | 565.0 ps, skew 91.5 ps | clock check |
+| Top slew at SS | at most 250 ps | 224.4 ps | 224.1 ps | `signoff` |
+| Top clock, root to any flip-flop | at most 595 ps, skew 100 ps | 564.9 ps, skew 91.3 ps | 565.0 ps, skew 91.6 ps | clock check |
 | Top utilization of the free area | 52% | 11.9%, open | 12.0%, open | floorplan check |
 | Top die area | at most 64,400 um² | 97,118 um², open | 97,118 um², open | `signoff` |
 | Tile Liberty against flat timing | within 10 ps | 8.4 ps at most | 8.4 ps at most | flat timing check |
 | Symbol cycles, 273 PRBs | at most 43,840 | 38,057 | 38,057 | `signoff` bench |
-| SLVT share | at most 25% | tile 0.4%, top 3.3% | top 3.4% | SLVT check |
+| SLVT share | at most 25% | tile 0.4%, top 3.3% | top 3.3% | SLVT check |
 | Static IR drop | tile 1.0%, top 2.0% | tile 0.24%, top 0.86% | top 0.86% | `signoff` |
 | DRC, LVS | clean | 0 DRC, LVS pass at both levels | 0 DRC, LVS pass | `signoff` |
 | Scan flush through every chain | pass | tile 8 chains, top 11 | top 11 chains, pass | scan check |
@@ -68,7 +69,7 @@ of the closure run's build folder).
 | Equivalence to the synthesized RTL | proved | pass | pass, 5,183 registers | `signoff` |
 | ECO: pins, pin order, outline, placement, clock tree of 1.0 | kept | | kept; 201 removed cells and 25 new clock sinks listed | `signoff` frozen |
 | ECO: cells added, removed, moved | plan's bounds (runs/release-1.1.rst) | | 655, 201, 0 | `signoff` goals |
-| ECO: nets rerouted | recorded | | 1,696 | `signoff` frozen |
+| ECO: nets rerouted | recorded | | 1,693 | `signoff` frozen |
 | Power on the workload at TT | | 189.9 mW | 190.0 mW | `signoff` |
 
 ## Status
@@ -81,17 +82,15 @@ Closed:
 - The release 1.1 change: specified, modelled and tested (bench, coverage
   and mutants on the patched copy, in CI), and made by the ECO stage on the
   released top with equivalence to the patched synthesis, the frozen start
-  (pins, pin order, outline, placement, clock tree) and its cell targets
-  passing (run eco1-4).
+  (pins, pin order, outline, placement, clock tree), its cell targets and
+  every electrical limit passing, built and signed off by one `make -j4
+  signoff` from an empty build folder at `db306e7` (release run), and handed
+  off by `make handoff RUN=release-1.1`.
 
 Open:
 
 - The top's outline, both utilization and die area (design review R9,
   `signoff/pending`). The top's level verdict is OPEN on it in both releases.
-- Release 1.1 has not yet been built by one `make signoff` from an empty
-  build folder at one commit: the release run at `db306e7` started at 17:23
-  UTC and had reached the ECO stage when this was written
-  (`runs/release-1.1.rst`).
 - Thin margins and the other known weaknesses are listed in the plan, Open
   items and known weaknesses.
 
@@ -132,7 +131,7 @@ The picture above is drawn with
 | Release | Commit | Run | What it is |
 |---|---|---|---|
 | 1.0 | `e9969e7` | closure (`runs/closure.rst`) | the hardened tile and top |
-| 1.1 | `db306e7` | eco1-6; release run from an empty folder in progress (`runs/release-1.1.rst`) | 1.0 and the output saturation count, as an ECO on 1.0's top |
+| 1.1 | `db306e7` | release-1.1, `make -j4 signoff` from an empty folder (`runs/release-1.1.rst`) | 1.0 and the output saturation count, as an ECO on 1.0's top |
 
 ### Release 1.0
 
@@ -171,14 +170,17 @@ Release 1.1 is commit `db306e7`; the commits after it add run records,
 documents and tests, and change no file that a stage reads. It adds to the
 first 1.1 commit (`e58747d`) the slew swaps of the ECO stage, a stricter
 reading of the equivalence report in the patch derivation, and a fix of the
-patch stage's recipe. The figures above are run eco1-6's, the ECO stage at
-`db306e7` on a copy of the closure run's build folder. The hand-off in
-`runs/handoff/release-1.1/` is still run eco1-4's (ECO stage of `e58747d`),
-gathered by the commands of `make handoff` on that run's databases: the ECO
-top's GDS, LEF, Liberty at SS, TT and FF, pin order, netlist, SPEF and
-self-contained SDCs by mode, and the tile's folder, whose files equal release
-1.0's but for the self-contained SDCs and the SPEF's date line. Each level's
-self-contained SDCs gave the committed SDCs' worst slacks within 1 ps at SS
-and FF in both modes. The ECO top is not signed off: its sign-off is OPEN on
-the die area goal.
+patch stage's recipe. The figures above are the release run's: `make -j4
+signoff SIGNOFF_ARGS=--record` in a fresh clone at `db306e7` with an empty
+build folder, which rebuilt both 1.0 levels to the databases of
+`runs/handoff/`, ran the ECO and signed off the tile (SIGNOFF PASS, level
+PASS) and the ECO top (SIGNOFF OPEN on the die area goal alone, level OPEN on
+the outline). `make handoff RUN=release-1.1` in the same clone then built the
+hand-off (`runs/handoff/release-1.1/`): the ECO top's GDS, LEF, Liberty at SS,
+TT and FF, pin order, netlist, SPEF and self-contained SDCs by mode, and the
+tile's folder, whose files equal release 1.0's but for the self-contained
+SDCs and the date lines of GDS and SPEF. Each level's self-contained SDCs gave
+the committed SDCs' worst slacks within 5 ps at SS and FF in both modes. Its
+manifests name the one changed path of the clone, `runs/signoff.csv`, which
+the sign-off's `--record` wrote.
 
