@@ -385,8 +385,11 @@ error 141. Each restart began from an empty build folder.
   run's (setup, hold, power, wire length).
 - Own checks of the ECO top: clock pass (565.0 ps, skew 91.6 ps), SLVT share
   pass (3.3%), reset X check pass, scan flush pass (11 chains), floorplan OPEN
-  on the outline alone (12.0% of the free area; chains 2,550, 2,539 and 83).
-  Flat timing: see below.
+  on the outline alone (12.0% of the free area; chains 2,550, 2,539 and 83),
+  flat timing pass (every tile port path within 8.4 ps of the Liberty model,
+  22:37 to 23:01 UTC). Level verdict OPEN, on the outline alone. ``make``
+  ended at 23:01 UTC with error 1 from the ``signoff`` target's last line,
+  which fails while any level is OPEN; nothing else failed.
 - Hand-off: ``make handoff RUN=release-1.1`` in the same clone from 22:37 to
   22:51 UTC, while flat timing ran. Both comparisons of the self-contained
   SDCs with the committed ones passed (``handoff_sdc_compare: PASS, ...
