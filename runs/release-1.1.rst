@@ -387,8 +387,8 @@ error 141. Each restart began from an empty build folder.
   pass (3.3%), reset X check pass, scan flush pass (11 chains), floorplan OPEN
   on the outline alone (12.0% of the free area; chains 2,550, 2,539 and 83),
   flat timing pass (every tile port path within 8.4 ps of the Liberty model,
-  22:37 to 23:01 UTC). Level verdict OPEN, on the outline alone. ``make``
-  ended at 23:01 UTC with error 1 from the ``signoff`` target's last line,
+  22:37 to 22:59 UTC). Level verdict OPEN, on the outline alone. ``make``
+  ended at 22:59 UTC with error 1 from the ``signoff`` target's last line,
   which fails while any level is OPEN; nothing else failed.
 - Hand-off: ``make handoff RUN=release-1.1`` in the same clone from 22:37 to
   22:51 UTC, while flat timing ran. Both comparisons of the self-contained
