@@ -412,16 +412,19 @@ Not done, and weaknesses
 - **The slew miss** of eco1-4 is mended in eco1-6 by the swap of two released
   drivers to SLVT. The swap is bounded: a driver that is already SLVT, or has
   under 10 ps of hold slack, is only named, and a net over 230 ps behind it
-  would stay so; none was in eco1-6.
-- **Not repeatable.** With the same start, patch and chains, eco1-4 and
-  eco1-6 read different slack after the first route (-0.41 and -5.38 ps of
-  setup at SS), so a run's figures hold for that run only.
+  would stay so; none was in eco1-6 or the release run.
+- **Not repeatable.** With the same start, patch and chains, eco1-4, eco1-6
+  and the release run read different slack after the first route (-0.41,
+  -5.38 and -2.06 ps of setup at SS), so a run's figures hold for that run
+  only. The release 1.0 stages of the release run, by contrast, repeated the
+  closure run's databases byte for byte.
 - **A mistaken stop.** Stopping a stray start in one build folder by a
   command-line pattern also stopped run eco1-5 in the other folder.
 - **Thin margins.** In eco1-4 setup at SS was +3.9 ps, on the read
   multiplexer's new cone (``access_index[0]`` to ``access_rdata[28]``), and
-  hold at FF +6.2 ps; in eco1-6 setup was +8.6 ps (``u_iq_sequencer.step`` to
-  ``read_bank``) and hold at FF +5.6 ps, on the new counter's scan path.
+  hold at FF +6.2 ps; in the release run setup is +8.0 ps
+  (``u_iq_sequencer.step`` to ``read_bank``) and hold at FF +6.4 ps, on the
+  new counter's scan path.
 - **The ECO's placement.** New cells go to the mean place of their
   connections, which puts a cell that reads high-fanout released nets far
   from some of its drivers; the repairs then add buffers (131 in eco1-4).
@@ -430,14 +433,20 @@ Not done, and weaknesses
   in), because the two syntheses map the multiplexer differently. A
   rectification at the flip-flop inputs would touch fewer cells; no tool here
   computes one.
-- **Hand-off.** The 1.1 hand-off was gathered from run eco1-4's databases by
-  the commands of ``make handoff`` (the eco1-views recipe by hand, then ``make
-  handoff-dbf_tile handoff-dbf_top RUN=eco1-4``), because the folder's ECO
-  stamp had moved with the fix of eco1-5, at 16:37. Its manifests record the clone's
-  commit ``98f7c1a`` with the release 1.1 files as 21 changed paths. The
-  self-contained SDCs held to the committed ones: ``handoff_sdc_compare:
-  PASS`` at both levels, every figure within 1 ps (top: worst setup and hold
-  the same at SS and FF in both modes).
+- **Hand-off.** An earlier 1.1 hand-off was gathered from run eco1-4's
+  databases by the commands of ``make handoff`` by hand, at commit
+  ``98f7c1a`` with 21 changed paths; the release run's ``make handoff``
+  replaced it. The release run's manifests name one changed path,
+  ``runs/signoff.csv``, which the sign-off's ``--record`` wrote in the clone.
+- **Code left as it was.** ``flow/dbf_top_eco1/eco.tcl`` still holds three
+  copies of the nearest-object loop (``nearest_leaf``, ``nearest_tree_net``,
+  chain insertion), a ``speed_up_paths`` that repeats the released ECO
+  script's, and ``clock_registers``, which walks the tree as ``clock_leaves``
+  of the top's clock script does. The worst-slack procedure exists three
+  times (``print_slack`` in the hand-off SDC comparison,
+  ``group_worst_slack`` in the integration figures, ``worst_path_slack`` in
+  ``session_timing.tcl``). Each is an input of a release 1.1 stage or of the
+  hand-off, and was not changed after the release run's commit.
 - **Renamed registers.** 111 registers carry their release 1.0 names in the
   layout and other names in the patched synthesis. ``signoff``'s equivalence
   matched them, and the derivation's pairing is checked by the Yosys proof
