@@ -28,7 +28,8 @@ database stay as they are, the change is a patch in `eco/`, and
 release run, one `make -j4 signoff` from an empty build folder at `db306e7`,
 on the die area goal alone, which no outline that the specification allows
 can meet (design review R9). Every other check passes, lock, equivalence and
-the frozen start included, and every own check passes but the outline. Run
+the frozen start included, except antenna, faults and record, which sign-off
+reads as not applicable; every own check passes but the outline. Run
 eco1-4's slew miss (261.3 ps against 250) is mended by a flavour swap of the
 released drivers concerned (224.1 ps at worst in the release run).
 
