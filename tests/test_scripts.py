@@ -1,4 +1,5 @@
 """Tests of the flow's own text tools on hand-written cases (tests/cases/)."""
+import json
 import re
 import subprocess
 import sys
@@ -167,7 +168,6 @@ def test_view_derate_fails_on_bad_input(tmp_path):
 # from the points listed stops it.
 
 def eco_netlist(path, gate_type):
-    import json
     path.write_text(json.dumps({"modules": {"dbf_top": {
         "ports": {"a": {"direction": "input", "bits": [2]}, "b": {"direction": "input", "bits": [3]},
                   "clk": {"direction": "input", "bits": [4]}, "q": {"direction": "output", "bits": [6]}},
@@ -190,7 +190,6 @@ def derive_patch(tmp_path, changed):
 
 
 def test_derive_patch_reconnects_the_unproven_input(tmp_path):
-    import json
     result = derive_patch(tmp_path, (CASES / "derive_patch" / "changed.txt").read_text())
     assert result.returncode == 0, result.stdout
     assert "1 new cells, 1 released pins reconnected" in result.stdout
