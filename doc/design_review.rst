@@ -145,7 +145,7 @@ testbench (``dbf_tile_tb``) select them with ``+test=``.
      - high
      - ``COMMIT`` is acknowledged at once and shows as pending. Window writes
        and further commits get ERROR while it is pending, and new
-       descriptors naming its slot wait at ``cp_ready``.
+       descriptors naming its slot are held.
      - ``dbf_top_tb`` run ``order_queues`` (commit under constant use)
    * - S5
      - The header of symbol N+1 is lost, so its sections never swap in and

@@ -348,10 +348,10 @@ The Moville-DBF interface note gives what each one clears.
      - Minimum length
    * - ``rst_n``
      - ``clk``
-     - 32 ``clk`` cycles
+     - 32 ``clk`` cycles and 6 ``hclk`` cycles
    * - ``hresetn``
      - ``hclk``
-     - 8 ``hclk`` cycles
+     - 8 ``hclk`` cycles and 8 ``clk`` cycles
 
 Their input budgets and margins are in the port budget table below.
 

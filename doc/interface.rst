@@ -27,17 +27,17 @@ Clocks and resets
        synchronous to it.
    * - ``rst_n``
      - Core reset, active low, synchronous to ``clk``. Minimum length 32
-       ``clk`` cycles.
+       ``clk`` cycles and 6 ``hclk`` cycles.
    * - ``hresetn``
      - Fabric reset, active low, synchronous to ``hclk``. Minimum length 8
-       ``hclk`` cycles.
+       ``hclk`` cycles and 8 ``clk`` cycles.
    * - ``scan_en``
      - Scan shift enable. Held at 0 in functional mode.
 
 The minimum lengths cover the request/acknowledge round trip of the AHB
-crossing (three ``hclk`` and three ``clk`` cycles of synchronizers and
-handshake) with margin, so that either reset alone leaves the crossing idle on
-both sides.
+crossing, two synchronizer stages each way and the handshake, at any ratio of
+the two clocks, so that either reset alone leaves the crossing idle on both
+sides.
 
 Core reset alone (``rst_n`` low, ``hresetn`` high):
 
@@ -50,7 +50,7 @@ Core reset alone (``rst_n`` low, ``hresetn`` high):
   first cycle after ``rst_n`` rises.
 - After a core reset the tag macro is cleared by a sweep of 256 writes. A
   descriptor that arrives in the first 260 cycles after ``rst_n`` rises may
-  wait at ``cp_ready`` until the sweep ends, and no PRB starts before it.
+  be held until the sweep ends, and no PRB starts before it.
 - The beam assembly register is not reset. Its contents are undefined after a
   core reset.
 - On the fabric side, every access to a clk-side register ends with an ERROR
@@ -148,9 +148,13 @@ Framing:
   delivered PRB counts no exponent error.
 
 U-plane sections must come in (symbol, PRB) order. The U-plane of a symbol may
-be sent before, with, or after that symbol's C-plane. A PRB starts through the
-array only when the C-plane for it is known to be complete (see the ordering
-rules), so the U-plane must never wait for ``cp_ready``.
+be sent before, with, or after that symbol's C-plane. The C-plane must not run
+more than 7 symbols ahead of the U-plane: a descriptor is sent only while the
+oldest U-plane PRB not yet output, sent or still to come, lies at most 7
+symbols before it. The U-plane may run at most 7 symbols ahead of the last
+C-plane position taken. Symbols count modulo 16, so 13 to 0 counts as 3. A PRB
+starts through the array only when the C-plane for it is known to be complete
+(see the ordering rules), so the U-plane must never wait for ``cp_ready``.
 
 C-plane input (``cp_*``)
 ------------------------
@@ -165,7 +169,7 @@ followed by ten weight beats when its extension flag is set.
    * - Bits
      - Field
    * - 63:60
-     - ``symbol``
+     - ``symbol``, 0 to 13
    * - 59:51
      - ``start_prb``
    * - 50:42
@@ -208,13 +212,15 @@ Order and framing:
   the descriptor is dropped and counted, and the new header is taken. Weight
   beats with no header are dropped and counted once per event.
 - Sections of one layer must not overlap. Where they do, the later one takes
-  over from its start PRB, and the earlier one is counted in ``DISCARDS``.
+  over from its start PRB, and the earlier one, if no PRB has used it, is
+  counted in ``DISCARDS``.
 - Beats without a header after a reset, and stray weight beats, count as one
   ``CP_ERRORS`` event up to the next header.
 
-``cp_ready`` is low while a header waits because its layer queue is full, while
-a header waits because its slot has an AHB commit pending, and while the
-weights of an extension wait to be written (see the ordering rules).
+While a header waits because its layer queue is full or its slot has an AHB
+commit pending, or while the weights of an extension wait to be written, at
+most two more beats are taken, and ``cp_ready`` then stays low (see the
+ordering rules).
 
 Output (``out_*``)
 ------------------
@@ -296,13 +302,19 @@ order is free, the results do not depend on it.
    * - A C-plane extension and an AHB commit ready for the same slot in the
        same cycle
      - The C-plane write goes first.
-   * - A new descriptor naming a slot whose AHB commit is pending
-     - The header waits at ``cp_ready`` until the commit has been written.
+   * - A descriptor and a ``COMMIT`` to its slot
+     - A descriptor taken before the ``COMMIT``'s address phase uses the old
+       beam, and one taken after its response the new beam. One taken in
+       between may use either.
+   * - A descriptor naming a slot whose AHB commit is pending, taken after
+       the ``COMMIT``
+     - The header is taken and waits in the C-plane unit until the commit has
+       been written.
    * - A commit or a beam window write while a commit is pending
      - ERROR response, no effect.
    * - A descriptor whose layer queue is full (32 entries in the section
        table, plus the next and shadow sections held by the feeder)
-     - The header waits at ``cp_ready``.
+     - The header is taken and waits in the C-plane unit.
    * - A PRB of the U-plane before the C-plane for it is complete
      - The PRB waits until a descriptor with a later position, or the
        ``end_of_symbol`` of its symbol or a later one, has been taken. Empty
@@ -326,7 +338,7 @@ Because descriptors come in position order, every section that a waiting write
 depends on is needed by the array before the write, so the waits above cannot
 close a loop. A commit that waits on a slot in constant use ends once the
 sections taken before it have loaded, because newer descriptors for that slot
-are held at ``cp_ready`` meanwhile.
+are held meanwhile.
 
 AHB-Lite slave (``ahb_*``)
 --------------------------
@@ -394,7 +406,8 @@ address) ends with a two-cycle ERROR response and has no effect. SEQ
 transfers are taken as NONSEQ. IDLE and BUSY transfers get a zero-wait OKAY.
 Accesses to hclk-side registers complete with no wait state. Accesses to
 clk-side registers cross to ``clk`` by a request/acknowledge handshake and hold
-``ahb_readyout`` low until it returns.
+``ahb_readyout`` low until it returns, at most 8 ``hclk`` cycles plus 10 ``clk``
+cycles.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -446,9 +459,7 @@ clk-side registers cross to ``clk`` by a request/acknowledge handshake and hold
      - ``BEAM_MISSES``
      - RO
      - clk
-     - sections whose beam missed at their load, 16 bits, saturating. A
-       queued section is loaded ahead of use, so a miss counts even if the
-       section is later discarded
+     - sections whose beam missed at their load, 16 bits, saturating
    * - 0x028
      - ``DISCARDS``
      - RO
@@ -478,8 +489,15 @@ ERROR.
 
 A ``COMMIT`` write is acknowledged at once and sets the pending bit. The commit
 then waits under the ordering rules and writes the five weight words and the
-tag in one burst, after which the pending bit falls. Reads of unused register
-bits return zero.
+tag in one burst, after which the pending bit falls.
+
+Except for ``SATURATIONS`` and ``STATUS`` bit 6 (see Output), the counters and
+sticky bits have no fixed latency: an event may be counted some cycles after
+its cause. Whether a discarded section whose beam missed was loaded first, and
+so counts in ``BEAM_MISSES``, is free. Once the block is idle, every count is
+exact.
+
+Reads of unused register bits return zero, and writes to them are ignored.
 
 Tile (``dbf_tile``)
 -------------------
