@@ -1,15 +1,14 @@
 # CI
 # Every landing: the bench, mutants and coverage at both levels and on the
-# release 1.1 copy, the release 1.2 configuration's lock and design checks, the
-# model's own tests, the tile through global placement
-# with its checks, the early sign-off run of each level, and the floorplan and
-# scan targets.
+# release 1.1 and 1.2 copies, the model's own tests, the tile through global
+# placement with its checks, the early sign-off run of each level, and the
+# floorplan and scan targets.
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-tile-function ci-top-function ci-eco1-function ci-fp2-design ci-tile-early ci-top-early \
+.PHONY: ci ci-model ci-tile-function ci-top-function ci-eco1-function ci-fp2-function ci-tile-early ci-top-early \
   ci-floorplan
-ci: ci-model ci-tile-function ci-top-function ci-eco1-function ci-fp2-design ci-tile-early ci-top-early ci-floorplan
+ci: ci-model ci-tile-function ci-top-function ci-eco1-function ci-fp2-function ci-tile-early ci-top-early ci-floorplan
 	@echo "ci: $(words $^) passed, 0 failed"
 
 ci-model:
@@ -34,12 +33,13 @@ ci-eco1-function:
 	  | tee $(CI_OUT)/dbf_top_eco1_function.log
 	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_OUT)/dbf_top_eco1_function.log
 
-# Release 1.2 implements the same patched copy in outline B.
-ci-fp2-design:
-	$(MAKE) eco1-source
-	signoff run signoff/dbf_top_fp2.toml --only lock,design --out $(CI_OUT)/dbf_top_fp2_design \
-	  | tee $(CI_OUT)/dbf_top_fp2_design.log
-	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_OUT)/dbf_top_fp2_design.log
+# The release 1.2 copy, with the descriptor order repaired.
+ci-fp2-function:
+	$(MAKE) fp2-source
+	cd $(BUILD)/dbf_top_fp2/src && python3 -m pytest -q model
+	signoff run signoff/dbf_top_fp2.toml --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/dbf_top_fp2_function \
+	  | tee $(CI_OUT)/dbf_top_fp2_function.log
+	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_OUT)/dbf_top_fp2_function.log
 
 ci-tile-early: ci-place
 	signoff run signoff/dbf_tile.toml --early $(BUILD)/dbf_tile/3_1_global.odb --out $(CI_OUT)/dbf_tile_early \

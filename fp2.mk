@@ -1,7 +1,8 @@
 # RELEASE 1.2 TOP
-# Release 1.1's function in outline B (plan, Outline and utilization), built
-# afresh. make applies the release 1.1 patch to a copy of the sources, as the
-# ECO does, and implements the top from it with the released stages.
+# Release 1.1's function with the descriptor order repaired, in outline B
+# (plan, Outline and utilization), built afresh. make applies the release 1.1
+# patch and the repair to a copy of the sources, as the ECO does, and
+# implements the top from it with the released stages.
 #
 # The released stage scripts read flow/dbf_top/NAME.tcl. Release 1.2 runs them
 # from a tree of links in its build folder, in which flow/dbf_top/ holds
@@ -15,9 +16,9 @@ F := $(BUILD)/$(FP2)
 FP2_TREE := $(F)/tree
 FP2_LINKED := Makefile ci.mk eco.mk fp2.mk handoff.mk signoff.mk constraints designs eco model rtl \
   scripts signoff tb tests views
-FP2_MAKE = $(MAKE) -C $(FP2_TREE) LEVEL=dbf_top B=build/$(FP2) dbf_top_RTL="$(eco1_RTL)"
+FP2_MAKE = $(MAKE) -C $(FP2_TREE) LEVEL=dbf_top B=build/$(FP2) dbf_top_RTL="$(fp2_RTL)"
 
-.PHONY: fp2 fp2-tree fp2-synth fp2-floorplan fp2-place_global fp2-place fp2-cts fp2-route_global \
+.PHONY: fp2 fp2-tree fp2-source fp2-synth fp2-floorplan fp2-place_global fp2-place fp2-cts fp2-route_global \
   fp2-route_detail fp2-route fp2-finish fp2-eco fp2-gds fp2-views
 fp2: fp2-gds
 
@@ -34,11 +35,30 @@ fp2-tree:
 	  own=flow/$(FP2)/$$(basename $$file); \
 	  if [ -e $$own ]; then ln -s $(CURDIR)/$$own $(FP2_TREE)/$$file; else ln -s $(CURDIR)/$$file $(FP2_TREE)/$$file; fi; done
 
+# PATCHED COPY
+# The patches apply in this order, each to the result of the one before.
+FP2_PATCHES := eco/saturation_count.patch eco/descriptor_order.patch
+fp2_source_INPUTS = $(FP2_PATCHES) scripts/eco_design.py \
+  $(shell find $(ECO_TREES) -type f -not -path "*/__pycache__/*" | sort)
+$(F)/stamps/fp2_source.hash: $(fp2_source_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(fp2_source_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(F)/dbf_top.json: $(F)/stamps/fp2_source.hash
+	rm -rf $(F)/src
+	mkdir -p $(F)/src
+	tar cf - --exclude=__pycache__ $(ECO_TREES) | tar xf - -C $(F)/src
+	for patch in $(FP2_PATCHES); do patch -p1 -s -d $(F)/src --no-backup-if-mismatch < $$patch; done
+	python3 scripts/eco_design.py $(F)/src/designs/dbf_top.json $(F)/src $@
+fp2-source: $(F)/dbf_top.json
+fp2_RTL = $(filter-out $(F)/src/rtl/tile/%,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(F)/dbf_top.json 2>/dev/null))
+
 # STAGES
 # The tile's views and the patched copy come first. Each stage target builds
 # every earlier stage that is not current, as the released levels do.
 fp2-synth fp2-floorplan fp2-place_global fp2-place fp2-cts fp2-route_global fp2-route_detail \
-fp2-route fp2-finish fp2-eco fp2-gds fp2-views: fp2-%: fp2-tree eco1-source
+fp2-route fp2-finish fp2-eco fp2-gds fp2-views: fp2-%: fp2-tree fp2-source
 	$(MAKE) LEVEL=dbf_tile views
 	$(FP2_MAKE) $*
 
@@ -52,10 +72,11 @@ dbf_top_fp2_check_floorplan = cd $(FP2_TREE) && LEVEL=dbf_top CHECK_DB=build/$(F
   CHECK_CHAINS=build/$(FP2)/scan_chains.json openroad -no_init -exit scripts/check_floorplan.tcl
 dbf_top_fp2_check_vt_share = LEVEL=dbf_top CHECK_DB=$(F)/7_eco.odb openroad -no_init -exit scripts/check_vt_share.tcl
 dbf_top_fp2_check_clock = LEVEL=dbf_top BUILD_DIR=$(F) CHECK_DB=$(F)/7_eco.odb openroad -no_init -exit scripts/check_clock.tcl
-dbf_top_fp2_check_scan_shift = python3 scripts/scan_shift.py $(E)/dbf_top.json --netlist $(F)/7_eco.v \
+dbf_top_fp2_check_scan_shift = python3 scripts/scan_shift.py $(F)/dbf_top.json --netlist $(F)/7_eco.v \
   --chains $(F)/scan_chains.json
-dbf_top_fp2_check_reset_xcheck = python3 scripts/reset_xcheck.py $(E)/dbf_top.json
-dbf_top_fp2_check_flat_timing = FLAT_TOP_DIR=build/signoff/dbf_top_fp2 openroad -no_init -exit scripts/flat_timing.tcl
+dbf_top_fp2_check_reset_xcheck = python3 scripts/reset_xcheck.py $(F)/dbf_top.json
+dbf_top_fp2_check_flat_timing = FLAT_TOP_DIR=build/signoff/dbf_top_fp2 FLAT_SCAN_SDC=constraints/dbf_top_fp2/scan.sdc \
+  openroad -no_init -exit scripts/flat_timing.tcl
 
 .PHONY: build-dbf_top_fp2 signoff-dbf_top_fp2
 build-dbf_top_fp2: build-dbf_tile

@@ -25,6 +25,8 @@ dbf_top_HANDOFF_DB = $(BUILD)/dbf_top_fp2/7_eco.odb
 dbf_tile_HANDOFF = $(call handoff_views,dbf_tile,$(BUILD)/dbf_tile,7_eco) \
   dbf_tile_early_derate.sdc=$(BUILD)/dbf_tile/views/dbf_tile_early_derate.sdc
 dbf_top_HANDOFF = $(call handoff_views,dbf_top,$(BUILD)/dbf_top_fp2,7_eco)
+# Release 1.2 has its own shift mode.
+dbf_top_HANDOFF_SDC = scan constraints/dbf_top_fp2/scan.sdc
 
 .PHONY: handoff handoff-run handoff-dbf_tile handoff-dbf_top
 handoff: handoff-run
@@ -43,11 +45,11 @@ handoff-dbf_tile handoff-dbf_top: handoff-%: handoff-run
 	ODB=$($*_HANDOFF_DB) SPEF=$(HANDOFF)/spef/$*.spef $(OPENROAD) scripts/handoff_spef.tcl \
 	  > $(HANDOFF)/logs/$*_spef.log 2>&1 || { tail -20 $(HANDOFF)/logs/$*_spef.log; exit 1; }
 	@tail -1 $(HANDOFF)/logs/$*_spef.log
-	LEVEL=$* ODB=$($*_HANDOFF_DB) SPEF=$(HANDOFF)/spef/$*.spef OUT=$(HANDOFF)/sdc BUILD_DIR=$(HANDOFF)/work/$* \
+	LEVEL=$* COMMITTED_SDC="$($*_HANDOFF_SDC)" ODB=$($*_HANDOFF_DB) SPEF=$(HANDOFF)/spef/$*.spef OUT=$(HANDOFF)/sdc BUILD_DIR=$(HANDOFF)/work/$* \
 	  TILE_VIEWS=$(TILE_VIEWS) NUM_CORES=$(NUM_CORES) $(OPENROAD) scripts/handoff_sdc.tcl \
 	  > $(HANDOFF)/logs/$*_sdc.log 2>&1 || { tail -20 $(HANDOFF)/logs/$*_sdc.log; exit 1; }
 	@grep "^handoff_sdc:" $(HANDOFF)/logs/$*_sdc.log
-	LEVEL=$* ODB=$($*_HANDOFF_DB) SPEF=$(HANDOFF)/spef/$*.spef SDC_DIR=$(HANDOFF)/sdc BUILD_DIR=$(HANDOFF)/work/$* \
+	LEVEL=$* COMMITTED_SDC="$($*_HANDOFF_SDC)" ODB=$($*_HANDOFF_DB) SPEF=$(HANDOFF)/spef/$*.spef SDC_DIR=$(HANDOFF)/sdc BUILD_DIR=$(HANDOFF)/work/$* \
 	  TILE_VIEWS=$(TILE_VIEWS) NUM_CORES=$(NUM_CORES) $(OPENROAD) scripts/handoff_sdc_compare.tcl \
 	  > $(HANDOFF)/logs/$*_sdc_compare.log 2>&1 || { tail -30 $(HANDOFF)/logs/$*_sdc_compare.log; exit 1; }
 	@tail -1 $(HANDOFF)/logs/$*_sdc_compare.log

@@ -23,6 +23,12 @@ databases. Its manifests are ``runs/handoff/dbf_tile_manifest.txt`` and
 sign-off is OPEN on the die area goal and its level on the outline (design
 review R9), while every other check passes.
 
+Release 1.0 stays as released with two faults that release 1.2 repairs. The
+C-plane unit orders a descriptor against a ``COMMIT`` when it decides the
+header, not when it takes it, so a descriptor taken before the commit's
+address phase can use the committed beam. Its sign-off holds ``scan_en`` at a
+constant in both modes, so no path from it is timed.
+
 Release 1.1
 -----------
 
@@ -58,20 +64,30 @@ the committed SDCs' worst slacks within 5 ps at SS and FF in both modes. Its
 manifests name the one changed path of the clone, ``runs/signoff.csv``, which
 the sign-off's ``--record`` wrote.
 
+Release 1.1 stays as released and carries both faults of release 1.0.
+
 
 Release 1.2
 -----------
 
-What changed: release 1.1's function, built afresh in a smaller outline. The
+What changed: release 1.1's function with the descriptor order against a
+``COMMIT`` repaired, built afresh in a smaller outline, and signed off with
+``scan_en`` timed as data in the shift mode. The
 tiles stand 1.242 um apart (54.0 um pitch) with ends of 3.024 and 6.48 um,
 and the M7 supply pairs lie at a 5.0 um offset. The die is 444.582 x
 200.88 um, 89,308 um², 8.0% below releases 1.0 and 1.1 (plan, Outline and
-utilization). The tile, its views, the RTL, the patched copy and the
-constraints are release 1.1's. The pin positions along the south edge, the M7
+utilization). The tile and its views are release 1.1's. The C-plane unit
+marks each header by whether it was taken before or after the pending
+commit, holds the commit while an older header that names its slot is still
+in the unit, and holds only newer headers for the commit
+(``eco/descriptor_order.patch``, applied after release 1.1's patch, with its
+testbench case ``order_commit``). The shift mode
+(``constraints/dbf_top_fp2/scan.sdc``) leaves ``scan_en`` free with the
+budget of the other inputs in that mode, on both clocks. The pin positions along the south edge, the M7
 supply pins and every layout figure are new (integration notes).
 
 How it is built: ``make fp2`` copies the sources, applies
-``eco/saturation_count.patch`` as release 1.1's ECO does, synthesizes the copy
+``eco/saturation_count.patch`` and ``eco/descriptor_order.patch``, synthesizes the copy
 and implements the top from it with release 1.0's stage scripts, which read
 release 1.2's setup, floorplan, supply grid and ECO from ``flow/dbf_top_fp2/``
 through a tree of links (``fp2.mk``). ``make signoff`` signs off the tile and

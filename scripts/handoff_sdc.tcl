@@ -26,6 +26,15 @@ if {![info exists ::env(NUM_CORES)]} {
 }
 set modes {func scan}
 
+# Each mode's committed SDC, where COMMITTED_SDC names no other file for it
+# (mode and path pairs).
+foreach mode $modes {
+  set committed_sdc($mode) constraints/$::env(LEVEL)/$mode.sdc
+}
+if {[info exists ::env(COMMITTED_SDC)]} {
+  array set committed_sdc $::env(COMMITTED_SDC)
+}
+
 # A hand-off SDC serves every corner with one reference pin a clock, so the pin
 # is chosen with the three corners loaded together. at_mean_arrival then takes
 # the register nearest the mean at all of them at once. Sign-off, one corner a
@@ -57,11 +66,11 @@ if {[info exists ::env(HANDOFF_SDC_MODE)]} {
     read_spef -corner $corner $::env(SPEF)
   }
 
-  # The SDC is read as sign-off reads it, after the tree, with scan_en held by
-  # case analysis and the tile's early derate from views/.
+  # The SDC is read as sign-off reads it, after the tree, with the tile's
+  # early derate from views/.
   set ::clock_tree_built 1
   unset -nocomplain tile_views
-  read_sdc constraints/$level/$mode.sdc
+  read_sdc $committed_sdc($mode)
 
   # Without a tree the registers hang on the clock port's own net, and the
   # chosen pin would mean nothing.
@@ -120,7 +129,7 @@ if {[catch {exec grep -m1 {^\*DESIGN} $spef} line] || ![string match "*\"$::env(
 
 # CHOSEN PINS
 foreach mode $modes {
-  set committed constraints/$::env(LEVEL)/$mode.sdc
+  set committed $committed_sdc($mode)
   if {![file exists $committed]} {
     fail "missing input $committed"
   }
@@ -145,7 +154,7 @@ foreach mode $modes {
 # The committed text is kept line for line. Only the helper's source line goes,
 # and each call becomes the words that it returned, with the pin by name.
 foreach mode $modes {
-  set committed constraints/$::env(LEVEL)/$mode.sdc
+  set committed $committed_sdc($mode)
   set channel [open $committed]
   set text [read $channel]
   close $channel

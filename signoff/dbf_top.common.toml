@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/dbf_top/func.sdc"]
-
-[[mode]]
-name = "scan"
-sdc = ["constraints/dbf_top/scan.sdc"]
-
 [[macro]]
 name = "fakeram_256x128"
 

@@ -5,6 +5,15 @@ patience = 4
 [vars]
 tile_views = "views"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dbf_top/func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/dbf_top/scan.sdc"]
+
 [files]
 synth = "build/dbf_top_eco1/1_synth.v"
 odb = "build/dbf_top_eco1/8_eco1.odb"

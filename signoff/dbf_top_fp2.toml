@@ -1,9 +1,19 @@
 include = ["signoff/dbf_top.limits.toml", "signoff/dbf_top.common.toml"]
-design = "build/dbf_top_eco1/dbf_top.json"
+design = "build/dbf_top_fp2/dbf_top.json"
 patience = 4
 
 [vars]
 tile_views = "views"
+
+# MODES
+# Release 1.2 times scan enable as data in the shift mode.
+[[mode]]
+name = "func"
+sdc = ["constraints/dbf_top/func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/dbf_top_fp2/scan.sdc"]
 
 [files]
 synth = "build/dbf_top_fp2/1_synth.v"
