@@ -144,9 +144,12 @@ testbench (``dbf_tile_tb``) select them with ``+test=``.
        newer sections keep the slot count above zero, and holds the bus.
      - high
      - ``COMMIT`` is acknowledged at once and shows as pending. Window writes
-       and further commits get ERROR while it is pending, and new
-       descriptors naming its slot are held.
-     - ``dbf_top_tb`` run ``order_queues`` (commit under constant use)
+       and further commits get ERROR while it is pending. Descriptors
+       naming its slot that are taken after it are held, and it waits only
+       for those taken before it.
+     - ``dbf_top_tb`` run ``order_queues`` (commit under constant use), and
+       release 1.2's case ``order_commit`` in run ``order_beams``
+       (descriptors taken before and after the commit's address phase)
    * - S5
      - The header of symbol N+1 is lost, so its sections never swap in and
        block their layers for every later symbol.

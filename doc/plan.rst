@@ -227,10 +227,12 @@ Clocks, resets and modes
   core-in-reset flag. Each uses ``dbf_sync``.
 - Resets are synchronous and active low. The interface note gives each
   reset's minimum length and what it clears alone.
-- Modes are ``func`` and ``scan`` (shift at 100 MHz on both clocks with
-  ``scan_en`` high). The design has full scan with chains inside one clock
-  domain: 8 in the tile, threaded through the eight tiles at the top, plus the
-  top's own chains (two on ``clk``, one on ``hclk``).
+- Modes are ``func`` and ``scan`` (100 MHz on both clocks). In ``scan``,
+  ``scan_en`` is timed as data with the other inputs' 2,500 ps, so shift,
+  capture and its paths to every scan flop and clock gate are timed. The
+  design has full scan with chains inside one clock domain: 8 in the tile,
+  threaded through the eight tiles at the top, plus the top's own chains (two
+  on ``clk``, one on ``hclk``).
 
 Timing budgets
 ~~~~~~~~~~~~~~

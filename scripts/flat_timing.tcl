@@ -5,13 +5,17 @@ set script [file normalize [info script]]
 set top_dir build/signoff/dbf_top
 set tile_dir build/signoff/dbf_tile
 set tile_views build/dbf_tile/views
-set sdc constraints/dbf_top/func.sdc
-foreach {name variable} {FLAT_TOP_DIR top_dir FLAT_TILE_DIR tile_dir TILE_VIEWS tile_views FLAT_SDC sdc} {
+set func_sdc constraints/dbf_top/func.sdc
+set scan_sdc constraints/dbf_top/scan.sdc
+set sessions 10                     ;# sta runs at once, about 3 GB each
+foreach {name variable} {FLAT_TOP_DIR top_dir FLAT_TILE_DIR tile_dir TILE_VIEWS tile_views
+  FLAT_FUNC_SDC func_sdc FLAT_SCAN_SDC scan_sdc FLAT_SESSIONS sessions} {
   if {[info exists ::env($name)]} {
     set $variable $::env($name)
   }
 }
-set corners {SS ss FF ff}
+set modes [list func $func_sdc scan $scan_sdc]
+set corners {SS ss TT tt FF ff}
 set tile_count 8
 set agreement 10.0                  ;# ps, flat against the tile's Liberty
 set run_limit 3600                  ;# seconds for one sta run
@@ -19,6 +23,12 @@ set run_limit 3600                  ;# seconds for one sta run
 proc fail {message} {
   puts "flat_timing: FAIL, $message"
   exit 1
+}
+
+# FLAT_SDC named the functional SDC alone. It is refused rather than ignored,
+# so that a call written for it cannot pass on the default SDCs.
+if {[info exists ::env(FLAT_SDC)]} {
+  fail "FLAT_SDC is no longer read, set FLAT_FUNC_SDC and FLAT_SCAN_SDC"
 }
 
 proc file_text {path} {
@@ -60,7 +70,7 @@ proc worst {pins delay} {
   return $worst
 }
 
-# ONE VIEW AT ONE CORNER
+# ONE VIEW AT ONE CORNER IN ONE MODE
 # A run prints the worst setup and hold slack of the paths through every tile
 # port. In the flat view a port is a hierarchical pin, and the paths through it
 # are those through the leaf pins of its net on the far side: the loads inside
@@ -76,6 +86,7 @@ proc worst {pins delay} {
 if {[info exists ::env(FLAT_VIEW)]} {
   set view $::env(FLAT_VIEW)
   set corner $::env(FLAT_CORNER)
+  set sdc [dict get $modes $::env(FLAT_MODE)]
   foreach lib [cell_libs $corner] {
     read_liberty $lib
   }
@@ -116,8 +127,14 @@ if {[info exists ::env(FLAT_VIEW)]} {
     read_sdc $sdc
   }
   set_propagated_clock [all_clocks]
+  # A tile's clock pin counts as a register here, and can be chosen. In the
+  # flat view it is a hierarchical pin, on which sta crashes as a reference
+  # pin, so the check stops here instead.
   foreach key [lsort [array names ::clock_arrival::chosen]] {
     lassign [split $key ,] clock pin
+    if {[[[[sta::find_pin $pin] instance] cell] name] eq "dbf_tile"} {
+      fail "$clock ports at $corner count from the tile pin $pin, which the flat view cannot take"
+    }
     puts "reference $clock $pin"
   }
   if {$view eq "reference"} {
@@ -161,7 +178,7 @@ if {[info exists ::env(FLAT_VIEW)]} {
 }
 
 # MISSING INPUTS
-set inputs [list $sdc $top_dir/layout/final.v $tile_dir/layout/final.v]
+set inputs [list {*}[dict values $modes] $top_dir/layout/final.v $tile_dir/layout/final.v]
 dict for {corner suffix} $corners {
   lappend inputs $top_dir/parasitics/$corner.spef $tile_dir/parasitics/$corner.spef \
     $tile_views/dbf_tile_$suffix.lib {*}[cell_libs $corner]
@@ -180,120 +197,175 @@ if {[llength $missing]} {
 }
 
 # RUNS
-# Each view and corner is a session of its own, and they run side by side,
-# each into a log of its own. The flat view has the tile's netlist, which would
-# otherwise win over its Liberty cell at the link.
+# Each view, corner and mode is a session of its own, each into a log of its
+# own, up to FLAT_SESSIONS (10) at once. The flat view has the tile's netlist,
+# which would otherwise win over its Liberty cell at the link.
 set log_dir build/flat_timing
 if {[info exists ::env(FLAT_LOG_DIR)]} {
   set log_dir $::env(FLAT_LOG_DIR)
 }
 file delete -force $log_dir
 file mkdir $log_dir
-# The flat runs take two tiles each, because each path search there is slow.
-set runs {}
-foreach corner [dict keys $corners] {
-  foreach tiles {{0 1} {2 3} {4 5} {6 7}} {
-    lappend runs [list flat $corner $tiles]
-  }
-  lappend runs [list liberty $corner {0 1 2 3 4 5 6 7}]
-}
+
 # The log of one run.
 proc run_log {run} {
-  lassign $run view corner tiles
-  return [file join $::log_dir ${view}_${corner}_[join $tiles ""].log]
+  lassign $run view corner mode tiles
+  return [file join $::log_dir ${view}_${corner}_${mode}_[join $tiles ""].log]
 }
-# Each run is an sta session in the background; wait_for waits for them all.
+
+# Each run is an sta session in the background, which writes its exit status
+# beside its log when it ends.
 proc start {run} {
-  lassign $run view corner tiles
+  lassign $run view corner mode tiles
   set ::env(FLAT_VIEW) $view
   set ::env(FLAT_CORNER) $corner
+  set ::env(FLAT_MODE) $mode
   set ::env(FLAT_TILES) $tiles
   set ::env(FLAT_LOG) [run_log $run]
+  if {$view eq "flat"} {
+    set ::env(FLAT_REFERENCES) [dict get $::references $corner $mode]
+  }
   exec sh -c {timeout "$1" sta -no_init -no_splash -exit "$2" > "$3" 2>&1; echo $? > "$3.status"} \
     sh $::run_limit $::script $::env(FLAT_LOG) &
 }
-proc wait_for {runs} {
-  foreach run $runs {
-    set log [run_log $run]
-    while {![file exists $log.status] || [file size $log.status] == 0} {
-      after 5000
+proc ended {run} {
+  set status [run_log $run].status
+  return [expr {[file exists $status] && [file size $status] > 0}]
+}
+
+# Starts the runs in the order given, at most $sessions at a time, and returns
+# once all have ended.
+proc run_all {runs} {
+  set running {}
+  while {[llength $runs] || [llength $running]} {
+    set running [lmap run $running {
+      if {[ended $run]} continue
+      set run
+    }]
+    while {[llength $running] < $::sessions && [llength $runs]} {
+      set runs [lassign $runs run]
+      start $run
+      lappend running $run
     }
+    after 1000
   }
+}
+
+# The last lines of a log, and its status.
+proc show_end {run} {
+  puts [join [lrange [split [file_text [run_log $run]] \n] end-20 end] \n]
+}
+proc status_of {run} {
+  return [string trim [file_text [run_log $run].status]]
 }
 set started [clock seconds]
 
-# The port references of the Liberty view, one run a corner, for each clock
-# whose ports the SDC times against at_mean_arrival.
-set text [file_text $sdc]
-set wanted [lsort -unique [lmap {call clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text] {set clock}]]
-set reference_runs [lmap corner [dict keys $corners] {list reference $corner {}}]
-foreach run $reference_runs {
-  start $run
+# REFERENCE RUNS
+# The port references of the Liberty view, one run a corner and mode, for each
+# clock whose ports the mode's SDC times against at_mean_arrival.
+set reference_runs {}
+foreach mode [dict keys $modes] {
+  foreach corner [dict keys $corners] {
+    lappend reference_runs [list reference $corner $mode {}]
+  }
 }
-wait_for $reference_runs
+run_all $reference_runs
 set references {}
+set bad_references 0
 foreach run $reference_runs {
-  set corner [lindex $run 1]
-  set status [string trim [file_text [run_log $run].status]]
+  lassign $run - corner mode
   set log [file_text [run_log $run]]
-  if {$status ne "0"} {
-    puts [join [lrange [split $log \n] end-20 end] \n]
-    fail "the reference run at $corner did not finish (status $status, [run_log $run])"
+  if {[status_of $run] ne "0"} {
+    show_end $run
+    puts "flat_timing: $corner $mode FAIL, the reference run did not finish (status [status_of $run], [run_log $run])"
+    incr bad_references
+    continue
   }
-  dict set references $corner {}
+  set found {}
   foreach {line clock pin} [regexp -all -inline -line {^reference (\S+) (\S+)$} $log] {
-    dict lappend references $corner $clock $pin
-    puts "flat_timing: $clock ports at $corner count from $pin, in both views"
+    lappend found $clock $pin
+    puts "flat_timing: $clock ports at $corner in $mode count from $pin, in both views"
   }
-  foreach clock $wanted {
-    if {![dict exists [dict get $references $corner] $clock]} {
-      puts [join [lrange [split $log \n] end-20 end] \n]
-      fail "the reference run at $corner printed no port reference for $clock ([run_log $run])"
+  dict set references $corner $mode $found
+  set text [file_text [dict get $modes $mode]]
+  foreach {call clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text] {
+    if {![dict exists $found $clock]} {
+      show_end $run
+      puts "flat_timing: $corner $mode FAIL, the reference run printed no port reference for $clock ([run_log $run])"
+      incr bad_references
+      break
     }
   }
 }
-
-foreach run $runs {
-  set ::env(FLAT_REFERENCES) [dict get $references [lindex $run 1]]
-  start $run
+if {$bad_references} {
+  fail "$bad_references of [llength $reference_runs] reference runs gave no port references"
 }
-wait_for $runs
 
+# PORT RUNS
+# The flat runs take two tiles each, because each path search there is slow.
+# They start first, as the longest.
+set runs {}
+foreach mode [dict keys $modes] {
+  foreach corner [dict keys $corners] {
+    foreach tiles {{0 1} {2 3} {4 5} {6 7}} {
+      lappend runs [list flat $corner $mode $tiles]
+    }
+  }
+}
+foreach mode [dict keys $modes] {
+  foreach corner [dict keys $corners] {
+    lappend runs [list liberty $corner $mode {0 1 2 3 4 5 6 7}]
+  }
+}
+run_all $runs
+
+# A corner and mode with a run that failed, or with a line that does not read,
+# is reported and not compared.
 set slack {}
+set problems {}
+set number {-?[0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?|INF}
 foreach run $runs {
-  lassign $run view corner tiles
+  lassign $run view corner mode tiles
   set log_file [run_log $run]
-  set status [string trim [file_text $log_file.status]]
+  set status [status_of $run]
   set log [file_text $log_file]
+  set where "the $view run on tiles $tiles"
   if {$status ne "0" || ![regexp -line "^tiles [llength $tiles] of $tile_count\$" $log]} {
-    puts [join [lrange [split $log \n] end-20 end] \n]
-    fail "the $view run at $corner on tiles $tiles did not finish (status $status, $log_file)"
+    show_end $run
+    dict lappend problems [list $corner $mode] "$where did not finish (status $status, $log_file)"
+    continue
   }
 
   # Parasitics that name no object are lost without an error.
   set lost [regexp -all -line {\.spef line \d+, .* not found} $log]
   if {$lost} {
-    fail "$lost parasitic entries of the $view run at $corner name no object"
+    dict lappend problems [list $corner $mode] "$lost parasitic entries of $where name no object ($log_file)"
   }
+  set lines [regexp -all -line {^port } $log]
   set ports 0
-  foreach {line name direction setup hold} [regexp -all -inline -line {^port (\S+) (input|output) (\S+) (\S+)$} $log] {
-    dict set slack $view $corner $name [list $direction $setup $hold]
+  foreach {line name direction setup hold} [regexp -all -inline -line "^port (\\S+) (input|output) ($number) ($number)\$" $log] {
+    dict set slack $view $corner $mode $name [list $direction $setup $hold]
     incr ports
   }
-  puts "flat_timing: $view view at $corner, tiles $tiles, $ports tile ports"
+  puts "flat_timing: $view view at $corner in $mode, tiles $tiles, $ports tile ports"
+  if {$ports != $lines} {
+    dict lappend problems [list $corner $mode] "[expr {$lines - $ports}] port lines of $where do not read ($log_file)"
+  }
   if {$ports == 0} {
-    fail "the $view run at $corner on tiles $tiles timed no tile port"
+    dict lappend problems [list $corner $mode] "$where timed no tile port ($log_file)"
   }
 }
-puts "flat_timing: [llength $reference_runs] reference runs and [llength $runs] runs in [expr {[clock seconds] - $started}] s"
+puts "flat_timing: [llength $reference_runs] reference runs and [llength $runs] runs, $sessions at once, in [expr {[clock seconds] - $started}] s"
 
 # GROUPS
+# The psum and scan chains run through the tiles in order, from the top into
+# tile 0 and from the last tile back to the top.
 proc port_group {name direction} {
   regexp {^u_tile_(\d+)/(\w+)} $name -> tile port
-  if {$port eq "psum_in"} {
+  if {$port in {psum_in scan_in}} {
     return [expr {$tile == 0 ? "top to tile" : "cascade"}]
   }
-  if {$port eq "psum_out"} {
+  if {$port in {psum_out scan_out}} {
     return [expr {$tile == $::tile_count - 1 ? "tile to top" : "cascade"}]
   }
   return [expr {$direction eq "input" ? "south inputs" : "tile to top"}]
@@ -302,72 +374,116 @@ proc port_group {name direction} {
 # COMPARISON
 # A path that the Liberty view lacks would be missed at the top, so it fails. A
 # path in the Liberty view alone (a scan arc that case analysis cuts in the
-# flat view) is only counted.
-set failures 0
+# flat view) is only counted. Setup is signed off at SS, hold at SS and FF, and
+# TT is held to the agreement alone.
 set reports {}
 set worst_flat {}
 set worst_difference {}
-set liberty_only 0
-dict for {corner suffix} $corners {
-  set flat [dict get $slack flat $corner]
-  set model [dict get $slack liberty $corner]
-  if {[lsort [dict keys $flat]] ne [lsort [dict keys $model]]} {
-    fail "the two views at $corner have different tile ports"
-  }
-  dict for {name values} $flat {
-    lassign $values direction flat_setup flat_hold
-    lassign [dict get $model $name] - model_setup model_hold
-    set group [port_group $name $direction]
-    foreach check {setup hold} flat_value [list $flat_setup $flat_hold] model_value [list $model_setup $model_hold] {
-      set key [list $corner $check $group]
-      if {$flat_value eq "INF" && $model_value eq "INF"} {
-        continue
+set summary {}
+set failed_pairs {}
+foreach mode [dict keys $modes] {
+  foreach corner [dict keys $corners] {
+    set pair [list $corner $mode]
+    if {[dict exists $problems $pair]} {
+      foreach problem [dict get $problems $pair] {
+        lappend summary "flat_timing: $corner $mode FAIL, $problem"
       }
-      if {$model_value eq "INF"} {
-        incr failures
-        lappend reports "$name $corner $check: flat $flat_value ps, no path on the Liberty model"
-        continue
-      }
-      if {$flat_value eq "INF"} {
-        incr liberty_only
-        continue
-      }
-      set difference [expr {$flat_value - $model_value}]
-      if {![dict exists $worst_flat $key] || $flat_value < [dict get $worst_flat $key]} {
-        dict set worst_flat $key $flat_value
-      }
-      if {![dict exists $worst_difference $key] || abs($difference) > abs([dict get $worst_difference $key])} {
-        dict set worst_difference $key $difference
-      }
-      if {abs($difference) > $agreement} {
-        incr failures
-        lappend reports [format "%s %s %s: flat %.1f ps, Liberty %.1f ps, difference %.1f ps" \
-          $name $corner $check $flat_value $model_value $difference]
-      }
-
-      # Setup is signed off at SS, hold at both corners.
-      if {$flat_value < 0 && ($check eq "hold" || $corner eq "SS")} {
-        incr failures
-        lappend reports [format "%s %s %s: flat slack %.1f ps" $name $corner $check $flat_value]
+      lappend failed_pairs "$corner $mode"
+      continue
+    }
+    set flat [dict get $slack flat $corner $mode]
+    set model [dict get $slack liberty $corner $mode]
+    if {[lsort [dict keys $flat]] ne [lsort [dict keys $model]]} {
+      lappend summary "flat_timing: $corner $mode FAIL, the two views have different tile ports"
+      lappend failed_pairs "$corner $mode"
+      continue
+    }
+    set failures 0
+    set compared 0
+    set liberty_only 0
+    set worst {}
+    dict for {name values} $flat {
+      lassign $values direction flat_setup flat_hold
+      lassign [dict get $model $name] - model_setup model_hold
+      set group [port_group $name $direction]
+      foreach check {setup hold} flat_value [list $flat_setup $flat_hold] model_value [list $model_setup $model_hold] {
+        set key [list $mode $corner $check $group]
+        if {$flat_value eq "INF" && $model_value eq "INF"} {
+          continue
+        }
+        if {$model_value eq "INF"} {
+          incr failures
+          lappend reports "$name $corner $mode $check: flat $flat_value ps, no path on the Liberty model"
+          continue
+        }
+        if {$flat_value eq "INF"} {
+          incr liberty_only
+          continue
+        }
+        incr compared
+        set difference [expr {$flat_value - $model_value}]
+        if {![dict exists $worst_flat $key] || $flat_value < [dict get $worst_flat $key]} {
+          dict set worst_flat $key $flat_value
+        }
+        if {![dict exists $worst_difference $key] || abs($difference) > abs([dict get $worst_difference $key])} {
+          dict set worst_difference $key $difference
+        }
+        if {$worst eq "" || abs($difference) > abs([lindex $worst 0])} {
+          set worst [list $difference $name $check $flat_value $model_value]
+        }
+        if {abs($difference) > $agreement} {
+          incr failures
+          lappend reports [format "%s %s %s %s: flat %.1f ps, Liberty %.1f ps, difference %.1f ps" \
+            $name $corner $mode $check $flat_value $model_value $difference]
+        }
+        if {$flat_value < 0 && ($check eq "hold" ? $corner in {SS FF} : $corner eq "SS")} {
+          incr failures
+          lappend reports [format "%s %s %s %s: flat slack %.1f ps" $name $corner $mode $check $flat_value]
+        }
       }
     }
+    if {$compared == 0} {
+      lappend summary "flat_timing: $corner $mode FAIL, no tile port path is timed in both views"
+      lappend failed_pairs "$corner $mode"
+      continue
+    }
+    lassign $worst difference name check flat_value model_value
+    set line [format "flat_timing: %s %s worst difference %.1f ps (%s %s, flat %.1f ps, Liberty %.1f ps), %d tile ports" \
+      $corner $mode [expr {abs($difference)}] $name $check $flat_value $model_value [dict size $flat]]
+    if {$liberty_only} {
+      append line ", $liberty_only checks on the Liberty model only"
+    }
+    if {$failures} {
+      append line ", $failures checks failing, FAIL"
+      lappend failed_pairs "$corner $mode"
+    } else {
+      append line ", pass"
+    }
+    lappend summary $line
   }
 }
 
 # REPORT
-puts [format "%-6s %-6s %-14s %12s %16s" corner check group "flat slack" "flat - Liberty"]
-foreach key [lsort [dict keys $worst_flat]] {
-  lassign $key corner check group
-  puts [format "%-6s %-6s %-14s %9.1f ps %13.1f ps" $corner $check $group \
-    [dict get $worst_flat $key] [dict get $worst_difference $key]]
-}
-if {$liberty_only} {
-  puts "flat_timing: $liberty_only port checks are timed on the Liberty model only"
+puts [format "%-6s %-6s %-6s %-14s %12s %16s" mode corner check group "flat slack" "flat - Liberty"]
+foreach mode [dict keys $modes] {
+  foreach corner [dict keys $corners] {
+    foreach key [lsort [dict keys $worst_flat [list $mode $corner *]]] {
+      lassign $key - - check group
+      puts [format "%-6s %-6s %-6s %-14s %9.1f ps %13.1f ps" $mode $corner $check $group \
+        [dict get $worst_flat $key] [dict get $worst_difference $key]]
+    }
+  }
 }
 foreach line [lrange $reports 0 19] {
   puts "  $line"
 }
-if {$failures} {
-  fail "$failures tile port checks differ by more than $agreement ps or have negative flat slack"
+foreach line $summary {
+  puts $line
 }
-puts "flat_timing: PASS, every tile port path within $agreement ps of the Liberty model"
+set pairs [expr {[dict size $corners] * [dict size $modes]}]
+if {[llength $failed_pairs]} {
+  fail "[llength $failed_pairs] of $pairs corners and modes fail ([join $failed_pairs {, }])"
+}
+set names [dict keys $corners]
+puts "flat_timing: PASS, every tile port path within $agreement ps of the Liberty model at [join [lrange $names 0 end-1] {, }]\
+  and [lindex $names end] in [join [dict keys $modes] { and }]"

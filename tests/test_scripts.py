@@ -1,6 +1,8 @@
 """Tests of the flow's own text tools on hand-written cases (tests/cases/)."""
 import json
+import os
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -210,3 +212,121 @@ def test_derive_patch_stops_on_a_point_it_cannot_make(tmp_path):
         result = derive_patch(tmp_path, changed)
         assert result.returncode != 0, name
         assert message in result.stdout, (name, result.stdout)
+
+
+# FLAT TIMING
+# Eight one-flop tiles in a psum cascade and a scan chain, written by
+# tests/cases/flat_timing/write_case.py. views/ is the tile's model written
+# with its parasitics, views_no_parasitics/ without them (write_views.tcl in
+# the same folder). Each call runs 36 sta sessions.
+
+FLAT = CASES / "flat_timing"
+PAIRS = [(corner, mode) for mode in ("func", "scan") for corner in ("SS", "TT", "FF")]
+
+
+def flat_timing(tmp_path, **settings):
+    env = {name: value for name, value in os.environ.items() if not name.startswith("FLAT_")}
+    env.update({"FLAT_TOP_DIR": FLAT / "dbf_top", "FLAT_TILE_DIR": FLAT / "dbf_tile", "TILE_VIEWS": FLAT / "views",
+                "FLAT_FUNC_SDC": FLAT / "top.sdc", "FLAT_SCAN_SDC": FLAT / "top_scan.sdc",
+                "FLAT_LOG_DIR": tmp_path / "logs"}, **settings)
+    return subprocess.run(["openroad", "-no_init", "-exit", str(ROOT / "scripts" / "flat_timing.tcl")], cwd=ROOT,
+                          env={name: str(value) for name, value in env.items()}, capture_output=True, text=True,
+                          timeout=1800)
+
+
+def pair_lines(output):
+    """{(corner, mode): the worst difference line's difference and verdict}."""
+    found = {}
+    for corner, mode, difference, verdict in re.findall(
+            r"^flat_timing: (\w+) (\w+) worst difference ([\d.]+) ps \(.*\), 40 tile ports, (?:.*, )?(pass|FAIL)$",
+            output, re.M):
+        found[corner, mode] = (float(difference), verdict)
+    return found
+
+
+def test_flat_timing_passes_at_every_corner_and_mode(tmp_path):
+    result = flat_timing(tmp_path)
+    assert result.returncode == 0, result.stdout[-3000:]
+    lines = pair_lines(result.stdout)
+    assert sorted(lines) == sorted(PAIRS)
+    assert all(verdict == "pass" and difference <= 10.0 for difference, verdict in lines.values()), lines
+    assert result.stdout.splitlines()[-1] == \
+        "flat_timing: PASS, every tile port path within 10.0 ps of the Liberty model at SS, TT and FF in func and scan"
+    assert "clk ports at TT in scan count from u_capture/CLK" in result.stdout
+    assert "FAIL" not in result.stdout
+
+
+def test_flat_timing_fails_on_a_bad_typical_view(tmp_path):
+    views = tmp_path / "views"
+    views.mkdir()
+    for suffix in ("ss", "ff"):
+        shutil.copy(FLAT / "views" / f"dbf_tile_{suffix}.lib", views)
+    shutil.copy(FLAT / "views_no_parasitics" / "dbf_tile_tt.lib", views)
+    result = flat_timing(tmp_path, TILE_VIEWS=views)
+    assert result.returncode != 0
+    lines = pair_lines(result.stdout)
+    assert sorted(lines) == sorted(PAIRS)
+    for (corner, mode), (difference, verdict) in lines.items():
+        assert (verdict == "FAIL") == (corner == "TT") and (difference > 10.0) == (corner == "TT"), (corner, mode)
+    assert "u_tile_0/psum_in TT func setup: flat" in result.stdout
+    assert result.stdout.splitlines()[-1] == "flat_timing: FAIL, 2 of 6 corners and modes fail (TT func, TT scan)"
+
+
+def test_flat_timing_fails_where_runs_fail(tmp_path):
+    # A net of the tile's SS parasitics that is not in its netlist: every flat
+    # run at SS loses it. The scan SDC times scan enable as data, as release
+    # 1.2's does, so its tile pins are compared too.
+    tile = tmp_path / "dbf_tile"
+    shutil.copytree(FLAT / "dbf_tile", tile)
+    spef = tile / "parasitics" / "SS.spef"
+    spef.write_text(spef.read_text().replace("*D_NET sum_d ", "*D_NET sum_late "))
+    result = flat_timing(tmp_path, FLAT_TILE_DIR=tile, FLAT_SCAN_SDC=FLAT / "top_scan_enable.sdc")
+    assert result.returncode != 0
+    for mode in ("func", "scan"):
+        assert re.search(rf"^flat_timing: SS {mode} FAIL, \d+ parasitic entries of the flat run on tiles 0 1 name no object",
+                         result.stdout, re.M), mode
+    lines = pair_lines(result.stdout)
+    assert sorted(lines) == sorted(pair for pair in PAIRS if pair[0] != "SS")
+    assert all(verdict == "pass" for difference, verdict in lines.values()), lines
+    assert result.stdout.splitlines()[-1] == "flat_timing: FAIL, 2 of 6 corners and modes fail (SS func, SS scan)"
+    for view in ("flat_TT_scan_01", "liberty_TT_scan_01234567"):
+        log = (tmp_path / "logs" / f"{view}.log").read_text()
+        assert re.search(r"^port u_tile_0/scan_en input [\d.]+ [\d.]+$", log, re.M), view
+
+
+def test_flat_timing_fails_without_a_port_reference_in_scan(tmp_path):
+    result = flat_timing(tmp_path, FLAT_SCAN_SDC=FLAT / "top_no_reference.sdc")
+    assert result.returncode != 0
+    for corner in ("SS", "TT", "FF"):
+        assert f"flat_timing: {corner} scan FAIL, the reference run printed no port reference for clk" in result.stdout
+    assert "func FAIL" not in result.stdout
+    assert result.stdout.splitlines()[-1] == "flat_timing: FAIL, 3 of 6 reference runs gave no port references"
+
+
+def test_flat_timing_fails_on_a_tile_clock_pin_as_port_reference(tmp_path):
+    # Without the input stages the tiles' clock pins are most of the registers
+    # in the Liberty view, and the mean clock arrival falls on one of them.
+    top = tmp_path / "dbf_top"
+    shutil.copytree(FLAT / "dbf_top", top)
+    netlist = top / "layout" / "final.v"
+    lines = [line for line in netlist.read_text().splitlines() if "u_stage_" not in line]
+    netlist.write_text("\n".join(lines).replace(".D(stage_qn[8])", ".D(data_in)") + "\n")
+    result = flat_timing(tmp_path, FLAT_TOP_DIR=top)
+    assert result.returncode != 0
+    assert re.search(r"^flat_timing: FAIL, clk ports at SS count from the tile pin u_tile_\d/clk", result.stdout, re.M)
+    assert result.stdout.splitlines()[-1] == "flat_timing: FAIL, 3 of 6 reference runs gave no port references"
+
+
+def test_flat_timing_fails_on_missing_inputs(tmp_path):
+    top = tmp_path / "dbf_top"
+    shutil.copytree(FLAT / "dbf_top", top)
+    (top / "parasitics" / "TT.spef").unlink()
+    cases = {
+        "missing input " + str(top / "parasitics" / "TT.spef"): {"FLAT_TOP_DIR": top},
+        "missing input " + str(tmp_path / "scan.sdc"): {"FLAT_SCAN_SDC": tmp_path / "scan.sdc"},
+        "FLAT_SDC is no longer read": {"FLAT_SDC": FLAT / "top.sdc"},
+    }
+    for message, settings in cases.items():
+        result = flat_timing(tmp_path, **settings)
+        assert result.returncode != 0, message
+        assert message in result.stdout and "flat_timing: FAIL" in result.stdout, (message, result.stdout[-2000:])

@@ -1,5 +1,6 @@
 create_clock -name clk -period 813.8 [get_ports clk]
 set_clock_uncertainty -setup 24 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
-set_input_delay -clock clk 100 [get_ports data_in]
-set_output_delay -clock clk 100 [get_ports data_out]
+set_case_analysis 0 [get_ports scan_en]
+set_input_delay -clock clk 100 [get_ports {data_in scan_in}]
+set_output_delay -clock clk 100 [get_ports {data_out scan_out}]
