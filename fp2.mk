@@ -16,7 +16,10 @@ F := $(BUILD)/$(FP2)
 FP2_TREE := $(F)/tree
 FP2_LINKED := Makefile ci.mk eco.mk fp2.mk handoff.mk signoff.mk constraints designs eco model rtl \
   scripts signoff tb tests views
-FP2_MAKE = $(MAKE) -C $(FP2_TREE) LEVEL=dbf_top B=build/$(FP2) dbf_top_RTL="$(fp2_RTL)"
+# The top's stages run alone once the tile is built, so they take 14 of the
+# machine's 15 cores. The count is fixed, so that a run repeats.
+FP2_CORES := 14
+FP2_MAKE = $(MAKE) -C $(FP2_TREE) LEVEL=dbf_top B=build/$(FP2) NUM_CORES=$(FP2_CORES) dbf_top_RTL="$(fp2_RTL)"
 
 .PHONY: fp2 fp2-tree fp2-source fp2-synth fp2-floorplan fp2-place_global fp2-place fp2-cts fp2-route_global \
   fp2-route_detail fp2-route fp2-finish fp2-eco fp2-gds fp2-views
