@@ -1,14 +1,15 @@
 # CI
 # Every landing: the bench, mutants and coverage at both levels and on the
-# release 1.1 and 1.2 copies, the model's own tests, the tile through global
-# placement with its checks, the early sign-off run of each level, and the
-# floorplan and scan targets.
+# release 1.2 copy, the model's own tests, the tile through global placement
+# with its checks, the early sign-off run of each level, and the floorplan and
+# scan targets. Release 1.1's ECO, its copy's bench and its patch derivation
+# tests (flow/dbf_top_eco1/) are left out: release 1.2 does not use them.
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-tile-function ci-top-function ci-eco1-function ci-fp2-function ci-tile-early ci-top-early \
+.PHONY: ci ci-model ci-tile-function ci-top-function ci-fp2-function ci-tile-early ci-top-early \
   ci-floorplan
-ci: ci-model ci-tile-function ci-top-function ci-eco1-function ci-fp2-function ci-tile-early ci-top-early ci-floorplan
+ci: ci-model ci-tile-function ci-top-function ci-fp2-function ci-tile-early ci-top-early ci-floorplan
 	@echo "ci: $(words $^) passed, 0 failed"
 
 ci-model:
@@ -24,14 +25,6 @@ ci-top-function:
 	signoff run signoff/dbf_top.toml --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/dbf_top_function \
 	  | tee $(CI_OUT)/dbf_top_function.log
 	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_OUT)/dbf_top_function.log
-
-# The patched copy of release 1.1, with its own model tests.
-ci-eco1-function:
-	$(MAKE) eco1-source
-	cd $(BUILD)/dbf_top_eco1/src && python3 -m pytest -q model
-	signoff run signoff/dbf_top_eco1.toml --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/dbf_top_eco1_function \
-	  | tee $(CI_OUT)/dbf_top_eco1_function.log
-	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_OUT)/dbf_top_eco1_function.log
 
 # The release 1.2 copy, with the descriptor order repaired.
 ci-fp2-function:
