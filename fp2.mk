@@ -19,7 +19,8 @@ FP2_LINKED := Makefile ci.mk eco.mk fp2.mk handoff.mk signoff.mk constraints des
 # The top's stages run alone once the tile is built, so they take 14 of the
 # machine's 15 cores. The count is fixed, so that a run repeats.
 FP2_CORES := 14
-FP2_MAKE = $(MAKE) -C $(FP2_TREE) LEVEL=dbf_top B=build/$(FP2) NUM_CORES=$(FP2_CORES) dbf_top_RTL="$(fp2_RTL)"
+FP2_MAKE = $(MAKE) -C $(FP2_TREE) LEVEL=dbf_top B=build/$(FP2) NUM_CORES=$(FP2_CORES) TILE_VIEWS=views \
+  dbf_top_RTL="$(fp2_RTL)"
 
 .PHONY: fp2 fp2-tree fp2-source fp2-synth fp2-floorplan fp2-place_global fp2-place fp2-cts fp2-route_global \
   fp2-route_detail fp2-route fp2-finish fp2-eco fp2-gds fp2-views
@@ -58,10 +59,16 @@ fp2-source: $(F)/dbf_top.json
 fp2_RTL = $(filter-out $(F)/src/rtl/tile/%,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(F)/dbf_top.json 2>/dev/null))
 
 # STAGES
-# The tile's views and the patched copy come first. Each stage target builds
-# every earlier stage that is not current, as the released levels do.
+# The top reads the tile's committed views, which sign-off holds to a fresh
+# build of the tile (its rebuilt check), so the stages up to routing run beside
+# the tile's build. Finishing merges the tile's GDS and the ECO reads its
+# database, so those stages wait for the tile. Each stage target builds every
+# earlier stage that is not current, as the released levels do.
 fp2-synth fp2-floorplan fp2-place_global fp2-place fp2-cts fp2-route_global fp2-route_detail \
-fp2-route fp2-finish fp2-eco fp2-gds fp2-views: fp2-%: fp2-tree fp2-source
+fp2-route: fp2-%: fp2-tree fp2-source
+	$(FP2_MAKE) $*
+
+fp2-finish fp2-eco fp2-gds fp2-views: fp2-%: fp2-tree fp2-source
 	$(MAKE) LEVEL=dbf_tile views
 	$(FP2_MAKE) $*
 
@@ -81,9 +88,11 @@ dbf_top_fp2_check_reset_xcheck = python3 scripts/reset_xcheck.py $(F)/dbf_top.js
 dbf_top_fp2_check_flat_timing = FLAT_TOP_DIR=build/signoff/dbf_top_fp2 FLAT_SCAN_SDC=constraints/dbf_top_fp2/scan.sdc \
   openroad -no_init -exit scripts/flat_timing.tcl
 
-.PHONY: build-dbf_top_fp2 signoff-dbf_top_fp2
-build-dbf_top_fp2: build-dbf_tile
+.PHONY: build-dbf_top_fp2 build-dbf_top_fp2-route signoff-dbf_top_fp2
+build-dbf_top_fp2: build-dbf_tile build-dbf_top_fp2-route
 	$(MAKE) -j1 fp2
+build-dbf_top_fp2-route:
+	$(MAKE) -j1 fp2-route
 check-dbf_top_fp2-signoff: check-dbf_tile-signoff
 check-dbf_top_fp2-flat_timing: check-dbf_top_fp2-signoff check-dbf_tile-signoff
 $(eval $(call level_checks,dbf_top_fp2))
