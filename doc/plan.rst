@@ -772,8 +772,24 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   follow sign-off's 60 ps at TT. ``5f3f4e4`` cuts every leaf again in
   release 1.2's ECO until each part lies within the span. Trial fp2-5 ran the
   ECO again with it from closure-1.2's ``6_final``, and its clock pins read
-  39.9 ps at TT, with sign-off failing only on the missing record row. Hold at FF is +2.9 ps. No release run of release 1.2
-  has been made.
+  39.9 ps at TT, with sign-off failing only on the missing record row. Hold
+  at FF is +2.9 ps. The descriptor order repair and the timing of
+  ``scan_en`` in the shift mode followed. Run repair-1.2 built the repaired
+  top up to global routing, which read -165.2 ps on hold buffers that drive
+  whole wires to the weight macros' write data pins (the same database read
+  -1.5 ps on placement estimates), and has no sign-off. No release run of
+  release 1.2 has been made.
+- **Descriptor order tests.** Case ``order_commit`` places each ``COMMIT``
+  address phase at a measured gap after its descriptors, so the windows it
+  covers follow today's parser and crossing latency. A commit path three or
+  more cycles slower would move the window writes past the cycles in which a
+  repeated commit shows, and the bench would not say so. Four mutants of the
+  repair change no output (a header in ``PARSE_CACHE`` counted or not, and a
+  commit held for older headers of other slots or for weight beats) and are
+  not caught.
+- **Flat timing at TT and in scan.** The check compares six corner and mode
+  pairs, up to 10 sta sessions at once, and has run only on its fixture. On
+  the full top it is expected to take about an hour.
 - **Copies of release 1.0's files.** Release 1.2's setup, floorplan and
   supply grid (``flow/dbf_top_fp2/``) are copies of release 1.0's with new
   values and a floorplan outline of two ends, because release 1.0's files are

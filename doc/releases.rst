@@ -71,9 +71,8 @@ Release 1.2
 -----------
 
 What changed: release 1.1's function with the descriptor order against a
-``COMMIT`` repaired, built afresh in a smaller outline, and signed off with
-``scan_en`` timed as data in the shift mode. The
-tiles stand 1.242 um apart (54.0 um pitch) with ends of 3.024 and 6.48 um,
+``COMMIT`` repaired, built afresh in a smaller outline, with ``scan_en`` timed
+as data in the shift mode. The tiles stand 1.242 um apart (54.0 um pitch) with ends of 3.024 and 6.48 um,
 and the M7 supply pairs lie at a 5.0 um offset. The die is 444.582 x
 200.88 um, 89,308 um², 8.0% below releases 1.0 and 1.1 (plan, Outline and
 utilization). The tile and its views are release 1.1's. The C-plane unit
@@ -83,20 +82,24 @@ in the unit, and holds only newer headers for the commit
 (``eco/descriptor_order.patch``, applied after release 1.1's patch, with its
 testbench case ``order_commit``). The shift mode
 (``constraints/dbf_top_fp2/scan.sdc``) leaves ``scan_en`` free with the
-budget of the other inputs in that mode, on both clocks. The pin positions along the south edge, the M7
-supply pins and every layout figure are new (integration notes).
+budget of the other inputs in that mode, on both clocks. The pin positions
+along the south edge, the M7 supply pins and every layout figure are new
+(integration notes).
 
 How it is built: ``make fp2`` copies the sources, applies
-``eco/saturation_count.patch`` and ``eco/descriptor_order.patch``, synthesizes the copy
-and implements the top from it with release 1.0's stage scripts, which read
-release 1.2's setup, floorplan, supply grid and ECO from ``flow/dbf_top_fp2/``
-through a tree of links (``fp2.mk``). ``make signoff`` signs off the tile and
+``eco/saturation_count.patch`` and ``eco/descriptor_order.patch``, synthesizes
+the copy and implements the top from it with release 1.0's stage scripts,
+which read release 1.2's setup, floorplan, supply grid and ECO from
+``flow/dbf_top_fp2/`` through a tree of links (``fp2.mk``), at 14 threads. The
+top reads the tile's committed views, so its stages up to routing run beside
+the tile's build. ``make signoff`` signs off the tile and
 the release 1.2 top (``signoff/dbf_top_fp2.toml``), and ``make handoff
 RUN=...`` gathers the tile's folder and the release 1.2 top's. The release 1.0
 and 1.1 tops still build with ``make top`` and ``make eco1``; their sign-off
 configurations now include the shared entries of
 ``signoff/dbf_top.common.toml``, with the same content as before.
 
-Release 1.2 has not been released. Its closure run (run record closure-1.2)
-gave SIGNOFF FAIL on the clock slew of 7 clock pins at TT, and no release run
-has been made yet.
+Release 1.2 has not been released. Its closure run before the repairs (run
+record closure-1.2) gave SIGNOFF FAIL on the clock slew of 7 clock pins at
+TT, which the ECO file of ``5f3f4e4`` mends. Run repair-1.2 built the
+repaired top up to global routing and has no sign-off.

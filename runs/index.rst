@@ -379,3 +379,13 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0
      - clock pin slew 39.9 ps at TT; SIGNOFF FAIL on the record row alone, goals OPEN
      - :doc:`closure-1.2`
+   * - repair-1.2
+     - ``dbf_tile``, ``dbf_top_fp2``
+     - ``make -j4 signoff`` at ``8a01b47``: tile signed off, top to global route, stopped
+     - -165.2 (global route)
+     - -4,246.4
+     - -21.1 (FF)
+     - 0
+     - not routed
+     - tile SIGNOFF PASS; top 89,308 um² of die, 9.0% at the floorplan
+     - :doc:`repair-1.2`

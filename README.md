@@ -17,25 +17,31 @@ along the south edge. The top's own cells are green, flip-flops dark. Drawn
 from the DEF by `scripts/layout_picture.py`.*
 
 Release 1.2 is release 1.1's function, the output saturation count included,
+with the order of a C-plane descriptor against an AHB `COMMIT` repaired,
 built afresh in a smaller outline: 89,308 um² of die against 97,118 um²
-(plan, Outline and utilization). The tile is release 1.0's.
+(plan, Outline and utilization). Its shift mode times `scan_en` as data. The
+tile is release 1.0's.
 
-**The design is not signed off.** The tile gives SIGNOFF PASS. The release 1.1
-top (configuration `dbf_top_eco1`) gave SIGNOFF OPEN in its release run, on
-the die area goal alone, which no outline that the specification allows can
-meet (design review R9). Release 1.2 is not released yet: its closure run
-(`runs/closure-1.2.rst`) gave SIGNOFF FAIL on the clock slew of 7 of 5,172
-clock pins (85.2 ps at TT against 60 ps) and on the record of a run made
-without `--record`, with every other check passing and the die area goal
-open.
+**The design is not signed off.** The tile gives SIGNOFF PASS (run
+repair-1.2). The release 1.1 top (configuration `dbf_top_eco1`) gave SIGNOFF
+OPEN in its release run, on the die area goal alone, which no outline that the
+specification allows can meet (design review R9). The release 1.2 top with
+the repairs has no layout yet: run repair-1.2 (`runs/repair-1.2.rst`) built it
+up to global routing, which read -165.2 ps of setup on hold buffers that
+drive the weight macros' write data, and it stopped there without sign-off.
+Its closure run before the repairs (`runs/closure-1.2.rst`) gave SIGNOFF FAIL
+on the clock slew of 7 of 5,172 clock pins, which the ECO file of `5f3f4e4`
+mends.
 
 ## Targets
 
 The tile is release 1.0's in every release, with the closure run's figures;
-release runs rebuilt it to the same database (SIGNOFF PASS). The top's
-figures are the release run's for release 1.1 and closure-1.2's for release 1.2.
+release runs and run repair-1.2 rebuilt it to the same database (SIGNOFF
+PASS). The top's figures are the release run's for release 1.1 and
+closure-1.2's for release 1.2 before the repairs; no layout of the repaired
+top has been signed off.
 
-| Target | Limit | Release 1.1 | Release 1.2 | Source |
+| Target | Limit | Release 1.1 | Release 1.2 before the repairs (closure-1.2) | Source |
 |---|---|---|---|---|
 | Tile setup at SS, 5% OCV | >= 0 | +23.2 ps (`iq_valid` to `active_enable`) | same tile | `signoff` |
 | Tile hold at SS, TT and FF | >= 0 | +10.6 ps at FF | same tile | `signoff` |
@@ -53,7 +59,7 @@ figures are the release run's for release 1.1 and closure-1.2's for release 1.2.
 | Top clock, root to any flip-flop | at most 595 ps, skew 100 ps | 565.0 ps, skew 91.6 ps | 563.8 ps, skew 85.4 ps | clock check |
 | Top utilization of the free area | 52% | 12.0%, open | 14.9%, open | floorplan check |
 | Top die area | at most 64,400 um² | 97,118 um², open | 89,308 um², open | `signoff` |
-| Tile Liberty against flat timing | within 10 ps | 8.4 ps at most | 8.8 ps at most | flat timing check |
+| Tile Liberty against flat timing | within 10 ps | 8.4 ps at most, SS and FF, func | 8.8 ps at most, SS and FF, func | flat timing check |
 | Symbol cycles, 273 PRBs | at most 43,840 | 38,057 | 38,057 | `signoff` bench |
 | SLVT share | at most 25% | top 3.3% | top 4.2% | SLVT check |
 | Static IR drop | tile 1.0%, top 2.0% | top 0.86% | top 1.15% | `signoff` |
@@ -75,6 +81,10 @@ Closed:
 - The release 1.2 outline: the turned-SRAM outline is derived and ruled out,
   outline B was judged at placement and global route (run record fp2-1), and
   the top is built by `make fp2` from committed files in a die 8.0% smaller.
+- The descriptor order against a `COMMIT` in release 1.2's copy
+  (`eco/descriptor_order.patch`): case `order_commit` fails on release 1.1's
+  copy and passes with the repair, and CI runs the copy's bench, coverage
+  and mutants, with no mutant surviving.
 
 Open:
 
@@ -82,11 +92,20 @@ Open:
   `signoff/pending`). No turned-SRAM outline meets the specification's
   64,400 um², and outline B's single south row failed at placement (run
   record fp2-1). The top's level verdict is OPEN on it in every release.
-- Release 1.2: the clock pin slew miss of the closure run, whose fix
-  (`5f3f4e4`) passed sign-off's clocks check in trial fp2-5 from the closure
-  run's routed database (39.9 ps), its release run from an empty build
-  folder, and its hand-off (`make handoff RUN=release-1.2` is written but has
-  not run).
+- Release 1.2's layout with the repairs, its sign-off at both levels with
+  every own check, and its hand-off. Run repair-1.2 stopped after global
+  routing (-165.2 ps on weak hold buffers at the weight macros' write data,
+  which the ECO stage's slew repair is expected to take). The clock pin slew
+  miss of closure-1.2 passed sign-off in trial fp2-5 with the ECO file of
+  `5f3f4e4` (39.9 ps).
+- `scan_en` in release 1.2's shift mode is timed by the committed
+  configuration, but no sign-off run has read it yet (run repair-1.2 read
+  +17.7 ps of hold at FF on placement estimates).
+- Flat timing at TT and in the scan mode: the check compares all six corner
+  and mode pairs and passes and fails as it should on its fixture, but it has
+  not run on a top layout. The figures above are SS and FF in func.
+- Releases 1.0 and 1.1 stay as released with the descriptor order fault and
+  with `scan_en` untimed in both modes (`doc/releases.rst`).
 - Thin margins and the other known weaknesses are listed in the plan, Open
   items and known weaknesses.
 
@@ -105,7 +124,7 @@ Make `build/` a link to a folder outside the checkout before a long run. Then:
     make top                      # release 1.0 top
     make eco1                     # release 1.0, then the release 1.1 ECO on its top
     make dbf_tile-place           # one level up to one stage (fp2-place for release 1.2)
-    make -j4 signoff              # the tile and the release 1.2 top from scratch, signoff and the own checks
+    make -j4 signoff SIGNOFF_ARGS=--record  # the tile and the release 1.2 top from scratch, signoff and the own checks
     make handoff RUN=release-1.2  # hand-off views of the tile and the top, under build/handoff/
     make views-commit             # copy the tile's LEF, Liberty and pin order into views/
 
@@ -116,9 +135,19 @@ level is a scripted ECO on the routed database. `signoff` judges
 stage scripts from a tree of links in its build folder, in which
 `flow/dbf_top/` holds release 1.2's own files from `flow/dbf_top_fp2/` (setup,
 floorplan, supply grid, ECO) and the released ones otherwise (`fp2.mk`), so
-releases 1.0 and 1.1 still build from unchanged files. `make signoff` runs for
-hours outside CI and writes one verdict per level to `build/verdicts/`. A level
-passes only on SIGNOFF PASS with every own check passing.
+releases 1.0 and 1.1 still build from unchanged files. Release 1.2 applies
+`eco/saturation_count.patch` and then `eco/descriptor_order.patch` to a copy
+of the sources (`make fp2-source`). Its top reads the tile's committed views,
+which sign-off holds to a fresh tile build, so `make -j4 signoff` runs the
+top's stages up to routing beside the tile's build, at 14 and 8 threads.
+`make signoff` runs for hours outside CI and writes one verdict per level to
+`build/verdicts/`. A level passes only on SIGNOFF PASS with every own check
+passing.
+
+Release 1.1's ECO (`make eco1`, `eco.mk`, `flow/dbf_top_eco1/` with its test
+`flow/dbf_top_eco1/test_derive_patch.py`) is kept for release 1.1 alone and
+is part of neither `make all` nor CI. It ran at `db306e7`, release 1.1's
+commit.
 
 The picture above is drawn with
 
@@ -131,7 +160,7 @@ The picture above is drawn with
 |---|---|---|---|
 | 1.0 | `e9969e7` | closure (`runs/closure.rst`) | the hardened tile and top |
 | 1.1 | `db306e7` | release-1.1, `make -j4 signoff` from an empty folder (`runs/release-1.1.rst`) | 1.0 and the output saturation count, as an ECO on 1.0's top |
-| 1.2 | not released | closure-1.2 (`runs/closure-1.2.rst`), SIGNOFF FAIL | 1.1's function in a top 8.0% smaller |
+| 1.2 | not released | repair-1.2 (`runs/repair-1.2.rst`), stopped after global routing; closure-1.2 (`runs/closure-1.2.rst`) before the repairs, SIGNOFF FAIL | 1.1's function with the descriptor order repaired, in a top 8.0% smaller |
 
 What each release changed, how it is built and what its run showed is in
 `doc/releases.rst`.
