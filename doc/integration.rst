@@ -40,8 +40,10 @@ Outline and utilization). For the chip:
   is 1.150% on VDD and 1.071% on VSS, within its 2.0% share.
 
 These figures are from the closure run closure-1.2 (run record closure-1.2),
-whose sign-off failed on the clock slew of 7 of 5,172 clock pins. Release 1.2
-is not released, and its figures may move with the fix.
+whose sign-off failed on the clock slew of 7 of 5,172 clock pins. That run
+came before the clock leaf cuts of release 1.2's ECO and the descriptor
+order repair, which add four flip-flops. Release 1.2 is not released, and
+its layout figures will move with them.
 
 .. list-table:: Pins of ``dbf_top`` in release 1.2, positions in um from the south-west corner
    :header-rows: 1
