@@ -775,10 +775,16 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   39.9 ps at TT, with sign-off failing only on the missing record row. Hold
   at FF is +2.9 ps. The descriptor order repair and the timing of
   ``scan_en`` in the shift mode followed. Run repair-1.2 built the repaired
-  top up to global routing, which read -165.2 ps on hold buffers that drive
-  whole wires to the weight macros' write data pins (the same database read
-  -1.5 ps on placement estimates), and has no sign-off. No release run of
-  release 1.2 has been made.
+  top up to detailed routing, which read -185.5 ps on ten paths from
+  ``write_from_commit`` to the write data pins of weight macros 1 and 2
+  (the same database read -1.5 ps on placement estimates), and has no
+  sign-off. The wires detour in the 15.4 um channel that weight macros 2 and
+  3 share with their pin fields, and upsizing the hold buffers on them
+  gained only 27 ps. The path has two cycles by design (the select is
+  written in the engine's read cycle and the macro takes the data two edges
+  later, with the sources held), but it is timed in one, and no multicycle
+  exception with the proof that the project's rules ask for has been
+  written. No release run of release 1.2 has been made.
 - **Descriptor order tests.** Case ``order_commit`` places each ``COMMIT``
   address phase at a measured gap after its descriptors, so the windows it
   covers follow today's parser and crossing latency. A commit path three or

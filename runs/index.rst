@@ -381,11 +381,21 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - :doc:`closure-1.2`
    * - repair-1.2
      - ``dbf_tile``, ``dbf_top_fp2``
-     - ``make -j4 signoff`` at ``8a01b47``: tile signed off, top to global route, stopped
-     - -165.2 (global route)
+     - ``make -j4 signoff`` at ``8a01b47``: tile signed off, top to detailed route, stopped
+     - -185.5 (detailed route)
+     - -3,055.1
+     - -10.9 (FF)
+     - 0
+     - 0 after detailed routing
+     - tile SIGNOFF PASS; top 89,308 um² of die, 9.0% at the floorplan
+     - :doc:`repair-1.2`
+   * - fp2-6
+     - ``dbf_top_fp2``
+     - trial: repair-1.2's top at 8 threads, to global route
+     - -165.2
      - -4,246.4
      - -21.1 (FF)
      - 0
      - not routed
-     - tile SIGNOFF PASS; top 89,308 um² of die, 9.0% at the floorplan
+     - same databases as repair-1.2 through ``4_cts``, same stage line at global route
      - :doc:`repair-1.2`

@@ -133,6 +133,8 @@ with the release 1.2 top's stages at 14 threads (``FP2_CORES``).
     stage 3_place: cells 22734 flops 5193 | slow wns 8.9 tns 0.0 hold 13.0 | fast wns 79.1 tns 0.0 hold -14.7
     stage 4_cts: cells 34386 flops 5193 | slow wns -7.7 tns -7.7 hold 14.1 | fast wns 75.4 tns 0.0 hold 0.5
     stage 5_1_groute: cells 35334 flops 5193 | slow wns -165.2 tns -4246.4 hold 22.5 | fast wns 30.8 tns 0.0 hold -21.1
+    route: 0 violations after detailed routing
+    stage 5_2_droute: cells 35334 flops 5193 | slow wns -185.5 tns -3055.1 hold 12.5 | fast wns 135.6 tns 0.0 hold -10.9
 
 The repair adds four flip-flops (5,193 against closure-1.2's 5,189) and 19
 cells at placement. At ``4_cts`` the scan mode of release 1.2 read the worst
@@ -154,6 +156,60 @@ buffer (``BUFx2_ASAP7_75t_R``) drives the whole wire to the macro pin, up to
     hold16120/Y (BUFx2_ASAP7_75t_R)  39.4 fF  329.0 ps slew  102.8 ps
     u_weight.u_macro/wd_in[57]                344.4 ps slew  119.5 ps   slack -165.2 ps
 
+Detailed routing and extraction confirmed them: the same ten paths fail by
+70 to 186 ps at ``5_2_droute`` (closure-1.2: +4.7 ps), with ``hold16120``
+driving 46.9 fF at 391 ps of slew. Its mux (``_21098_``) and hold buffer lie
+within 7 um of weight macro 2's pin edge (x = 139.7 um), in the 15.4 um
+channel that macros 2 and 3 share with their pin fields, so the wire's length
+comes from detours in that channel, not from placement. Upsizing the 20 hold
+buffers whose output slew passed 180 ps to ``BUFx6f`` on the same wires (a
+session of its own on the routed database) moved the worst path only from
+-185.5 to -158.6 ps (``wd_in[59]`` of weight macro 1), so the ECO's slew
+repair alone is not expected to close them. The select of the write mux,
+``write_from_commit``, lies 80 um west of the mux and reaches it through a
+fanout tree of five levels.
+
+The run was stopped at 19:36 UTC in the route repair stage, because its ECO
+stage could not end within the session, and its cores went to trial fp2-6
+below. It has no ECO, GDS or sign-off of the top. The SHA-256 of its
+databases::
+
+    a100a974faa752b92bdb402fb9dd8fd7fdef3b9177bfff71d6e88633c071940d  1_synth.v
+    2f07edf72e58ef64ac6a60da255240212eb0fe09ad651bca0c98deb99407cc39  2_floorplan.odb
+    153c8cac551b97ace24eecc6525c03b3e33883e6ad8bd7ac53912acf1b21e7f6  3_1_global.odb
+    328d28123d3aad71e76131c8157abc7969708c5a8a5d8ab1342252aa8d7dab8a  3_place.odb
+    b3ed56577f8f2c76a0067bd7c24701f1cbe65af99337a3a68872552075b031b0  4_cts.odb
+    00a10648cbbf3cdc37f650a86da8e344dcb0d833b0d9aba82e8aee0326a4f903  5_1_groute.odb
+    ef23252b1e5b1db974aa48654c0d1e89ece41a828be4ff1cc1398ce032096591  5_2_droute.odb
+
 The ECO stage repairs slew on the extracted wires with the weak buffers
 barred, which takes these nets. The weakness is the flow's: its hold repair at
 global route may put a weak buffer at the far end of a long net.
+
+Trial fp2-6: the thread count
+-----------------------------
+
+``make fp2-route_global FP2_CORES=8`` in the same build folder at
+``be3e2f2`` (the top reading the committed tile views, 8 threads), 19:37 to
+20:09 UTC, asked whether the 14 threads of the run caused the global route
+result. Its ``1_synth.v`` to ``4_cts.odb`` have the same SHA-256 as the run's,
+and its global route stage line is the same::
+
+    stage 5_1_groute: cells 35334 flops 5193 | slow wns -165.2 tns -4246.4 hold 22.5 | fast wns 30.8 tns 0.0 hold -21.1
+
+So the thread count does not move the result through global routing, and
+the write data paths come from the repaired netlist's placement, 19 cells
+and four flip-flops away from closure-1.2's.
+
+What was not done
+-----------------
+
+- The top's route repair, finishing, ECO, GDS, sign-off and own checks, and
+  flat timing at the six corner and mode pairs.
+- A fix for the write data paths. They have two cycles by design: the
+  select is written in the beam cache's read cycle, the write enable in its
+  check cycle, and the macro takes the data at the next edge, with the
+  commit and extension buffers held. A multicycle exception needs the proof
+  or testbench assertion that the project's rules ask for, and none was
+  written.
+- No hand-off and no integration figures of the repaired top.

@@ -27,8 +27,8 @@ repair-1.2). The release 1.1 top (configuration `dbf_top_eco1`) gave SIGNOFF
 OPEN in its release run, on the die area goal alone, which no outline that the
 specification allows can meet (design review R9). The release 1.2 top with
 the repairs has no layout yet: run repair-1.2 (`runs/repair-1.2.rst`) built it
-up to global routing, which read -165.2 ps of setup on hold buffers that
-drive the weight macros' write data, and it stopped there without sign-off.
+up to detailed routing, which read -185.5 ps of setup on ten paths to the
+write data of weight macros 1 and 2, and it stopped there without sign-off.
 Its closure run before the repairs (`runs/closure-1.2.rst`) gave SIGNOFF FAIL
 on the clock slew of 7 of 5,172 clock pins, which the ECO file of `5f3f4e4`
 mends.
@@ -93,11 +93,13 @@ Open:
   64,400 um², and outline B's single south row failed at placement (run
   record fp2-1). The top's level verdict is OPEN on it in every release.
 - Release 1.2's layout with the repairs, its sign-off at both levels with
-  every own check, and its hand-off. Run repair-1.2 stopped after global
-  routing (-165.2 ps on weak hold buffers at the weight macros' write data,
-  which the ECO stage's slew repair is expected to take). The clock pin slew
-  miss of closure-1.2 passed sign-off in trial fp2-5 with the ECO file of
-  `5f3f4e4` (39.9 ps).
+  every own check, and its hand-off. Run repair-1.2 stopped after detailed
+  routing at -185.5 ps, on paths from `write_from_commit` to the write data
+  of weight macros 1 and 2 whose wires detour in the channel between macros
+  2 and 3. These paths have two cycles by design but are timed in one, and
+  no exception with a proof exists yet (plan, Open items). The clock pin
+  slew miss of closure-1.2 passed sign-off in trial fp2-5 with the ECO file
+  of `5f3f4e4` (39.9 ps).
 - `scan_en` in release 1.2's shift mode is timed by the committed
   configuration, but no sign-off run has read it yet (run repair-1.2 read
   +17.7 ps of hold at FF on placement estimates).
