@@ -798,9 +798,11 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   the full top it is expected to take about an hour.
 - **Copies of release 1.0's files.** Release 1.2's setup, floorplan and
   supply grid (``flow/dbf_top_fp2/``) are copies of release 1.0's with new
-  values and a floorplan outline of two ends, because release 1.0's files are
-  inputs of its own stages and stay as they are. A fix in one copy must be
-  made in the other by hand. The release 1.2 stages run from a tree of links
+  values and a floorplan outline of two ends, and its shift mode
+  (``constraints/dbf_top_fp2/scan.sdc``) is a copy of release 1.0's with
+  ``scan_en`` free, because release 1.0's files are inputs of its own stages
+  and sign-off and stay as they are. A fix in one copy must be made in the
+  other by hand. The release 1.2 stages run from a tree of links
   in the build folder, so a stage log names ``flow/dbf_top/`` for the files of
   ``flow/dbf_top_fp2/``. Release 1.2's ECO file reads release 1.0's through
   the tree's ``flow/dbf_top_released/``, which the stage's stamp does not
