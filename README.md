@@ -77,7 +77,7 @@ Closed:
   its outline goal (SIGNOFF PASS, level PASS).
 - The release 1.1 function (saturation count): specified, modelled, tested
   in CI on the patched copy (bench, coverage, mutants), and proved equal to
-  the patched synthesis in both the 1.1 ECO top and the 1.2 top.
+  the patched synthesis in both the 1.1 ECO top and closure-1.2's top.
 - The release 1.2 outline: the turned-SRAM outline is derived and ruled out,
   outline B was judged at placement and global route (run record fp2-1), and
   the top is built by `make fp2` from committed files in a die 8.0% smaller.
