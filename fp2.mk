@@ -16,8 +16,8 @@ F := $(BUILD)/$(FP2)
 FP2_TREE := $(F)/tree
 FP2_LINKED := Makefile ci.mk eco.mk fp2.mk handoff.mk signoff.mk constraints designs eco model rtl \
   scripts signoff tb tests views
-# The top's stages run alone once the tile is built, so they take 14 of the
-# machine's 15 cores. The count is fixed, so that a run repeats.
+# The top is the longer build, so its stages take 14 threads, beside the
+# tile's 8 until the tile is built. The count is fixed, so that a run repeats.
 FP2_CORES := 14
 FP2_MAKE = $(MAKE) -C $(FP2_TREE) LEVEL=dbf_top B=build/$(FP2) NUM_CORES=$(FP2_CORES) TILE_VIEWS=views \
   dbf_top_RTL="$(fp2_RTL)"
