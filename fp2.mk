@@ -41,7 +41,7 @@ fp2-tree:
 
 # PATCHED COPY
 # The patches apply in this order, each to the result of the one before.
-FP2_PATCHES := eco/saturation_count.patch eco/descriptor_order.patch
+FP2_PATCHES := eco/saturation_count.patch eco/descriptor_order.patch eco/write_select.patch
 fp2_source_INPUTS = $(FP2_PATCHES) scripts/eco_design.py \
   $(shell find $(ECO_TREES) -type f -not -path "*/__pycache__/*" | sort)
 $(F)/stamps/fp2_source.hash: $(fp2_source_INPUTS) FORCE
@@ -85,7 +85,8 @@ dbf_top_fp2_check_clock = LEVEL=dbf_top BUILD_DIR=$(F) CHECK_DB=$(F)/7_eco.odb o
 dbf_top_fp2_check_scan_shift = python3 scripts/scan_shift.py $(F)/dbf_top.json --netlist $(F)/7_eco.v \
   --chains $(F)/scan_chains.json
 dbf_top_fp2_check_reset_xcheck = python3 scripts/reset_xcheck.py $(F)/dbf_top.json
-dbf_top_fp2_check_flat_timing = FLAT_TOP_DIR=build/signoff/dbf_top_fp2 FLAT_SCAN_SDC=constraints/dbf_top_fp2/scan.sdc \
+dbf_top_fp2_check_flat_timing = FLAT_TOP_DIR=build/signoff/dbf_top_fp2 FLAT_FUNC_SDC=constraints/dbf_top_fp2/func.sdc \
+  FLAT_SCAN_SDC=constraints/dbf_top_fp2/scan.sdc \
   openroad -no_init -exit scripts/flat_timing.tcl
 
 .PHONY: build-dbf_top_fp2 build-dbf_top_fp2-route signoff-dbf_top_fp2

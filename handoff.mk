@@ -25,8 +25,8 @@ dbf_top_HANDOFF_DB = $(BUILD)/dbf_top_fp2/7_eco.odb
 dbf_tile_HANDOFF = $(call handoff_views,dbf_tile,$(BUILD)/dbf_tile,7_eco) \
   dbf_tile_early_derate.sdc=$(BUILD)/dbf_tile/views/dbf_tile_early_derate.sdc
 dbf_top_HANDOFF = $(call handoff_views,dbf_top,$(BUILD)/dbf_top_fp2,7_eco)
-# Release 1.2 has its own shift mode.
-dbf_top_HANDOFF_SDC = scan constraints/dbf_top_fp2/scan.sdc
+# Release 1.2 has its own modes.
+dbf_top_HANDOFF_SDC = func constraints/dbf_top_fp2/func.sdc scan constraints/dbf_top_fp2/scan.sdc
 
 .PHONY: handoff handoff-run handoff-dbf_tile handoff-dbf_top
 handoff: handoff-run

@@ -6,10 +6,11 @@ patience = 4
 tile_views = "views"
 
 # MODES
-# Release 1.2 times scan enable as data in the shift mode.
+# Release 1.2 times scan enable as data in the shift mode, and gives the
+# beam cache's write select two cycles in the functional mode.
 [[mode]]
 name = "func"
-sdc = ["constraints/dbf_top/func.sdc"]
+sdc = ["constraints/dbf_top_fp2/func.sdc"]
 
 [[mode]]
 name = "scan"

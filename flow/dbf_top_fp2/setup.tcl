@@ -1,5 +1,5 @@
 # CONSTRAINTS
-set sdc constraints/dbf_top/func.sdc
+set sdc constraints/dbf_top_fp2/func.sdc
 
 # LIBRARIES
 # The tile is read by its views. TILE_VIEWS points a run at another set of
