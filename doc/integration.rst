@@ -611,7 +611,8 @@ database and GDS that it judged, so the two can be compared.
      - ``build/LEVEL/7_eco.odb``, by ``scripts/handoff_spef.tcl``
    * - ``LEVEL_func.sdc``, ``LEVEL_scan.sdc``
      - constraints by mode, self-contained
-     - ``constraints/LEVEL/`` and the hand-off database, by
+     - ``constraints/LEVEL/`` (release 1.2's top:
+       ``constraints/dbf_top_fp2/``) and the hand-off database, by
        ``scripts/handoff_sdc.tcl``
    * - ``dbf_tile_early_derate.sdc`` (tile only)
      - early derate of the tile cell, read by the top's SDCs

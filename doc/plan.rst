@@ -233,6 +233,15 @@ Clocks, resets and modes
   design has full scan with chains inside one clock domain: 8 in the tile,
   threaded through the eight tiles at the top, plus the top's own chains (two
   on ``clk``, one on ``hclk``).
+- In release 1.2's ``func`` mode, the beam cache's write select
+  (``write_from_commit``) has two cycles to the weight macros' write data, by
+  a multicycle exception with hold on its own edge. The select changes only
+  at the end of the engine's read cycle, and the macros take the write at the
+  edge after the check cycle, from commit and extension buffers that stay
+  still while a write is pending. The assertion ``write_select_settled`` in
+  the beam cache checks in every bench run that the select did not change at
+  the edge before a write. With the select written one cycle later, in the
+  check cycle, the ``workload`` and ``order_beams`` runs fail on it.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -798,8 +807,10 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   the full top it is expected to take about an hour.
 - **Copies of release 1.0's files.** Release 1.2's setup, floorplan and
   supply grid (``flow/dbf_top_fp2/``) are copies of release 1.0's with new
-  values and a floorplan outline of two ends, and its shift mode
-  (``constraints/dbf_top_fp2/scan.sdc``) is a copy of release 1.0's with
+  values and a floorplan outline of two ends. Its functional mode
+  (``constraints/dbf_top_fp2/func.sdc``) is a copy of release 1.0's with the
+  beam cache's write data exception added, and its shift mode
+  (``constraints/dbf_top_fp2/scan.sdc``) a copy of release 1.0's with
   ``scan_en`` free, because release 1.0's files are inputs of its own stages
   and sign-off and stay as they are. A fix in one copy must be made in the
   other by hand. The release 1.2 stages run from a tree of links

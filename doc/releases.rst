@@ -82,12 +82,17 @@ in the unit, and holds only newer headers for the commit
 (``eco/descriptor_order.patch``, applied after release 1.1's patch, with its
 testbench case ``order_commit``). The shift mode
 (``constraints/dbf_top_fp2/scan.sdc``) leaves ``scan_en`` free with the
-budget of the other inputs in that mode, on both clocks. The pin positions
+budget of the other inputs in that mode, on both clocks. The functional
+mode (``constraints/dbf_top_fp2/func.sdc``) gives the beam cache's write
+select two cycles to the weight macros' write data, and the assertion
+``write_select_settled`` (``eco/write_select.patch``) checks that in every
+bench run (plan, Clocks, resets and modes). The pin positions
 along the south edge, the M7 supply pins and every layout figure are new
 (integration notes).
 
 How it is built: ``make fp2`` copies the sources, applies
-``eco/saturation_count.patch`` and ``eco/descriptor_order.patch``, synthesizes
+``eco/saturation_count.patch``, ``eco/descriptor_order.patch`` and
+``eco/write_select.patch``, synthesizes
 the copy and implements the top from it with release 1.0's stage scripts,
 which read release 1.2's setup, floorplan, supply grid and ECO from
 ``flow/dbf_top_fp2/`` through a tree of links (``fp2.mk``), at 14 threads. The

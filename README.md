@@ -138,8 +138,8 @@ stage scripts from a tree of links in its build folder, in which
 `flow/dbf_top/` holds release 1.2's own files from `flow/dbf_top_fp2/` (setup,
 floorplan, supply grid, ECO) and the released ones otherwise (`fp2.mk`), so
 releases 1.0 and 1.1 still build from unchanged files. Release 1.2 applies
-`eco/saturation_count.patch` and then `eco/descriptor_order.patch` to a copy
-of the sources (`make fp2-source`). Its top reads the tile's committed views,
+`eco/saturation_count.patch`, `eco/descriptor_order.patch` and
+`eco/write_select.patch` to a copy of the sources (`make fp2-source`). Its top reads the tile's committed views,
 which sign-off holds to a fresh tile build, so `make -j4 signoff` runs the
 top's stages up to routing beside the tile's build, at 14 and 8 threads.
 `make signoff` runs for hours outside CI and writes one verdict per level to
