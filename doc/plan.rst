@@ -785,15 +785,18 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   at FF is +2.9 ps. The descriptor order repair and the timing of
   ``scan_en`` in the shift mode followed. Run repair-1.2 built the repaired
   top up to detailed routing, which read -185.5 ps on ten paths from
-  ``write_from_commit`` to the write data pins of weight macros 1 and 2
-  (the same database read -1.5 ps on placement estimates), and has no
-  sign-off. The wires detour in the 15.4 um channel that weight macros 2 and
-  3 share with their pin fields, and upsizing the hold buffers on them
-  gained only 27 ps. The path has two cycles by design (the select is
-  written in the engine's read cycle and the macro takes the data two edges
-  later, with the sources held), but it is timed in one, and no multicycle
-  exception with the proof that the project's rules ask for has been
-  written. No release run of release 1.2 has been made.
+  ``write_from_commit`` to the write data pins of weight macros 1 and 2,
+  timed in one cycle. They now have two (Clocks, resets and modes). Run
+  repair-1.2b then missed on the AHB register read, ``access_index`` to
+  ``access_rdata``, a single-cycle path through the register block's read
+  multiplexer, whose gates lie near the beam word registers over about
+  150 um of the top: -51.2 ps at detailed routing and -160.8 ps after route
+  repair (117 hold buffers and a full reroute). Why route repair cost 110 ps
+  there was not analysed. The
+  ECO stage read -76.3 ps on its first routed pass and -43.4 ps after its
+  swaps, and its size step took that endpoint to +8.2 ps; the run was
+  stopped in the stage's second reroute and has no sign-off. No release
+  run of release 1.2 has been made.
 - **Descriptor order tests.** Case ``order_commit`` places each ``COMMIT``
   address phase at a measured gap after its descriptors, so the windows it
   covers follow today's parser and crossing latency. A commit path three or
@@ -803,8 +806,15 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   commit held for older headers of other slots or for weight beats) and are
   not caught.
 - **Flat timing at TT and in scan.** The check compares six corner and mode
-  pairs, up to 10 sta sessions at once, and has run only on its fixture. On
-  the full top it is expected to take about an hour.
+  pairs, up to 10 sta sessions at once, and has run only on its fixture,
+  since no repaired top has reached sign-off. On the full top it is
+  expected to take about an hour.
+- **Length of a top run.** Run repair-1.2b took 3 h 20 min from synthesis to
+  the start of the ECO stage at 14 threads: its detailed route took 72 min,
+  and route repair, which reroutes every signal net after its hold buffers,
+  85 min. The ECO stage routes every signal net again, once or twice, so a
+  run of the top with its sign-off and flat timing does not fit in one
+  working session.
 - **Copies of release 1.0's files.** Release 1.2's setup, floorplan and
   supply grid (``flow/dbf_top_fp2/``) are copies of release 1.0's with new
   values and a floorplan outline of two ends. Its functional mode

@@ -399,3 +399,13 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - not routed
      - same databases as repair-1.2 through ``4_cts``, same stage line at global route
      - :doc:`repair-1.2`
+   * - repair-1.2b
+     - ``dbf_tile``, ``dbf_top_fp2``
+     - ``make -j4 signoff`` at ``ec8c510`` on repair-1.2's tile build: tile signed off, top to the ECO's second reroute, stopped
+     - -160.8 (``6_final``); -43.4 (ECO, first routed pass after swaps)
+     - -1,122.2 (``6_final``)
+     - 7.5 (FF, ``6_final``)
+     - 0
+     - 0 after detailed routing and route repair
+     - tile SIGNOFF PASS; top 35,956 cells at ``6_final``
+     - :doc:`repair-1.2b`

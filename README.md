@@ -22,16 +22,21 @@ built afresh in a smaller outline: 89,308 um² of die against 97,118 um²
 (plan, Outline and utilization). Its shift mode times `scan_en` as data. The
 tile is release 1.0's.
 
-**The design is not signed off.** The tile gives SIGNOFF PASS (run
-repair-1.2). The release 1.1 top (configuration `dbf_top_eco1`) gave SIGNOFF
-OPEN in its release run, on the die area goal alone, which no outline that the
-specification allows can meet (design review R9). The release 1.2 top with
-the repairs has no layout yet: run repair-1.2 (`runs/repair-1.2.rst`) built it
-up to detailed routing, which read -185.5 ps of setup on ten paths to the
-write data of weight macros 1 and 2, and it stopped there without sign-off.
-Its closure run before the repairs (`runs/closure-1.2.rst`) gave SIGNOFF FAIL
-on the clock slew of 7 of 5,172 clock pins, which the ECO file of `5f3f4e4`
-mends.
+**The design is not signed off.** The tile gives SIGNOFF PASS (runs
+repair-1.2 and repair-1.2b). The release 1.1 top (configuration
+`dbf_top_eco1`) gave SIGNOFF OPEN in its release run, on the die area goal
+alone, which no outline that the specification allows can meet (design review
+R9). The release 1.2 top with the repairs has no finished layout yet. Run
+repair-1.2b (`runs/repair-1.2b.rst`) built it with two cycles from the beam
+cache's write select to the weight macros' write data, which removed the
+write data misses of run repair-1.2, but its finished database read
+-160.8 ps of setup on the AHB register read (`access_index` to
+`access_rdata`), and the run was stopped in its ECO stage without sign-off.
+Its ECO read -76.3 ps after its first reroute and -43.4 ps after its swaps,
+and its size step then took that endpoint to +8.2 ps, but the run was stopped
+before the stage's second reroute ended. Its closure run before the repairs
+(`runs/closure-1.2.rst`) gave SIGNOFF FAIL on the clock slew of 7 of 5,172 clock pins, which the ECO file of
+`5f3f4e4` mends.
 
 ## Targets
 
@@ -93,13 +98,16 @@ Open:
   64,400 um², and outline B's single south row failed at placement (run
   record fp2-1). The top's level verdict is OPEN on it in every release.
 - Release 1.2's layout with the repairs, its sign-off at both levels with
-  every own check, and its hand-off. Run repair-1.2 stopped after detailed
-  routing at -185.5 ps, on paths from `write_from_commit` to the write data
-  of weight macros 1 and 2 whose wires detour in the channel between macros
-  2 and 3. These paths have two cycles by design but are timed in one, and
-  no exception with a proof exists yet (plan, Open items). The clock pin
-  slew miss of closure-1.2 passed sign-off in trial fp2-5 with the ECO file
-  of `5f3f4e4` (39.9 ps).
+  every own check, and its hand-off. The write select's paths to the weight
+  macros now have two cycles in release 1.2's functional mode, held by the
+  assertion `write_select_settled` in every bench run (plan, Clocks, resets
+  and modes). Run repair-1.2b then missed on the AHB register read: -51.2 ps
+  at detailed routing and -160.8 ps after route repair (117 hold buffers
+  and a full reroute), on a read multiplexer whose gates lie across about
+  150 um of the top. Why route repair cost 110 ps there was not analysed. The ECO stage's first routed pass read -76.3 ps and,
+  after swaps, -43.4 ps; the run was stopped in its second reroute, so no
+  sign-off figure of the repaired top exists. The clock pin slew miss of closure-1.2 passed
+  sign-off in trial fp2-5 with the ECO file of `5f3f4e4` (39.9 ps).
 - `scan_en` in release 1.2's shift mode is timed by the committed
   configuration, but no sign-off run has read it yet (run repair-1.2 read
   +17.7 ps of hold at FF on placement estimates).
@@ -162,7 +170,7 @@ The picture above is drawn with
 |---|---|---|---|
 | 1.0 | `e9969e7` | closure (`runs/closure.rst`) | the hardened tile and top |
 | 1.1 | `db306e7` | release-1.1, `make -j4 signoff` from an empty folder (`runs/release-1.1.rst`) | 1.0 and the output saturation count, as an ECO on 1.0's top |
-| 1.2 | not released | repair-1.2 (`runs/repair-1.2.rst`), stopped after global routing; closure-1.2 (`runs/closure-1.2.rst`) before the repairs, SIGNOFF FAIL | 1.1's function with the descriptor order repaired, in a top 8.0% smaller |
+| 1.2 | not released | repair-1.2b (`runs/repair-1.2b.rst`), stopped in the ECO stage; repair-1.2 (`runs/repair-1.2.rst`), stopped after detailed routing; closure-1.2 (`runs/closure-1.2.rst`) before the repairs, SIGNOFF FAIL | 1.1's function with the descriptor order repaired, in a top 8.0% smaller |
 
 What each release changed, how it is built and what its run showed is in
 `doc/releases.rst`.
