@@ -812,9 +812,9 @@ below that name runs tile-5, top-9 or top-10 are theirs.
 - **Length of a top run.** Run repair-1.2b took 3 h 20 min from synthesis to
   the start of the ECO stage at 14 threads: its detailed route took 72 min,
   and route repair, which reroutes every signal net after its hold buffers,
-  85 min. The ECO stage routes every signal net again, once or twice, so a
-  run of the top with its sign-off and flat timing does not fit in one
-  working session.
+  85 min. The ECO stage routes every signal net again, once or twice (its
+  first reroute took about 85 min), so a run of the top with its sign-off
+  and flat timing is expected to take seven to eight hours.
 - **Copies of release 1.0's files.** Release 1.2's setup, floorplan and
   supply grid (``flow/dbf_top_fp2/``) are copies of release 1.0's with new
   values and a floorplan outline of two ends. Its functional mode

@@ -156,7 +156,7 @@ was not seen. The stage then began its second full reroute
 
 The run was stopped there at 02:03 UTC, after 5 h 10 min, because that
 reroute (the first took about 85 minutes), the GDS, sign-off and the flat timing
-check could not end within the working session. It has no ``7_eco``
+check could not end in the time left for the run. It has no ``7_eco``
 database, no sign-off of the top and no flat timing.
 
 What was not done
