@@ -791,8 +791,9 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   ``access_rdata``, a single-cycle path through the register block's read
   multiplexer, whose gates lie near the beam word registers over about
   150 um of the top: -51.2 ps at detailed routing and -160.8 ps after route
-  repair (117 hold buffers and a full reroute). Why route repair cost 110 ps
-  there was not analysed. The
+  repair (117 hold buffers and a full reroute). On ``access_rdata[1]`` the
+  reroute gave two of the multiplexer's gates 2.4 and 2.8 times their load,
+  and the path went from +48.0 to -160.8 ps with the same cells. The
   ECO stage read -76.3 ps on its first routed pass and -43.4 ps after its
   swaps, and its size step took that endpoint to +8.2 ps; the run was
   stopped in the stage's second reroute and has no sign-off. No release

@@ -134,7 +134,11 @@ multiplexer's gates lie near the beam word registers that they select, from x = 
 to 203 um and y = 31 to 70 um (read from the database), so each bit crosses
 about 150 um of the top through gates of the smallest drive. Route repair
 added 117 hold buffers and rerouted every signal net, and the worst went from
--51.2 to -160.8 ps; which of the two cost the 110 ps was not analysed. The
+-51.2 to -160.8 ps. A session of its own on ``5_2_droute.odb`` with its SPEF
+at SS read the path to ``access_rdata[1]`` through the same cells at
++48.0 ps, with ``_27337_`` driving 12.1 fF (116.5 ps of slew) and ``_27338_``
+6.1 fF; after the reroute they drive 29.3 and 17.0 fF. So on this path the
+cost is the reroute's longer wires, not the hold buffers. The
 probe on repair-1.2's routed database with the exception added read
 -28.6 ps on ``access_rdata[25]``, and closure-1.2 had none of these paths
 among its worst. These paths were not judged before this run.

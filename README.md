@@ -104,7 +104,9 @@ Open:
   and modes). Run repair-1.2b then missed on the AHB register read: -51.2 ps
   at detailed routing and -160.8 ps after route repair (117 hold buffers
   and a full reroute), on a read multiplexer whose gates lie across about
-  150 um of the top. Why route repair cost 110 ps there was not analysed. The ECO stage's first routed pass read -76.3 ps and,
+  150 um of the top. On `access_rdata[1]` the same gates drove 2.4 and 2.8
+  times the load after the reroute (29.3 and 17.0 fF against 12.1 and
+  6.1 fF), and the path went from +48.0 to -160.8 ps. The ECO stage's first routed pass read -76.3 ps and,
   after swaps, -43.4 ps; the run was stopped in its second reroute, so no
   sign-off figure of the repaired top exists. The clock pin slew miss of closure-1.2 passed
   sign-off in trial fp2-5 with the ECO file of `5f3f4e4` (39.9 ps).
