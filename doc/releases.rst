@@ -92,8 +92,7 @@ along the south edge, the M7 supply pins and every layout figure are new
 
 How it is built: ``make fp2`` copies the sources, applies
 ``eco/saturation_count.patch``, ``eco/descriptor_order.patch`` and
-``eco/write_select.patch``, synthesizes
-the copy and implements the top from it with release 1.0's stage scripts,
+``eco/write_select.patch``, synthesizes the copy and implements the top from it with release 1.0's stage scripts,
 which read release 1.2's setup, floorplan, supply grid and ECO from
 ``flow/dbf_top_fp2/`` through a tree of links (``fp2.mk``), at 14 threads. The
 top reads the tile's committed views, so its stages up to routing run beside

@@ -1,5 +1,5 @@
 repair-1.2b: the repaired release 1.2 top with two cycles on the write data
-==========================================================================
+===========================================================================
 
 Run repair-1.2 stopped after detailed routing of the repaired top at
 -185.5 ps, on ten paths from the beam cache's write select
@@ -93,12 +93,16 @@ clock wires kept) to 00:05, finishing to 00:14. The ECO stage started at
   passed: level PASS.
 - Top: up to the clock tree the exception gains what it should: ``4_cts``
   reads +6.4 ps where repair-1.2 read -7.7 ps, and global route -69.4 ps
-  where it read -165.2 ps. No path to ``wd_in`` is among the failing ones.
+  where it read -165.2 ps. No path from ``write_from_commit`` is among the
+  failing ones. One data path to ``wd_in`` still is: ``cache_beam[330]`` to
+  ``wd_in[74]`` of weight macro 2, through a hold buffer with 456 ps of slew
+  at its input, worst at global route (-69.4 ps) and second at detailed
+  routing (-46.8 ps).
 
 New misses: the register read
 -----------------------------
 
-From global route on, the worst paths are the AHB register read inside
+From detailed routing on, the worst paths are the AHB register read inside
 ``clk``, from ``access_index`` (the held register index, taken under the
 crossing's access gate) through the register block's read multiplexer to
 ``access_rdata``. They are single-cycle paths: the index and
@@ -121,7 +125,7 @@ The flow's stage reports (``reports/5_2_droute.rpt``, ``6_final.rpt``):
    * - ``5_2_droute``
      - -51.2 ps
      - ``access_rdata[21]``
-     - -46.8 ps
+     - -46.8 ps (``wd_in[74]`` from ``cache_beam[330]``)
    * - ``6_final``
      - -160.8 ps
      - ``access_rdata[1]``
@@ -130,8 +134,9 @@ The flow's stage reports (``reports/5_2_droute.rpt``, ``6_final.rpt``):
 On ``6_final`` the path to ``access_rdata[1]`` runs from the index register
 through six buffers to the word multiplexers, then through two ``AO221x1``
 gates that drive 29.3 fF and 17.0 fF with 379 and 229 ps of slew. The read
-multiplexer's gates lie near the beam word registers that they select, from x = 103
-to 203 um and y = 31 to 70 um (read from the database), so each bit crosses
+multiplexer's gates lie near the beam word registers that they select,
+from x = 103 to 203 um and y = 31 to 70 um (read from the database), so each
+bit crosses
 about 150 um of the top through gates of the smallest drive. Route repair
 added 117 hold buffers and rerouted every signal net, and the worst went from
 -51.2 to -160.8 ps. A session of its own on ``5_2_droute.odb`` with its SPEF
@@ -159,8 +164,8 @@ was not seen. The stage then began its second full reroute
 (``7_eco_sized``).
 
 The run was stopped there at 02:03 UTC, after 5 h 10 min, because that
-reroute (the first took about 85 minutes), the GDS, sign-off and the flat timing
-check could not end in the time left for the run. It has no ``7_eco``
+reroute (the first took about 85 minutes), the GDS, sign-off and the flat
+timing check could not end in the time left for the run. It has no ``7_eco``
 database, no sign-off of the top and no flat timing.
 
 What was not done

@@ -26,17 +26,12 @@ tile is release 1.0's.
 repair-1.2 and repair-1.2b). The release 1.1 top (configuration
 `dbf_top_eco1`) gave SIGNOFF OPEN in its release run, on the die area goal
 alone, which no outline that the specification allows can meet (design review
-R9). The release 1.2 top with the repairs has no finished layout yet. Run
-repair-1.2b (`runs/repair-1.2b.rst`) built it with two cycles from the beam
-cache's write select to the weight macros' write data, which removed the
-write data misses of run repair-1.2, but its finished database read
--160.8 ps of setup on the AHB register read (`access_index` to
-`access_rdata`), and the run was stopped in its ECO stage without sign-off.
-Its ECO read -76.3 ps after its first reroute and -43.4 ps after its swaps,
-and its size step then took that endpoint to +8.2 ps, but the run was stopped
-before the stage's second reroute ended. Its closure run before the repairs
-(`runs/closure-1.2.rst`) gave SIGNOFF FAIL on the clock slew of 7 of 5,172 clock pins, which the ECO file of
-`5f3f4e4` mends.
+R9). The release 1.2 top with the repairs has no finished layout: run
+repair-1.2b (`runs/repair-1.2b.rst`) missed setup on the AHB register read
+(Open, below) and was stopped in its ECO stage for time, without sign-off.
+Its closure run before the repairs (`runs/closure-1.2.rst`) gave SIGNOFF FAIL
+on the clock slew of 7 of 5,172 clock pins, which the ECO file of `5f3f4e4`
+mends.
 
 ## Targets
 
@@ -101,15 +96,18 @@ Open:
   every own check, and its hand-off. The write select's paths to the weight
   macros now have two cycles in release 1.2's functional mode, held by the
   assertion `write_select_settled` in every bench run (plan, Clocks, resets
-  and modes). Run repair-1.2b then missed on the AHB register read: -51.2 ps
+  and modes). Run repair-1.2b then missed on one data path to weight macro
+  2's write data (-46.8 ps at detailed routing, from `cache_beam[330]`
+  through a slow hold buffer) and on the AHB register read: -51.2 ps
   at detailed routing and -160.8 ps after route repair (117 hold buffers
   and a full reroute), on a read multiplexer whose gates lie across about
   150 um of the top. On `access_rdata[1]` the same gates drove 2.4 and 2.8
   times the load after the reroute (29.3 and 17.0 fF against 12.1 and
-  6.1 fF), and the path went from +48.0 to -160.8 ps. The ECO stage's first routed pass read -76.3 ps and,
-  after swaps, -43.4 ps; the run was stopped in its second reroute, so no
-  sign-off figure of the repaired top exists. The clock pin slew miss of closure-1.2 passed
-  sign-off in trial fp2-5 with the ECO file of `5f3f4e4` (39.9 ps).
+  6.1 fF), and the path went from +48.0 to -160.8 ps. The ECO stage's
+  first routed pass read -76.3 ps and, after swaps, -43.4 ps; the run was
+  stopped in its second reroute, so no sign-off figure of the repaired top
+  exists. The clock pin slew miss of closure-1.2 passed sign-off in trial
+  fp2-5 with the ECO file of `5f3f4e4` (39.9 ps).
 - `scan_en` in release 1.2's shift mode is timed by the committed
   configuration, but no sign-off run has read it yet (run repair-1.2 read
   +17.7 ps of hold at FF on placement estimates).
@@ -149,9 +147,10 @@ stage scripts from a tree of links in its build folder, in which
 floorplan, supply grid, ECO) and the released ones otherwise (`fp2.mk`), so
 releases 1.0 and 1.1 still build from unchanged files. Release 1.2 applies
 `eco/saturation_count.patch`, `eco/descriptor_order.patch` and
-`eco/write_select.patch` to a copy of the sources (`make fp2-source`). Its top reads the tile's committed views,
-which sign-off holds to a fresh tile build, so `make -j4 signoff` runs the
-top's stages up to routing beside the tile's build, at 14 and 8 threads.
+`eco/write_select.patch` to a copy of the sources (`make fp2-source`). Its
+top reads the tile's committed views, which sign-off holds to a fresh tile
+build, so `make -j4 signoff` runs the top's stages up to routing beside the
+tile's build, at 14 and 8 threads.
 `make signoff` runs for hours outside CI and writes one verdict per level to
 `build/verdicts/`. A level passes only on SIGNOFF PASS with every own check
 passing.
