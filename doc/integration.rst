@@ -19,16 +19,16 @@ sign-off's parasitics.
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1's function in a smaller outline (Moville-DBF plan,
-Outline and utilization). For the chip:
+Release 1.2 is release 1.1's function, with the order of a descriptor against
+a ``COMMIT`` repaired, in a smaller outline (Moville-DBF plan, Outline and
+utilization). For the chip:
 
 - the outline is 444.582 x 200.88 um (89,307.6 um²), 38.88 um narrower than
   releases 1.0 and 1.1, at the same height;
 - the west and east pins keep their heights, and the south pins move west
   with the narrower die (table below);
 - the M7 supply pins lie at new positions, 42 shapes a rail;
-- the function, the registers, the port budgets and the tile are release
-  1.1's;
+- the registers, the port budgets and the tile are release 1.1's;
 - the clock reaches the flip-flops 478.3 to 563.8 ps after the ``clk`` pin
   at SS (release 1.0: 473.6 to 564.9 ps), and the port budgets count from a
   reference of 462.7 ps at SS, 344.4 ps at TT and 278.2 ps at FF (release
@@ -333,6 +333,11 @@ and the request's data is held while they travel. The block's SDC bounds each
 crossing path to one ``clk`` period (813.8 ps, ignoring clock latency) and has
 no hold check on it. Chip timing must treat the two clocks in the same way,
 never as related clocks.
+
+Either clock may stop while its side is idle: ``hclk`` between AHB
+transfers, ``clk`` while no beat is in flight and no clk-side access is on the
+crossing. From power-up, ``hclk`` may stay off while ``hresetn`` is low, and
+its side works after a fabric reset of the minimum length once it runs.
 
 Resets
 ------

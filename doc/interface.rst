@@ -42,8 +42,9 @@ sides.
 Core reset alone (``rst_n`` low, ``hresetn`` high):
 
 - The datapath, the staging buffer pointers, the section queues, the tag valid
-  bits and slot counts, the error counters, ``SATURATIONS`` and the sticky
-  bits, the parsers and the clk side of the AHB crossing are cleared.
+  bits and slot counts, a pending commit, the error counters, ``SATURATIONS``
+  and the sticky bits, the parsers and the clk side of the AHB crossing are
+  cleared.
 - ``up_ready``, ``cp_ready`` and ``out_valid`` are low while ``rst_n`` is low.
   Data in flight is lost. Both parsers come out of reset dropping beats up to
   the next beat with ``up_first`` (``cp_first``) set, and are ready from the
@@ -207,7 +208,8 @@ Order and framing:
   as before) is dropped with its weight beats and counted in ``CP_ERRORS``. So
   is a descriptor with a bad ``num_prb`` or range, and an ``end_of_symbol``
   out of order. A dropped or truncated descriptor does not move the reference
-  position.
+  position. A dropped descriptor with the extension flag set is dropped with
+  every beat up to the next header, as one event.
 - A header that arrives within a descriptor's weight beats is a framing error:
   the descriptor is dropped and counted, and the new header is taken. Weight
   beats with no header are dropped and counted once per event.
@@ -240,7 +242,9 @@ Output (``out_*``)
    * - ``out_valid``, ``out_ready``
      - out, in
      - 1, 1
-     - A beat transfers in a cycle with both high
+     - A beat transfers in a cycle with both high. ``out_valid`` does not
+       fall, and ``out_data``, ``out_first`` and ``out_last`` do not change,
+       while a beat waits.
    * - ``out_first``
      - out
      - 1
@@ -305,7 +309,8 @@ order is free, the results do not depend on it.
    * - A descriptor and a ``COMMIT`` to its slot
      - A descriptor taken before the ``COMMIT``'s address phase uses the old
        beam, and one taken after its response the new beam. One taken in
-       between may use either.
+       between may use either. A descriptor counts as taken when its header
+       is taken.
    * - A descriptor naming a slot whose AHB commit is pending, taken after
        the ``COMMIT``
      - The header is taken and waits in the C-plane unit until the commit has
