@@ -795,9 +795,26 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   reroute gave two of the multiplexer's gates 2.4 and 2.8 times their load,
   and the path went from +48.0 to -160.8 ps with the same cells. The
   ECO stage read -76.3 ps on its first routed pass and -43.4 ps after its
-  swaps, and its size step took that endpoint to +8.2 ps; the run was
-  stopped in the stage's second reroute and has no sign-off. No release
-  run of release 1.2 has been made.
+  swaps, and its size step took that endpoint to +8.2 ps. The stage's
+  second full reroute (run repair-1.2c) left nine endpoints under 0 at SS,
+  worst ``access_rdata[21]`` at -38.3 ps, whose capture clock comes 81 ps
+  before its launch clock, and -4.9 ps of hold at FF; the stage then
+  stopped on EST-0104, so the repaired top has no sign-off. No release run
+  of release 1.2 has been made.
+- **Full reroutes in the ECO.** Route repair and each routed pass of the
+  ECO destroy every signal net's wires and route the block again. Each
+  such reroute of the repaired top took about 85 minutes of detailed
+  routing and left a different worst path (run repair-1.2c), so edits made
+  on one pass's wires do not hold on the next, and the stage does not
+  converge. A reroute of only the nets whose pins changed would keep the
+  wires that the edits were judged on; it is not built.
+- **Hold repair in the ECO's second routed pass.** In run repair-1.2c,
+  ``repair_timing -hold`` in the second routed pass stopped the stage with
+  EST-0104 (inconsistent parasitics state). A session of its own on the
+  same database and SPEF ran the same call without the error, so it depends
+  on the stage session's history; the cause was not found. After the last
+  pass the stage routes again only if legalization moves or adds a cell, so
+  hold buffers that this pass adds stay unrouted unless they move.
 - **Descriptor order tests.** Case ``order_commit`` places each ``COMMIT``
   address phase at a measured gap after its descriptors, so the windows it
   covers follow today's parser and crossing latency. A commit path three or
@@ -808,14 +825,14 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   not caught.
 - **Flat timing at TT and in scan.** The check compares six corner and mode
   pairs, up to 10 sta sessions at once, and has run only on its fixture,
-  since no repaired top has reached sign-off. On the full top it is
+  since no repaired top has a finished layout. On the full top it is
   expected to take about an hour.
 - **Length of a top run.** Run repair-1.2b took 3 h 20 min from synthesis to
   the start of the ECO stage at 14 threads: its detailed route took 72 min,
   and route repair, which reroutes every signal net after its hold buffers,
-  85 min. The ECO stage routes every signal net again, once or twice (its
-  first reroute took about 85 min), so a run of the top with its sign-off
-  and flat timing is expected to take seven to eight hours.
+  85 min. The ECO stage with two full reroutes ran 3 h 31 min before it
+  stopped (run repair-1.2c), so a run of the top with its sign-off and flat
+  timing takes more than seven hours.
 - **Copies of release 1.0's files.** Release 1.2's setup, floorplan and
   supply grid (``flow/dbf_top_fp2/``) are copies of release 1.0's with new
   values and a floorplan outline of two ends. Its functional mode
@@ -873,7 +890,8 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   its flip-flop and a hold buffer on it, which no flavour swap could slow. The
   ECO stage now adds hold buffers on the routed wires when the swaps leave a
   hold miss, and routes once more (2 buffers in the second start). A miss
-  that the last reroute makes would still reach sign-off.
+  that the last reroute makes would still reach sign-off, with unrouted
+  hold buffers (Hold repair in the ECO's second routed pass, above).
 - **Thin margins.** Setup is +13.0 ps at SS, hold +8.6 ps at FF and the flat
   clock skew 91.3 ps against 100 ps (closure run). Hold into the SRAMs is
   +12.0 ps at FF. Run top-9 had +8.3 ps, +6.8 ps and 91.1 ps.

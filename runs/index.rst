@@ -409,3 +409,13 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0 after detailed routing and route repair
      - tile SIGNOFF PASS; top 35,956 cells at ``6_final``
      - :doc:`repair-1.2b`
+   * - repair-1.2c
+     - ``dbf_tile``, ``dbf_top_fp2``
+     - ``make -j4 signoff`` at ``81a2fc0`` on repair-1.2b's build: tile signed off, top's ECO stage from ``6_final``, stopped on EST-0104
+     - -38.3 (ECO, second routed pass, before swaps)
+     - not read
+     - -4.9 (FF, same pass)
+     - 0
+     - 0 after both ECO reroutes
+     - tile SIGNOFF PASS; no top sign-off
+     - :doc:`repair-1.2c`

@@ -1,0 +1,88 @@
+repair-1.2c: the ECO stage of the repaired release 1.2 top, resumed
+=====================================================================
+
+Run repair-1.2b built the repaired release 1.2 top to ``6_final`` and was
+stopped in the ECO stage's second reroute (run record repair-1.2b). This run
+was to finish that stage from repair-1.2b's ``6_final``, then sign off both
+levels and run the flat timing check at its six corner and mode pairs.
+
+Where and how it ran
+--------------------
+
+``make -j4 signoff SIGNOFF_ARGS=--record`` at ``81a2fc0``, 02:41 UTC, in
+repair-1.2b's build folder, with the top's stages at 14 threads. The
+commits after ``ec8c510`` change documents only, so ``make`` found every
+stage of both levels up to ``6_final`` current by the content of its inputs
+and started the top at its ECO stage. The tile's sign-off ran beside it.
+
+- Tile: SIGNOFF PASS (27 passed), and its own checks (SLVT share,
+  floorplan, clock, scan flush, reset) passed: level PASS.
+- Top: the ECO stage stopped with an error at 06:12 UTC, 3 h 31 min in, so
+  the top has no ``7_eco`` database, no GDS, no sign-off, no own checks and
+  no flat timing. ``make`` ended with exit status 2.
+
+The ECO stage
+-------------
+
+The stage repeats exactly. Its lines up to the second reroute equal run
+repair-1.2b's, and its database after the first routed pass
+(``7_eco_routed.odb``) is the same bytes (MD5 ``23ea93de...``) as
+repair-1.2b's, kept outside the build before this run. The first reroute
+ended at 04:32 and the second at 06:11, about 85 minutes of detailed
+routing each. The stage's lines after the size step::
+
+    route: wires of 1778 clock nets kept, 6 clock nets rerouted (7_eco_sized)
+    route: 0 violations after rerouting (7_eco_sized)
+    worst slack max -38.33
+    worst slack min -4.94
+    eco: 70 cells to SLVT on paths under 12 ps
+    eco: 1 cells to RVT on hold paths under 4 ps
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: eco.tcl, 14 EST-0104
+
+The error comes from ``repair_timing -hold`` in the stage's routed pass
+(release 1.0's ECO file, ``routed_pass``), which runs when the swaps leave a
+hold miss. The same call passed on the first routed pass (14 hold buffers).
+A session of its own on the saved ``7_eco_sized_routed.odb`` with its SPEF,
+SS and FF loaded as in the stage, read the same -38.33 and -4.94 ps, and
+there ``repair_timing -hold -hold_margin 4 -max_buffer_percent 1`` inserted
+3 buffers and left +4.05 ps at FF without an error. So the error depends on
+what the stage's session did before; its cause was not found.
+
+Had the call passed, its hold buffers would have stayed unrouted unless
+legalization moved them: the routed pass adds them after its reroute, no
+pass follows the second one, and the stage routes again only when
+legalization moves or adds a cell.
+
+What the second reroute left
+----------------------------
+
+Sessions of their own on ``7_eco_sized_routed.odb`` and its SPEF, one corner
+each, with release 1.2's functional mode, before the stage's swaps:
+
+- SS, setup: nine endpoints miss. ``access_rdata[21]`` -38.3 ps,
+  ``u_section_table.occupancy[1][21]`` -19.2 ps, the ``rst_n`` pins of
+  tiles 0 and 1 -16.8 and -10.2 ps, ``occupancy[0][4]`` and ``[0][10]``
+  -9.5 and -9.1 ps, ``queue_full[1]`` -8.9 ps, ``u_beam_cache.wt_data[110]``
+  -8.3 ps and ``up_ready`` -6.7 ps. Before this reroute the size step had
+  taken the three endpoints that it worked on to +8.2, +37.2 and +40.7 ps.
+- FF, hold: ``cache_beam[151]`` -4.9 ps at D and -1.9 ps at SI.
+- On ``access_rdata[21]`` the launch clock arrives at 515.6 ps and the
+  capture clock at 434.6 ps, 81 ps earlier, below the top flip-flops' floor
+  of 482.6 ps that the ECO raises leaves to. On the data side ``_26876_``
+  (``OAI21x1``, SLVT) drives 25.3 fF with 269.9 ps of slew.
+
+Each full reroute draws the long wires again, so a path that the previous
+pass mended can miss after the next. The worst path after route repair
+(``access_rdata[1]``, -160.8 ps), after the ECO's first reroute and swaps
+(a C-plane clock gate's enable, -43.4 ps) and after its second
+(``access_rdata[21]``, -38.3 ps) are three different paths.
+
+What was not done
+-----------------
+
+- The top's ECO to its end, its GDS, sign-off and own checks, the flat
+  timing check at its six corner and mode pairs, the hand-off and the
+  integration figures of the repaired top.
+- The cause of EST-0104 in the stage's session.
+- The early capture clock of ``access_rdata`` was read on this path only.

@@ -23,12 +23,12 @@ built afresh in a smaller outline: 89,308 um² of die against 97,118 um²
 tile is release 1.0's.
 
 **The design is not signed off.** The tile gives SIGNOFF PASS (runs
-repair-1.2 and repair-1.2b). The release 1.1 top (configuration
+repair-1.2, repair-1.2b and repair-1.2c). The release 1.1 top (configuration
 `dbf_top_eco1`) gave SIGNOFF OPEN in its release run, on the die area goal
 alone, which no outline that the specification allows can meet (design review
-R9). The release 1.2 top with the repairs has no finished layout: run
-repair-1.2b (`runs/repair-1.2b.rst`) missed setup on the AHB register read
-(Open, below) and was stopped in its ECO stage for time, without sign-off.
+R9). The release 1.2 top with the repairs has no finished layout: its ECO
+stage stopped with an error in run repair-1.2c (`runs/repair-1.2c.rst`),
+with setup and hold still missed (Open, below), and it has no sign-off.
 Its closure run before the repairs (`runs/closure-1.2.rst`) gave SIGNOFF FAIL
 on the clock slew of 7 of 5,172 clock pins, which the ECO file of `5f3f4e4`
 mends.
@@ -104,10 +104,14 @@ Open:
   150 um of the top. On `access_rdata[1]` the same gates drove 2.4 and 2.8
   times the load after the reroute (29.3 and 17.0 fF against 12.1 and
   6.1 fF), and the path went from +48.0 to -160.8 ps. The ECO stage's
-  first routed pass read -76.3 ps and, after swaps, -43.4 ps; the run was
-  stopped in its second reroute, so no sign-off figure of the repaired top
-  exists. The clock pin slew miss of closure-1.2 passed sign-off in trial
-  fp2-5 with the ECO file of `5f3f4e4` (39.9 ps).
+  first routed pass read -76.3 ps and, after swaps, -43.4 ps. Its second
+  full reroute (run repair-1.2c) left nine endpoints under 0 at SS, worst
+  `access_rdata[21]` at -38.3 ps, and `cache_beam[151]` at -4.9 ps of hold
+  at FF; the stage then stopped on EST-0104 in its hold repair. Each full
+  reroute left a different worst path, so the stage does not converge.
+  No sign-off figure of the repaired top exists. The clock pin slew miss
+  of closure-1.2 passed sign-off in trial fp2-5 with the ECO file of
+  `5f3f4e4` (39.9 ps).
 - `scan_en` in release 1.2's shift mode is timed by the committed
   configuration, but no sign-off run has read it yet (run repair-1.2 read
   +17.7 ps of hold at FF on placement estimates).
@@ -171,7 +175,7 @@ The picture above is drawn with
 |---|---|---|---|
 | 1.0 | `e9969e7` | closure (`runs/closure.rst`) | the hardened tile and top |
 | 1.1 | `db306e7` | release-1.1, `make -j4 signoff` from an empty folder (`runs/release-1.1.rst`) | 1.0 and the output saturation count, as an ECO on 1.0's top |
-| 1.2 | not released | repair-1.2b (`runs/repair-1.2b.rst`), stopped in the ECO stage; repair-1.2 (`runs/repair-1.2.rst`), stopped after detailed routing; closure-1.2 (`runs/closure-1.2.rst`) before the repairs, SIGNOFF FAIL | 1.1's function with the descriptor order repaired, in a top 8.0% smaller |
+| 1.2 | not released | repair-1.2c (`runs/repair-1.2c.rst`), ECO stage stopped on an error; repair-1.2b (`runs/repair-1.2b.rst`), stopped in the ECO stage; repair-1.2 (`runs/repair-1.2.rst`), stopped after detailed routing; closure-1.2 (`runs/closure-1.2.rst`) before the repairs, SIGNOFF FAIL | 1.1's function with the descriptor order repaired, in a top 8.0% smaller |
 
 What each release changed, how it is built and what its run showed is in
 `doc/releases.rst`.
