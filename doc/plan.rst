@@ -797,8 +797,9 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   ECO stage read -76.3 ps on its first routed pass and -43.4 ps after its
   swaps, and its size step took that endpoint to +8.2 ps. The stage's
   second full reroute (run repair-1.2c) left nine endpoints under 0 at SS,
-  worst ``access_rdata[21]`` at -38.3 ps, whose capture clock comes 81 ps
-  before its launch clock, and -4.9 ps of hold at FF; the stage then
+  worst ``access_rdata[21]`` at -38.3 ps, whose launch clock (through the
+  AHB crossing's access gate) and capture clock share only the ``clk``
+  port, and -4.9 ps of hold at FF; the stage then
   stopped on EST-0104, so the repaired top has no sign-off. No release run
   of release 1.2 has been made.
 - **Full reroutes in the ECO.** Route repair and each routed pass of the
@@ -807,7 +808,10 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   routing and left a different worst path (run repair-1.2c), so edits made
   on one pass's wires do not hold on the next, and the stage does not
   converge. A reroute of only the nets whose pins changed would keep the
-  wires that the edits were judged on; it is not built.
+  wires that the edits were judged on. A trial of the incremental recipe
+  on the second pass's database (826 changed nets) routed at the pace and
+  violation count of a full reroute and was stopped (run record
+  repair-1.2c), so no such reroute is built.
 - **Hold repair in the ECO's second routed pass.** In run repair-1.2c,
   ``repair_timing -hold`` in the second routed pass stopped the stage with
   EST-0104 (inconsistent parasitics state). A session of its own on the

@@ -67,9 +67,15 @@ each, with release 1.2's functional mode, before the stage's swaps:
   -8.3 ps and ``up_ready`` -6.7 ps. Before this reroute the size step had
   taken the three endpoints that it worked on to +8.2, +37.2 and +40.7 ps.
 - FF, hold: ``cache_beam[151]`` -4.9 ps at D and -1.9 ps at SI.
-- On ``access_rdata[21]`` the launch clock arrives at 515.6 ps and the
-  capture clock at 434.6 ps, 81 ps earlier, below the top flip-flops' floor
-  of 482.6 ps that the ECO raises leaves to. On the data side ``_26876_``
+- On ``access_rdata[21]`` the launch clock runs from ``clk`` through
+  ``clkbuf_0_clk``, six delay buffers, ``clkbuf_leaf_18_clk``, the AHB
+  crossing's access gate and two buffers of its gated tree, and reaches
+  ``access_index[1]`` at 515.6 ps (late). The capture clock runs through the
+  register tree (``clkbuf_regs_0_clk`` to ``clkbuf_leaf_75_clk_regs``) and
+  reaches ``access_rdata[21]`` at 434.6 ps early, with 5% OCV, and 504.2 ps
+  late. The two paths share only the ``clk`` port, so no reconvergence
+  pessimism comes back, and the derates of both whole clock paths count
+  against this single-cycle path. On the data side ``_26876_``
   (``OAI21x1``, SLVT) drives 25.3 fF with 269.9 ps of slew.
 
 Each full reroute draws the long wires again, so a path that the previous
@@ -78,6 +84,23 @@ pass mended can miss after the next. The worst path after route repair
 (a C-plane clock gate's enable, -43.4 ps) and after its second
 (``access_rdata[21]``, -38.3 ps) are three different paths.
 
+A trial of rerouting only the changed nets
+------------------------------------------
+
+A session of its own on ``7_eco_sized_routed.odb`` and its SPEF, at 14
+threads, followed the closing guide's recipe for an ECO on a routed block:
+``global_route -start_incremental``, then 3 hold buffers
+(``repair_timing -hold``) and ``_26876_`` to ``OAI21x2``, legalization, the
+wires of every net whose pins changed taken up (826 nets), then
+``global_route -end_incremental`` and ``detailed_route`` with the stage's
+arguments. The router's first iteration reached 13,114 violations at 80%
+after about 14 minutes, the pace and count of a full reroute, so it was
+stopped there. With this router and this block, a reroute of the changed
+nets alone did not stay local; why was not found. The comment on the
+flow's reroute procedure (``flow/common.tcl``) gives why incremental routing
+was set aside before: on the tile it stopped with GRT-0232 after repair and
+stalled at about 560 violations after an ECO (run tile-3).
+
 What was not done
 -----------------
 
@@ -85,4 +108,5 @@ What was not done
   timing check at its six corner and mode pairs, the hand-off and the
   integration figures of the repaired top.
 - The cause of EST-0104 in the stage's session.
-- The early capture clock of ``access_rdata`` was read on this path only.
+- The clock paths of the register read were read on ``access_rdata[21]``
+  only.
