@@ -84,6 +84,17 @@ pass mended can miss after the next. The worst path after route repair
 (a C-plane clock gate's enable, -43.4 ps) and after its second
 (``access_rdata[21]``, -38.3 ps) are three different paths.
 
+``scan_en`` in the shift mode
+-----------------------------
+
+Sessions of their own on the same database and SPEF with release 1.2's
+shift mode (``constraints/dbf_top_fp2/scan.sdc``), one corner each, on the
+paths from the ``scan_en`` port: hold +17.2 ps at FF and +52.2 ps at SS
+(``u_registers.saturation_seen`` SE), setup 6,524.0 ps at SS and
+6,923.4 ps at FF, with the ``scan_en`` pins of tiles 7 and 1 among the
+three worst setup endpoints of ``clk``. These are readings of the flow's
+database before the stage's end, not sign-off figures.
+
 A trial of rerouting only the changed nets
 ------------------------------------------
 

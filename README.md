@@ -113,8 +113,10 @@ Open:
   of closure-1.2 passed sign-off in trial fp2-5 with the ECO file of
   `5f3f4e4` (39.9 ps).
 - `scan_en` in release 1.2's shift mode is timed by the committed
-  configuration, but no sign-off run has read it yet (run repair-1.2 read
-  +17.7 ps of hold at FF on placement estimates).
+  configuration, but no sign-off run has read it yet. On the ECO's second
+  routed pass (run repair-1.2c, not a final layout) its paths read
+  +17.2 ps of hold at FF and 6.52 ns of setup at SS, the tiles' `scan_en`
+  pins included.
 - Flat timing at TT and in the scan mode: the check compares all six corner
   and mode pairs and passes and fails as it should on its fixture, but it has
   not run on a top layout. The figures above are SS and FF in func.
