@@ -91,8 +91,8 @@ Sessions of their own on the same database and SPEF with release 1.2's
 shift mode (``constraints/dbf_top_fp2/scan.sdc``), one corner each, on the
 paths from the ``scan_en`` port: hold +17.2 ps at FF and +52.2 ps at SS
 (``u_registers.saturation_seen`` SE), setup 6,524.0 ps at SS and
-6,923.4 ps at FF, with the ``scan_en`` pins of tiles 7 and 1 among the
-three worst setup endpoints of ``clk``. These are readings of the flow's
+6,923.4 ps at FF, with tile 7's ``scan_en`` pin among the three worst
+setup endpoints of ``clk`` at both corners. These are readings of the flow's
 database before the stage's end, not sign-off figures.
 
 A trial of rerouting only the changed nets
