@@ -78,6 +78,17 @@ each, with release 1.2's functional mode, before the stage's swaps:
   against this single-cycle path. On the data side ``_26876_``
   (``OAI21x1``, SLVT) drives 25.3 fF with 269.9 ps of slew.
 
+A session of its own on the same database and SPEF, SS and FF loaded as in
+the stage, with the procedures of release 1.0's ECO file, made the stage's
+swaps again (70 cells to SLVT, 1 to RVT, the same counts as the stage) and
+then read, on path queries: setup -14.7 ps at ``u_tile_0/rst_n``, -3.0 ps
+at ``access_rdata[21]`` and -1.3 ps at ``u_tile_1/rst_n``, every other
+endpoint met (next ``access_rdata[2]`` at +4.8 ps); hold -2.2 ps at
+``cache_beam[151]`` D and -1.9 ps at its SI. The stage's own note says that
+one corner a session, as sign-off reads, gave setup about 4 ps worse than
+both corners loaded (run top-6). These misses need new or larger cells, and
+so routing, after the last reroute.
+
 Each full reroute draws the long wires again, so a path that the previous
 pass mended can miss after the next. The worst path after route repair
 (``access_rdata[1]``, -160.8 ps), after the ECO's first reroute and swaps

@@ -107,8 +107,11 @@ Open:
   first routed pass read -76.3 ps and, after swaps, -43.4 ps. Its second
   full reroute (run repair-1.2c) left nine endpoints under 0 at SS, worst
   `access_rdata[21]` at -38.3 ps, and `cache_beam[151]` at -4.9 ps of hold
-  at FF; the stage then stopped on EST-0104 in its hold repair. Each full
-  reroute left a different worst path, so the stage does not converge.
+  at FF; the stage then stopped on EST-0104 in its hold repair. The
+  stage's swaps, made again in a session of their own on that database,
+  leave -14.7 ps of setup at tile 0's `rst_n` pin and -2.2 ps of hold,
+  which need cells and routing after the last reroute. Each full reroute
+  left a different worst path, so the stage does not converge.
   No sign-off figure of the repaired top exists. The clock pin slew miss
   of closure-1.2 passed sign-off in trial fp2-5 with the ECO file of
   `5f3f4e4` (39.9 ps).
