@@ -84,9 +84,9 @@ swaps again (70 cells to SLVT, 1 to RVT, the same counts as the stage) and
 then read, on path queries: setup -14.7 ps at ``u_tile_0/rst_n``, -3.0 ps
 at ``access_rdata[21]`` and -1.3 ps at ``u_tile_1/rst_n``, every other
 endpoint met (next ``access_rdata[2]`` at +4.8 ps); hold -2.2 ps at
-``cache_beam[151]`` D and -1.9 ps at its SI. The stage's own note says that
-one corner a session, as sign-off reads, gave setup about 4 ps worse than
-both corners loaded (run top-6). These misses need new or larger cells, and
+``cache_beam[151]`` D and -1.9 ps at its SI. A comment in release 1.0's
+ECO file says that one corner a session, as sign-off reads, gave setup
+about 4 ps worse than both corners loaded (run top-6). These misses need new or larger cells, and
 so routing, after the last reroute.
 
 Each full reroute draws the long wires again, so a path that the previous
@@ -110,7 +110,8 @@ A trial of rerouting only the changed nets
 ------------------------------------------
 
 A session of its own on ``7_eco_sized_routed.odb`` and its SPEF, at 14
-threads, followed the closing guide's recipe for an ECO on a routed block:
+threads, followed the recipe for an ECO on a routed block that
+``signoff help closing`` gives (ECOs):
 ``global_route -start_incremental``, then 3 hold buffers
 (``repair_timing -hold``) and ``_26876_`` to ``OAI21x2``, legalization, the
 wires of every net whose pins changed taken up (826 nets), then
@@ -122,6 +123,9 @@ nets alone did not stay local; why was not found. The comment on the
 flow's reroute procedure (``flow/common.tcl``) gives why incremental routing
 was set aside before: on the tile it stopped with GRT-0232 after repair and
 stalled at about 560 violations after an ECO (run tile-3).
+
+The sessions above ran from a tree of links to the repository and the
+build outside the checkout; their scripts are not kept.
 
 What was not done
 -----------------
