@@ -808,9 +808,9 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   routing and left a different worst path (run repair-1.2c), so edits made
   on one pass's wires do not hold on the next, and the stage does not
   converge. A reroute of only the nets whose pins changed would keep the
-  wires that the edits were judged on. A trial of the incremental recipe
-  on the second pass's database (826 changed nets) routed at the pace and
-  violation count of a full reroute and was stopped (run record
+  wires that the edits were judged on. Two trials of the incremental
+  recipe on the second pass's database (826 changed nets) routed at the
+  pace of a full reroute with more violations and were stopped (run record
   repair-1.2c), so no such reroute is built.
 - **Hold repair in the ECO's second routed pass.** In run repair-1.2c,
   ``repair_timing -hold`` in the second routed pass stopped the stage with

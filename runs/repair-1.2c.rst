@@ -124,6 +124,14 @@ flow's reroute procedure (``flow/common.tcl``) gives why incremental routing
 was set aside before: on the tile it stopped with GRT-0232 after repair and
 stalled at about 560 violations after an ECO (run tile-3).
 
+A second such session made the stage's last swaps first (the same 70 and 1
+cells), then 3 hold buffers (hold +6.3 ps and setup -14.7 ps before
+routing), with the same reroute of the 826 nets whose pins changed. The
+router's iterations left 16,713, 9,746 and 7,972 violations, against
+12,504, 1,604 and 1,126 on the stage's full second reroute, so it was
+stopped about an hour in, during its fourth iteration. Neither session
+showed whether the unchanged nets keep their wires.
+
 The sessions above ran from a tree of links to the repository and the
 build outside the checkout; their scripts are not kept.
 
