@@ -28,8 +28,9 @@ The stage repeats exactly. Its lines up to the second reroute equal run
 repair-1.2b's, and its database after the first routed pass
 (``7_eco_routed.odb``) is the same bytes (MD5 ``23ea93de...``) as
 repair-1.2b's, kept outside the build before this run. The first reroute
-ended at 04:32 and the second at 06:11, about 85 minutes of detailed
-routing each. The stage's lines after the size step::
+ended at 04:32 and the second at 06:11, with 90 and 81 minutes of detailed
+routing (the router's own totals; a CI run at the lowest priority shared
+the machine for 18 minutes of the first). The stage's lines after the size step::
 
     route: wires of 1778 clock nets kept, 6 clock nets rerouted (7_eco_sized)
     route: 0 violations after rerouting (7_eco_sized)
