@@ -95,6 +95,23 @@ views_INPUTS = $(B)/7_eco.odb flow/stages/views.tcl scripts/view_tables.py
 gds_INPUTS = $(STAMPS)/eco.hash $(B)/7_eco.def flow/stages/gds.tcl scripts/def_short_ends.py scripts/flow_gds.py \
   $(BUILD)/dbf_tile/7_eco.gds
 
+# TWO-STAGE ECO
+# A level with its own eco_final.tcl (release 1.2's top, in its tree of links)
+# runs the ECO in two stages with a database each: eco_routed edits the
+# finished block and routes it once (7_eco_routed), and eco makes the last edits
+# on those wires and routes them (flow/stages/eco_final.tcl). A change to the
+# last edits then reruns only the second. Both stamps cover the released ECO
+# file whose procedures they run.
+ECO_STAGE := eco
+ifneq ($(wildcard flow/$(LEVEL)/eco_final.tcl),)
+ECO_STAGE := eco_final
+ECO_SHARED := flow/$(LEVEL)/released.tcl flow/dbf_top_released/eco.tcl
+eco_routed_INPUTS = $(B)/6_final.odb flow/stages/eco_routed.tcl flow/$(LEVEL)/eco.tcl $(ECO_SHARED) \
+  flow/$(LEVEL)/clock.tcl scripts/check_clock.tcl $(BUILD)/dbf_tile/7_eco.odb
+eco_INPUTS = $(B)/7_eco_routed.odb flow/stages/eco_final.tcl flow/$(LEVEL)/eco_final.tcl $(ECO_SHARED) \
+  flow/stages/extract.tcl scripts/flow_gds.py $(BUILD)/dbf_tile/7_eco.gds
+endif
+
 # A stage's log is named after its database, or after the third argument.
 define openroad_stage
 	@mkdir -p $(B)/logs $(B)/reports
@@ -144,8 +161,10 @@ views-commit:
 	mkdir -p views
 	cp $(addprefix $(BUILD)/dbf_tile/views/,$(COMMITTED_VIEWS)) views/
 $(B)/7_eco.odb: $(STAMPS)/eco.hash
-	$(call openroad_stage,eco)
+	$(call openroad_stage,$(ECO_STAGE))
 	$(call openroad_stage,extract,STAGE=7_eco,7_eco_extract)
+$(B)/7_eco_routed.odb: $(STAMPS)/eco_routed.hash
+	$(call openroad_stage,eco_routed)
 $(B)/7_eco.def: $(B)/7_eco.odb ;
 $(B)/7_eco_gds.def: $(STAMPS)/gds.hash
 	$(call openroad_stage,gds,STAGE=7_eco,7_eco_gds)
@@ -163,7 +182,7 @@ $(STAMPS)/%.hash: $$($$*_INPUTS) $$(if $$(filter synth,$$*),,$$(COMMON)) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # STAGE NAMES
-.PHONY: synth floorplan place_global place cts route_global route_detail route finish views eco gds
+.PHONY: synth floorplan place_global place cts route_global route_detail route finish views eco_routed eco gds
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 place_global: $(B)/3_1_global.odb
@@ -174,6 +193,7 @@ route_detail: $(B)/5_2_droute.odb
 route: $(B)/5_route.odb
 finish: $(B)/6_final.odb
 views: $(B)/views/$(LEVEL).lef
+eco_routed: $(B)/7_eco_routed.odb
 eco: $(B)/7_eco.odb
 gds: $(B)/7_eco_gds.def
 

@@ -7,7 +7,8 @@
 # The released stage scripts read flow/dbf_top/NAME.tcl. Release 1.2 runs them
 # from a tree of links in its build folder, in which flow/dbf_top/ holds
 # flow/dbf_top_fp2/NAME.tcl where release 1.2 has its own file and the released
-# file otherwise, and flow/dbf_top_released/ holds the released files for a
+# file otherwise, and release 1.2's files that release 1.0 lacks (its second
+# ECO stage), and flow/dbf_top_released/ holds the released files for a
 # release 1.2 file that reads one of them. The released files stay as they
 # are, so releases 1.0 and 1.1 still build from them, and the stamps hash the
 # release 1.2 file in their place.
@@ -23,7 +24,7 @@ FP2_MAKE = $(MAKE) -C $(FP2_TREE) LEVEL=dbf_top B=build/$(FP2) NUM_CORES=$(FP2_C
   dbf_top_RTL="$(fp2_RTL)"
 
 .PHONY: fp2 fp2-tree fp2-source fp2-synth fp2-floorplan fp2-place_global fp2-place fp2-cts fp2-route_global \
-  fp2-route_detail fp2-route fp2-finish fp2-eco fp2-gds fp2-views
+  fp2-route_detail fp2-route fp2-finish fp2-eco_routed fp2-eco fp2-gds fp2-views
 fp2: fp2-gds
 
 # The tree is made again on every call, from links only.
@@ -38,6 +39,8 @@ fp2-tree:
 	for file in flow/dbf_top/*; do \
 	  own=flow/$(FP2)/$$(basename $$file); \
 	  if [ -e $$own ]; then ln -s $(CURDIR)/$$own $(FP2_TREE)/$$file; else ln -s $(CURDIR)/$$file $(FP2_TREE)/$$file; fi; done
+	for own in flow/$(FP2)/*; do \
+	  [ -e $(FP2_TREE)/flow/dbf_top/$$(basename $$own) ] || ln -s $(CURDIR)/$$own $(FP2_TREE)/flow/dbf_top/$$(basename $$own); done
 
 # PATCHED COPY
 # The patches apply in this order, each to the result of the one before.
@@ -68,7 +71,7 @@ fp2-synth fp2-floorplan fp2-place_global fp2-place fp2-cts fp2-route_global fp2-
 fp2-route: fp2-%: fp2-tree fp2-source
 	$(FP2_MAKE) $*
 
-fp2-finish fp2-eco fp2-gds fp2-views: fp2-%: fp2-tree fp2-source
+fp2-finish fp2-eco_routed fp2-eco fp2-gds fp2-views: fp2-%: fp2-tree fp2-source
 	$(MAKE) LEVEL=dbf_tile views
 	$(FP2_MAKE) $*
 

@@ -71,6 +71,14 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts "eco: $cuts wide clock leaves cut"
 
-# RELEASED ECO
+# RELEASED ECO, FIRST ROUTED PASS
 # The tree of links shows release 1.0's own files under flow/dbf_top_released.
-source flow/dbf_top_released/eco.tcl
+# Its edits run here, and the block is routed and extracted once, as its first
+# routed pass does. The edits that release 1.0 makes on those wires, and the
+# routes after them, are the second stage's (flow/dbf_top_fp2/eco_final.tcl).
+source flow/$level/released.tcl
+released_eco "routed_pass 7_eco"
+detailed_placement {*}$legalize_args
+reroute 7_eco $routed_pins
+set routed_pins [routed_net_pins]
+extract_routed 7_eco
