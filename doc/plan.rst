@@ -802,23 +802,36 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   port, and -4.9 ps of hold at FF; the stage then
   stopped on EST-0104, so the repaired top has no sign-off. No release run
   of release 1.2 has been made.
-- **Full reroutes in the ECO.** Route repair and each routed pass of the
-  ECO destroy every signal net's wires and route the block again. Each
-  such reroute of the repaired top took about 85 minutes of detailed
-  routing and left a different worst path (run repair-1.2c), so edits made
-  on one pass's wires do not hold on the next, and the stage does not
-  converge. A reroute of only the nets whose pins changed would keep the
-  wires that the edits were judged on. Two trials of the incremental
-  recipe on the second pass's database (826 changed nets) routed at the
-  pace of a full reroute with more violations and were stopped (run record
-  repair-1.2c), so no such reroute is built.
-- **Hold repair in the ECO's second routed pass.** In run repair-1.2c,
-  ``repair_timing -hold`` in the second routed pass stopped the stage with
-  EST-0104 (inconsistent parasitics state). A session of its own on the
-  same database and SPEF ran the same call without the error, so it depends
-  on the stage session's history; the cause was not found. After the last
-  pass the stage routes again only if legalization moves or adds a cell, so
-  hold buffers that this pass adds stay unrouted unless they move.
+- **Reroutes in the ECO.** Route repair and each of release 1.0's routed
+  passes destroy every signal net's wires and route the block globally
+  afresh. Each such reroute of the repaired top took 80 to 90 minutes of
+  detailed routing and left a different worst path (run repair-1.2c), so
+  edits made on one pass's wires did not hold on the next. Release 1.2's ECO
+  therefore runs in two make stages with a database each. ``eco_routed``
+  makes release 1.0's edits and its first routed pass (``7_eco_routed``).
+  ``eco`` makes the routed pass's edits on those wires (flavour swaps, hold
+  buffers, other drives on paths under 12 ps) with every other cell locked,
+  gives new global routes only to the nets that changed, and routes every
+  signal wire again on the first pass's global routes
+  (``flow/dbf_top_fp2/eco_final.tcl``). Only flavour swaps follow. Two trials
+  that kept the wires of unchanged nets and rerouted the 826 changed ones
+  routed at the pace of a full reroute with more violations and were
+  stopped (run record repair-1.2c).
+- **Hold repair in the ECO's routed passes.** In run repair-1.2c,
+  ``repair_timing -hold`` in release 1.0's second routed pass stopped the
+  stage with EST-0104 (inconsistent parasitics state), and its cause was not
+  found; after that pass release 1.0's ECO routes again only if
+  legalization moves or adds a cell, so hold buffers of its last pass could
+  stay unrouted. Release 1.2's second stage adds its hold buffers in a
+  session of its own before its route, and adds no cell after it. Releases
+  1.0 and 1.1 keep release 1.0's ECO file as released.
+- **Repeated lines in the two-stage ECO.** ``flow/stages/eco_routed.tcl`` and
+  ``flow/stages/eco_final.tcl`` repeat the opening and the fill and save of
+  ``flow/stages/eco.tcl``, ``flow/dbf_top_fp2/released.tcl`` repeats the
+  extraction of release 1.0's routed pass, and the second stage repeats the
+  wire loop of ``reroute`` in ``flow/common.tcl``. Those files are inputs of
+  the tile's and the released tops' stamps, and a change to them would
+  rebuild those levels.
 - **Descriptor order tests.** Case ``order_commit`` places each ``COMMIT``
   address phase at a measured gap after its descriptors, so the windows it
   covers follow today's parser and crossing latency. A commit path three or
@@ -848,13 +861,15 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   other by hand. The release 1.2 stages run from a tree of links
   in the build folder, so a stage log names ``flow/dbf_top/`` for the files of
   ``flow/dbf_top_fp2/``. Release 1.2's ECO file reads release 1.0's through
-  the tree's ``flow/dbf_top_released/``, which the stage's stamp does not
-  hash, since release 1.0's file does not change.
+  the tree's ``flow/dbf_top_released/``, which both ECO stages' stamps
+  hash.
 - **Release 1.0's ECO stage in release 1.2.** Release 1.2 runs release 1.0's
-  ECO stage after its own leaf cuts, with its false worst-slack reading after flavour swaps
-  (A false ECO reading in release 1.0, below). The reading decides whether the
-  stage sizes gates and routes once more, so it can cost a reroute, but the
-  edits themselves are chosen on path queries.
+  ECO edits and first routed pass after its own leaf cuts, and its second
+  stage calls release 1.0's swap and size procedures. The worst-slack
+  readings that decide whether the second stage adds hold buffers or sizes
+  gates come after flavour swaps, where release 1.0 read a false figure once
+  (A false ECO reading in release 1.0, below); the edits themselves are
+  chosen on path queries.
 - **Release 1.1.** The saturation count is made as an ECO on the released top
   (run record release-1.1). In run eco1-4 its sign-off failed on two slew pins
   (261.3 and 256.1 ps against 250), where a released cell whose cone the patch
@@ -893,9 +908,10 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   first reroute, and the reroute left one scan path at -8.0 ps at FF with only
   its flip-flop and a hold buffer on it, which no flavour swap could slow. The
   ECO stage now adds hold buffers on the routed wires when the swaps leave a
-  hold miss, and routes once more (2 buffers in the second start). A miss
-  that the last reroute makes would still reach sign-off, with unrouted
-  hold buffers (Hold repair in the ECO's second routed pass, above).
+  hold miss, and routes once more (2 buffers in the second start). In
+  releases 1.0 and 1.1 a miss that the last reroute makes would still reach
+  sign-off, with unrouted hold buffers (Hold repair in the ECO's routed
+  passes, above).
 - **Thin margins.** Setup is +13.0 ps at SS, hold +8.6 ps at FF and the flat
   clock skew 91.3 ps against 100 ps (closure run). Hold into the SRAMs is
   +12.0 ps at FF. Run top-9 had +8.3 ps, +6.8 ps and 91.1 ps.

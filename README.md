@@ -148,7 +148,11 @@ Make `build/` a link to a folder outside the checkout before a long run. Then:
     make views-commit             # copy the tile's LEF, Liberty and pin order into views/
 
 Stages rerun when the content of their inputs changes. The last stage of each
-level is a scripted ECO on the routed database. `signoff` judges
+level is a scripted ECO on the routed database. Release 1.2's top runs it in
+two stages with a database each (`make fp2-eco_routed`, then `make fp2-eco`):
+release 1.0's edits and first reroute, then the last edits on those wires,
+routed again on the same global routes (plan, Open items: Reroutes in the
+ECO). `signoff` judges
 `build/dbf_tile/7_eco.odb` and, for release 1.2, `build/dbf_top_fp2/7_eco.odb`
 (configuration `signoff/dbf_top_fp2.toml`). Release 1.2 runs release 1.0's
 stage scripts from a tree of links in its build folder, in which
