@@ -419,3 +419,13 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0 after both ECO reroutes
      - tile SIGNOFF PASS; no top sign-off
      - :doc:`repair-1.2c`
+   * - repair-1.2d
+     - ``dbf_tile``, ``dbf_top_fp2``
+     - ``make fp2-eco_routed`` at ``0b09af1``, then ``make -j4 signoff`` at ``3a98bc7``: two-stage ECO, both levels signed off, own checks, flat timing
+     - +5.4 (top, sign-off)
+     - 0.0
+     - +8.2 (FF, top, sign-off)
+     - 0
+     - 0 after both ECO routes
+     - tile SIGNOFF PASS; top SIGNOFF FAIL on slew (59 pins at SS, up to 421.6 ps); flat timing func within 8.5 ps, scan 89.9 ps on ``scan_en``
+     - :doc:`repair-1.2d`

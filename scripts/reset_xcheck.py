@@ -40,7 +40,9 @@ def read_ports(design, files, macros, work):
     script = [f"read_liberty -lib {CELL_LIBERTY}"]
     for macro in macros:
         script.append(f"read_liberty -lib {macro['liberty']}")
-    script.append(f"read_slang --top {design['top']} " + " ".join(str(f) for f in files))
+    # As synthesis reads the design (flow/synth.tcl): yosys's reader takes no
+    # concurrent assertion, such as release 1.2's write_select_settled.
+    script.append(f"read_slang -D SYNTHESIS --top {design['top']} --ignore-assertions " + " ".join(str(f) for f in files))
     script.append(f"tee -o {work / 'ports.txt'} portlist {design['top']}")
     run(["yosys", "-p", "; ".join(script)], work / "yosys.log")
     ports = []
@@ -148,6 +150,46 @@ def write_bench(design, ports, work, input_value):
     return bench, [name for _, name in checked]
 
 
+# Icarus Verilog parses no concurrent assertion (release 1.2's
+# write_select_settled, which the top bench checks), so the simulation reads
+# copies of the sources without them. They drive no signal, and the check
+# fails if a labelled one is left or none was found where the text names one.
+ASSERTION = re.compile(r"^[ \t]*\w+[ \t]*:[ \t]*assert[ \t]+property\b")
+
+
+def without_assertions(files, work):
+    copies = []
+    for path in files:
+        text = path.read_text()
+        if "assert property" not in text:
+            copies.append(path)
+            continue
+        kept = []
+        lines = iter(text.splitlines(keepends=True))
+        for line in lines:
+            if ASSERTION.match(line):
+                # up to the semicolon that closes the item, outside parentheses
+                depth, item = 0, line
+                while True:
+                    depth += item.count("(") - item.count(")")
+                    if depth <= 0 and item.rstrip().endswith(";"):
+                        break
+                    item = next(lines, None)
+                    if item is None:
+                        fail(f"{path}: an assertion has no end")
+                kept.append("\n")
+                continue
+            kept.append(line)
+        stripped = "".join(kept)
+        if "assert property" in stripped:
+            fail(f"{path}: an assertion is not of the form NAME: assert property (...);")
+        copy = work / "sources" / path.name
+        copy.parent.mkdir(parents=True, exist_ok=True)
+        copy.write_text(stripped)
+        copies.append(copy)
+    return copies
+
+
 def check(design_path, args):
     design_path = Path(design_path)
     if not design_path.exists():
@@ -163,7 +205,7 @@ def check(design_path, args):
     macros = macro_models(design, work)
     ports = read_ports(design, files, macros, work)
     bench, checked = write_bench(design, ports, work, args.inputs)
-    sources = [bench, *files, CELL_MODEL, *[m["model"] for m in macros]]
+    sources = [bench, *without_assertions(files, work), CELL_MODEL, *[m["model"] for m in macros]]
     run(["iverilog", "-g2012", "-o", str(work / "sim.vvp"), "-s", "reset_xcheck_tb", *map(str, sources)],
         work / "iverilog.log")
     output = run(["vvp", "-n", str(work / "sim.vvp")], work / "vvp.log")

@@ -278,3 +278,35 @@ def test_flat_timing_fails_on_missing_inputs(tmp_path):
         result = flat_timing(tmp_path, **settings)
         assert result.returncode != 0, message
         assert message in result.stdout and "flat_timing: FAIL" in result.stdout, (message, result.stdout[-2000:])
+
+
+# RESET X-CHECK: SOURCES WITHOUT CONCURRENT ASSERTIONS
+
+def xcheck_module():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    try:
+        import reset_xcheck
+    finally:
+        sys.path.pop(0)
+    return reset_xcheck
+
+
+def test_reset_xcheck_drops_labelled_assertion(tmp_path):
+    xcheck = xcheck_module()
+    case = CASES / "reset_xcheck_assertions" / "labelled.sv"
+    [copy] = xcheck.without_assertions([case], tmp_path)
+    text = copy.read_text()
+    assert "assert" not in text and "$stable" not in text
+    assert "always_ff @(posedge clk) q <= a;" in text and "endmodule" in text
+
+
+def test_reset_xcheck_fails_on_assertion_it_cannot_drop(tmp_path, capsys):
+    xcheck = xcheck_module()
+    for name, message in (("unlabelled.sv", "is not of the form"), ("unended.sv", "has no end")):
+        try:
+            xcheck.without_assertions([CASES / "reset_xcheck_assertions" / name], tmp_path)
+        except SystemExit as stop:
+            assert stop.code == 1
+        else:
+            raise AssertionError(f"{name} passed")
+        assert message in capsys.readouterr().out

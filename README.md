@@ -26,9 +26,11 @@ tile is release 1.0's.
 repair-1.2, repair-1.2b and repair-1.2c). The release 1.1 top (configuration
 `dbf_top_eco1`) gave SIGNOFF OPEN in its release run, on the die area goal
 alone, which no outline that the specification allows can meet (design review
-R9). The release 1.2 top with the repairs has no finished layout: its ECO
-stage stopped with an error in run repair-1.2c (`runs/repair-1.2c.rst`),
-with setup and hold still missed (Open, below), and it has no sign-off.
+R9). The release 1.2 top with the repairs has a finished layout from run
+repair-1.2d (`runs/repair-1.2d.rst`), with setup +5.4 ps and hold +8.2 ps
+at sign-off, but gives SIGNOFF FAIL on slew (59 pins over 250 ps at SS, up
+to 421.6 ps), and its reset and flat timing checks failed in that run
+(Open, below).
 Its closure run before the repairs (`runs/closure-1.2.rst`) gave SIGNOFF FAIL
 on the clock slew of 7 of 5,172 clock pins, which the ECO file of `5f3f4e4`
 mends.
@@ -59,7 +61,7 @@ top has been signed off.
 | Top clock, root to any flip-flop | at most 595 ps, skew 100 ps | 565.0 ps, skew 91.6 ps | 563.8 ps, skew 85.4 ps | clock check |
 | Top utilization of the free area | 52% | 12.0%, open | 14.9%, open | floorplan check |
 | Top die area | at most 64,400 um² | 97,118 um², open | 89,308 um², open | `signoff` |
-| Tile Liberty against flat timing | within 10 ps | 8.4 ps at most, SS and FF, func | 8.8 ps at most, SS and FF, func | flat timing check |
+| Tile Liberty against flat timing | within 10 ps | 8.4 ps at most, SS and FF, func | 8.8 ps at most, SS and FF, func; repaired top (run repair-1.2d): func 8.5 ps SS, 5.4 ps TT, 4.5 ps FF; scan 89.9 ps SS, 57.1 ps TT, 43.6 ps FF on `scan_en`, fail, pending | flat timing check |
 | Symbol cycles, 273 PRBs | at most 43,840 | 38,057 | 38,057 | `signoff` bench |
 | SLVT share | at most 25% | top 3.3% | top 4.2% | SLVT check |
 | Static IR drop | tile 1.0%, top 2.0% | top 0.86% | top 1.15% | `signoff` |
@@ -92,37 +94,29 @@ Open:
   `signoff/pending`). No turned-SRAM outline meets the specification's
   64,400 um², and outline B's single south row failed at placement (run
   record fp2-1). The top's level verdict is OPEN on it in every release.
-- Release 1.2's layout with the repairs, its sign-off at both levels with
-  every own check, and its hand-off. The write select's paths to the weight
-  macros now have two cycles in release 1.2's functional mode, held by the
-  assertion `write_select_settled` in every bench run (plan, Clocks, resets
-  and modes). Run repair-1.2b then missed on one data path to weight macro
-  2's write data (-46.8 ps at detailed routing, from `cache_beam[330]`
-  through a slow hold buffer) and on the AHB register read: -51.2 ps
-  at detailed routing and -160.8 ps after route repair (117 hold buffers
-  and a full reroute), on a read multiplexer whose gates lie across about
-  150 um of the top. On `access_rdata[1]` the same gates drove 2.4 and 2.8
-  times the load after the reroute (29.3 and 17.0 fF against 12.1 and
-  6.1 fF), and the path went from +48.0 to -160.8 ps. The ECO stage's
-  first routed pass read -76.3 ps and, after swaps, -43.4 ps. Its second
-  full reroute (run repair-1.2c) left nine endpoints under 0 at SS, worst
-  `access_rdata[21]` at -38.3 ps, and `cache_beam[151]` at -4.9 ps of hold
-  at FF; the stage then stopped on EST-0104 in its hold repair. The
-  stage's swaps, made again in a session of their own on that database,
-  leave -14.7 ps of setup at tile 0's `rst_n` pin and -2.2 ps of hold,
-  which need cells and routing after the last reroute. Each full reroute
-  left a different worst path, so the stage does not converge.
-  No sign-off figure of the repaired top exists. The clock pin slew miss
-  of closure-1.2 passed sign-off in trial fp2-5 with the ECO file of
-  `5f3f4e4` (39.9 ps).
+- Release 1.2's layout with the repairs (run repair-1.2d). The ECO now runs
+  in two stages, the second routed on the first's global routes, and its
+  route moved the worst setup by 6.6 ps (repair-1.2c's fresh reroute had
+  left -38.3 ps). Sign-off: setup +5.4 ps at SS, hold +8.2 ps at FF, power
+  190.18 mW, and SIGNOFF FAIL on slew: 59 pins over 250 ps at SS (worst
+  `_27162_/C` 421.6 ps), 28 at TT, 24 at FF. The first ECO stage's database
+  already carries them (release 1.0's edits repair slew only before its
+  first reroute), and the second stage repairs none; not mended. The write
+  select's two-cycle paths to the weight macros are held by the assertion
+  `write_select_settled` in every bench run (plan, Clocks, resets and
+  modes). No hand-off was made.
+- The reset check failed in run repair-1.2d, because its readers took no
+  concurrent assertion. `scripts/reset_xcheck.py` now reads the design as
+  synthesis does and simulates copies without assertions; by hand it passes
+  on release 1.2's design file, but no sign-off run has read it.
 - `scan_en` in release 1.2's shift mode is timed by the committed
-  configuration, but no sign-off run has read it yet. On the ECO's second
-  routed pass (run repair-1.2c, not a final layout) its paths read
-  +17.2 ps of hold at FF and 6.52 ns of setup at SS, the tiles' `scan_en`
-  pins included.
-- Flat timing at TT and in the scan mode: the check compares all six corner
-  and mode pairs and passes and fails as it should on its fixture, but it has
-  not run on a top layout. The figures above are SS and FF in func.
+  configuration, and sign-off's slack check passed in both modes in run
+  repair-1.2d.
+- Flat timing in the scan mode (run repair-1.2d): the tiles' `scan_en`
+  setup checks differ from the Liberty views by 89.9 ps at SS, 57.1 ps at TT
+  and 43.6 ps at FF, with over 6.5 ns of slack in both; listed in
+  `signoff/pending`, cause not found. The func mode is within 10 ps at all
+  three corners.
 - Releases 1.0 and 1.1 stay as released with the descriptor order fault and
   with `scan_en` untimed in both modes (`doc/releases.rst`).
 - Thin margins and the other known weaknesses are listed in the plan, Open
@@ -184,7 +178,7 @@ The picture above is drawn with
 |---|---|---|---|
 | 1.0 | `e9969e7` | closure (`runs/closure.rst`) | the hardened tile and top |
 | 1.1 | `db306e7` | release-1.1, `make -j4 signoff` from an empty folder (`runs/release-1.1.rst`) | 1.0 and the output saturation count, as an ECO on 1.0's top |
-| 1.2 | not released | repair-1.2c (`runs/repair-1.2c.rst`), ECO stage stopped on an error; repair-1.2b (`runs/repair-1.2b.rst`), stopped in the ECO stage; repair-1.2 (`runs/repair-1.2.rst`), stopped after detailed routing; closure-1.2 (`runs/closure-1.2.rst`) before the repairs, SIGNOFF FAIL | 1.1's function with the descriptor order repaired, in a top 8.0% smaller |
+| 1.2 | not released | repair-1.2d (`runs/repair-1.2d.rst`), two-stage ECO, top SIGNOFF FAIL on slew; repair-1.2c (`runs/repair-1.2c.rst`), ECO stage stopped on an error; repair-1.2b (`runs/repair-1.2b.rst`), stopped in the ECO stage; repair-1.2 (`runs/repair-1.2.rst`), stopped after detailed routing; closure-1.2 (`runs/closure-1.2.rst`) before the repairs, SIGNOFF FAIL | 1.1's function with the descriptor order repaired, in a top 8.0% smaller |
 
 What each release changed, how it is built and what its run showed is in
 `doc/releases.rst`.
