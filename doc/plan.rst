@@ -813,7 +813,12 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   buffers, other drives on paths under 12 ps) with every other cell locked,
   gives new global routes only to the nets that changed, and routes every
   signal wire again on the first pass's global routes
-  (``flow/dbf_top_fp2/eco_final.tcl``). Only flavour swaps follow. Two trials
+  (``flow/dbf_top_fp2/eco_final.tcl``). Only flavour swaps follow. In run
+  repair-1.2d that route took 76 minutes and moved the worst setup from
+  +12.0 to +5.4 ps (+5.4 ps and +8.2 ps of hold at sign-off). Neither stage
+  repairs slew after a reroute: the first stage's database already read 140
+  pins over the flow's 200 ps at SS, and sign-off failed on 59 pins over
+  250 ps (up to 421.6 ps). Two trials
   that kept the wires of unchanged nets and rerouted the 826 changed ones
   routed at the pace of a full reroute with more violations and were
   stopped (run record repair-1.2c).
