@@ -152,14 +152,15 @@ def write_bench(design, ports, work, input_value):
 
 # Icarus Verilog parses no concurrent assertion (release 1.2's
 # write_select_settled, which the top bench checks), so the simulation reads
-# copies of the sources without them. They drive no signal, and the check
-# fails if a labelled one is left or none was found where the text names one.
+# copies of the sources without them. They drive no signal. The check fails on
+# an assertion that it cannot take out: one without a label, or one whose
+# closing semicolon it does not find.
 ASSERTION = re.compile(r"^[ \t]*\w+[ \t]*:[ \t]*assert[ \t]+property\b")
 
 
 def without_assertions(files, work):
     copies = []
-    for path in files:
+    for index, path in enumerate(files):
         text = path.read_text()
         if "assert property" not in text:
             copies.append(path)
@@ -183,7 +184,8 @@ def without_assertions(files, work):
         stripped = "".join(kept)
         if "assert property" in stripped:
             fail(f"{path}: an assertion is not of the form NAME: assert property (...);")
-        copy = work / "sources" / path.name
+        # numbered, so that two sources of one name in different folders stay apart
+        copy = work / "sources" / f"{index}_{path.name}"
         copy.parent.mkdir(parents=True, exist_ok=True)
         copy.write_text(stripped)
         copies.append(copy)

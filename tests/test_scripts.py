@@ -7,6 +7,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
 
@@ -303,10 +305,7 @@ def test_reset_xcheck_drops_labelled_assertion(tmp_path):
 def test_reset_xcheck_fails_on_assertion_it_cannot_drop(tmp_path, capsys):
     xcheck = xcheck_module()
     for name, message in (("unlabelled.sv", "is not of the form"), ("unended.sv", "has no end")):
-        try:
+        with pytest.raises(SystemExit) as stop:
             xcheck.without_assertions([CASES / "reset_xcheck_assertions" / name], tmp_path)
-        except SystemExit as stop:
-            assert stop.code == 1
-        else:
-            raise AssertionError(f"{name} passed")
-        assert message in capsys.readouterr().out
+        assert stop.value.code == 1, name
+        assert message in capsys.readouterr().out, name
