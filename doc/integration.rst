@@ -467,8 +467,9 @@ Scan
 The design has full scan. In ``func`` the chip must hold ``scan_en`` at 0. In
 shift, ``scan_en`` is 1 and both clocks run at 100 MHz. Each chain stays in one
 clock domain. The ``scan`` mode of release 1.2 times ``scan_en`` as data with
-2,500 ps in on both clocks, each load against the delay on its own clock, so
-it may change between shift and capture at 100 MHz. Releases 1.0 and 1.1 hold it at 1 there.
+2,500 ps in on ``clk``; its paths to the ``hclk`` chain are crossings with
+the crossings' bound of one period and no hold check. It may change between
+shift and capture at 100 MHz. Releases 1.0 and 1.1 hold it at 1 there.
 
 .. list-table:: Scan chains of ``dbf_top`` (closure run, scan flush check)
    :header-rows: 1

@@ -228,9 +228,10 @@ Clocks, resets and modes
 - Resets are synchronous and active low. The interface note gives each
   reset's minimum length and what it clears alone.
 - Modes are ``func`` and ``scan`` (100 MHz on both clocks). In ``scan``,
-  ``scan_en`` is timed as data with the other inputs' 2,500 ps on both
-  clocks, each load against the delay on its own clock, so shift, capture
-  and its paths to every scan flop and clock gate are timed. The
+  ``scan_en`` is timed as data with the other core inputs' 2,500 ps on
+  ``clk``, and its paths to the ``hclk`` chain by the crossings' bound of one
+  period (no hold check), so shift, capture and its paths to every scan flop
+  and clock gate are timed. The
   design has full scan with chains inside one clock domain: 8 in the tile,
   threaded through the eight tiles at the top, plus the top's own chains (two
   on ``clk``, one on ``hclk``).

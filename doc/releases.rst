@@ -82,8 +82,8 @@ in the unit, and holds only newer headers for the commit
 (``eco/descriptor_order.patch``, applied after release 1.1's patch, with its
 testbench case ``order_commit``). The shift mode
 (``constraints/dbf_top_fp2/scan.sdc``) leaves ``scan_en`` free with the
-budget of the other inputs in that mode, on both clocks, and times each of
-its loads against the delay on that load's clock. The functional
+budget of the other inputs in that mode, on ``clk``; its paths to the
+``hclk`` chain take the crossings' bound. The functional
 mode (``constraints/dbf_top_fp2/func.sdc``) gives the beam cache's write
 select two cycles to the weight macros' write data, and the assertion
 ``write_select_settled`` (``eco/write_select.patch``) checks that in every

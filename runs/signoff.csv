@@ -41,17 +41,17 @@ dbf_top_eco1,synth_cells,19361
 dbf_top_eco1,timed_endpoints,28176
 dbf_top_eco1,wire_length_um,340583
 dbf_top_fp2,bench_symbol_cycles,38057
-dbf_top_fp2,cell_area_um2,4929.15
+dbf_top_fp2,cell_area_um2,4930.52
 dbf_top_fp2,core_area_um2,86537.9
 dbf_top_fp2,die_area_um2,89307.6
-dbf_top_fp2,excepted_endpoints,12120
-dbf_top_fp2,exceptions,11
-dbf_top_fp2,hold_slack_ns,0.008193
+dbf_top_fp2,excepted_endpoints,17386
+dbf_top_fp2,exceptions,13
+dbf_top_fp2,hold_slack_ns,0.007374
 dbf_top_fp2,max_delays_ns,10.8138
 dbf_top_fp2,multicycles,3
 dbf_top_fp2,period_ns,0.8138
-dbf_top_fp2,power_mw,190.184
-dbf_top_fp2,setup_slack_ns,0.005447
+dbf_top_fp2,power_mw,190.179
+dbf_top_fp2,setup_slack_ns,0.011651
 dbf_top_fp2,synth_cells,19515
 dbf_top_fp2,timed_endpoints,33458
-dbf_top_fp2,wire_length_um,372927
+dbf_top_fp2,wire_length_um,371210

@@ -57,17 +57,12 @@ set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 2500 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
-# Scan enable also reaches the hclk chain, so it arrives on hclk as well.
-set_input_delay {*}$fabric -max 2500 -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-# Each load of scan enable is timed against the delay on its own clock: the
-# clk delay times the clk loads, the hclk delay the hclk loads. The other two
-# pairs are not crossings but the same port timed again under the crossings'
-# bound below, which leaves out the capture clock's latency; through a tile's
-# view, whose setup arc holds the tile's own clock latency, that bound gave
-# paths up to 89.9 ps apart from flat timing at SS (run repair-1.2d).
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+# Scan enable arrives on clk, with the budget of the other core inputs. Its
+# paths to the hclk chain's scan enables and clock gate test enables are
+# crossings and take the crossings' bound below, with no hold check. It has no
+# second delay on hclk: that would make it a crossing into every clk load too,
+# under a bound that leaves out the capture clock's latency, which the tile
+# views hold inside their setup arcs.
 
 # CLOCK DOMAIN CROSSINGS
 # Chains never cross between clk and hclk, and the two clocks stay asynchronous in
