@@ -29,21 +29,24 @@ utilization). For the chip:
   with the narrower die (table below);
 - the M7 supply pins lie at new positions, 42 shapes a rail;
 - the registers, the port budgets and the tile are release 1.1's;
-- the clock reaches the flip-flops 478.3 to 563.8 ps after the ``clk`` pin
-  at SS (release 1.0: 473.6 to 564.9 ps), and the port budgets count from a
-  reference of 462.7 ps at SS, 344.4 ps at TT and 278.2 ps at FF (release
-  1.0: 468.2, 349.5 and 282.9 ps), with 28.5 ps of port register spread at
-  SS;
+- the clock reaches the top's flip-flops 481.5 to 578.1 ps after the
+  ``clk`` pin at SS (release 1.0: 473.6 to 564.9 ps), and the port budgets
+  count from a reference of 467.5 ps at SS, 347.7 ps at TT and 280.5 ps at
+  FF (release 1.0: 468.2, 349.5 and 282.9 ps), with 38.1 ps of port
+  register spread at SS against 40.69;
 - ``rst_n`` lies at x 233.292 um, so the chip's reset register for it moves
   with it (Resets);
-- power is 190.1 mW on the sign-off workload, and the static drop in the top
-  is 1.150% on VDD and 1.071% on VSS, within its 2.0% share.
+- power is 190.2 mW on the sign-off workload, and the static drop in the top
+  is 1.382% on VDD and 1.658% on VSS, within its 2.0% share.
 
-These figures are from the closure run closure-1.2 (run record closure-1.2),
-whose sign-off failed on the clock slew of 7 of 5,172 clock pins. That run
-came before the clock leaf cuts of release 1.2's ECO and the descriptor
-order repair, which add four flip-flops. Release 1.2 is not released, and
-its layout figures will move with them.
+The clock, port, power and drop figures are from run repair-1.2e (run record
+repair-1.2e), the repaired top, whose sign-off gave SIGNOFF OPEN on the die
+area goal alone; the clock and reference figures come from
+``scripts/integration_figures.tcl`` on its final database. The pin and
+supply tables below are from the closure run closure-1.2. The repair runs
+build the same floorplan from the same scripts, and ``rst_n``'s position was
+read again on repair-1.2e's layout; the other pins were not compared.
+Release 1.2 is not released, and no hand-off of it was made.
 
 .. list-table:: Pins of ``dbf_top`` in release 1.2, positions in um from the south-west corner
    :header-rows: 1

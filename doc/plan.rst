@@ -802,8 +802,10 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   worst ``access_rdata[21]`` at -38.3 ps, whose launch clock (through the
   AHB crossing's access gate) and capture clock share only the ``clk``
   port, and -4.9 ps of hold at FF; the stage then
-  stopped on EST-0104, so the repaired top has no sign-off. No release run
-  of release 1.2 has been made.
+  stopped on EST-0104. Run repair-1.2d finished the layout with the ECO in
+  two stages and failed sign-off on slew; run repair-1.2e, with slew
+  repaired in the second stage, gave SIGNOFF OPEN on the die area goal
+  alone. No release run of release 1.2 has been made.
 - **Reroutes in the ECO.** Route repair and each of release 1.0's routed
   passes destroy every signal net's wires and route the block globally
   afresh. Each such reroute of the repaired top took 80 to 90 minutes of
@@ -815,15 +817,29 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   buffers, other drives on paths under 12 ps) with every other cell locked,
   gives new global routes only to the nets that changed, and routes every
   signal wire again on the first pass's global routes
-  (``flow/dbf_top_fp2/eco_final.tcl``). Only flavour swaps follow. In run
-  repair-1.2d that route took 76 minutes and moved the worst setup from
-  +12.0 to +5.4 ps (+5.4 ps and +8.2 ps of hold at sign-off). Neither stage
-  repairs slew after a reroute: the first stage's database already read 140
-  pins over the flow's 200 ps at SS, and sign-off failed on 59 pins over
-  250 ps (up to 421.6 ps). Two trials
+  (``flow/dbf_top_fp2/eco_final.tcl``). Only flavour swaps follow. That
+  route took 76 minutes in run repair-1.2d and 1 h 43 min in run
+  repair-1.2e, and moved the worst setup from +12.0 to +5.4 ps and to
+  +11.8 ps. Two trials
   that kept the wires of unchanged nets and rerouted the 826 changed ones
   routed at the pace of a full reroute with more violations and were
   stopped (run record repair-1.2c).
+- **Slew in the weight macro channel.** The top's cells fill the 15 um
+  channel between the second and third weight macros (the layout picture),
+  and the first ECO stage's reroute takes some of its nets far round: 133
+  to 183 um of wire for pins 19 to 45 um apart, and 140 pins over the
+  flow's 200 ps at SS on that stage's wires (run repair-1.2d). The second
+  stage resizes the drivers of those nets on their extracted slew; in run
+  repair-1.2e it resized 51 and left 14 over its 180 ps target on the old
+  wires, and sign-off read 233.5 ps at worst at SS against 250.
+  ``repair_design`` cannot do this there: it chooses on wire estimates,
+  which see the pins close together, and with the incremental global route
+  open it stopped with RSZ-0074. A placement that kept the channel emptier
+  would mend the cause; no run has tried one.
+- **Scan enable into the hclk chain.** In the scan mode ``scan_en`` arrives
+  on ``clk``, so its paths to the ``hclk`` chain's scan enables are
+  crossings, bounded at one period for setup and with no hold check, like
+  every crossing in that mode.
 - **Hold repair in the ECO's routed passes.** In run repair-1.2c,
   ``repair_timing -hold`` in release 1.0's second routed pass stopped the
   stage with EST-0104 (inconsistent parasitics state), and its cause was not
@@ -848,9 +864,9 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   commit held for older headers of other slots or for weight beats) and are
   not caught.
 - **Flat timing at TT and in scan.** The check compares six corner and mode
-  pairs, up to 10 sta sessions at once, and has run only on its fixture,
-  since no repaired top has a finished layout. On the full top it is
-  expected to take about an hour.
+  pairs, up to 10 sta sessions at once. On the full top it took 6,711 s at
+  10 sessions (run repair-1.2d), and over two hours at 9 sessions beside
+  sign-off (run repair-1.2e).
 - **Length of a top run.** Run repair-1.2b took 3 h 20 min from synthesis to
   the start of the ECO stage at 14 threads: its detailed route took 72 min,
   and route repair, which reroutes every signal net after its hold buffers,

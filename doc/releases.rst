@@ -106,6 +106,6 @@ configurations now include the shared entries of
 
 Release 1.2 has not been released. Its closure run before the repairs (run
 record closure-1.2) gave SIGNOFF FAIL on the clock slew of 7 clock pins at
-TT, which the ECO file of ``5f3f4e4`` mends. The repaired top has no
-sign-off: its ECO stage stopped with setup and hold missed in run
-repair-1.2c.
+TT, which the ECO file of ``5f3f4e4`` mends. The repaired top gave
+SIGNOFF OPEN on the die area goal alone in run repair-1.2e (run record
+repair-1.2e); no release run has been made.

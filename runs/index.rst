@@ -429,3 +429,13 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0 after both ECO routes
      - tile SIGNOFF PASS; top SIGNOFF FAIL on slew (59 pins at SS, up to 421.6 ps); flat timing func within 8.5 ps, scan 89.9 ps on ``scan_en``
      - :doc:`repair-1.2d`
+   * - repair-1.2e
+     - ``dbf_tile``, ``dbf_top_fp2``
+     - ``make -j4 signoff SIGNOFF_ARGS=--record`` at ``376279d`` (second ECO stage with slew repair, both levels signed off, own checks), then the top's sign-off and flat timing at ``e4557cd`` (scan mode constraints)
+     - +11.7 (top, sign-off)
+     - 0.0
+     - +7.4 (FF, top, sign-off)
+     - 0
+     - 0 after both ECO routes
+     - tile SIGNOFF PASS; top SIGNOFF OPEN on die area alone (89,308 um², 15.1%); flat timing not finished at landing
+     - :doc:`repair-1.2e`

@@ -44,8 +44,8 @@ dbf_top_fp2,bench_symbol_cycles,38057
 dbf_top_fp2,cell_area_um2,4930.52
 dbf_top_fp2,core_area_um2,86537.9
 dbf_top_fp2,die_area_um2,89307.6
-dbf_top_fp2,excepted_endpoints,17386
-dbf_top_fp2,exceptions,13
+dbf_top_fp2,excepted_endpoints,1756
+dbf_top_fp2,exceptions,11
 dbf_top_fp2,hold_slack_ns,0.007374
 dbf_top_fp2,max_delays_ns,10.8138
 dbf_top_fp2,multicycles,3

@@ -9,12 +9,14 @@ copies of `dbf_tile` (one per layer, three MAC lanes each) in a row under
 `dbf_top`, which holds the nine SRAMs, the U-plane and C-plane units, the
 weight feeder, the AHB-Lite slave and the output stage.
 
-<img src="doc/images/dbf_top_fp2.png" width="640" alt="dbf_top of release 1.2, run closure-1.2">
+<img src="doc/images/dbf_top_fp2.png" width="640" alt="dbf_top of release 1.2, run repair-1.2e">
 
-*`dbf_top` of release 1.2 in run closure-1.2 (444.6 x 200.9 um die). The eight tiles
-(blue) stand along the north edge, 1.242 um apart, and the nine SRAMs (orange)
-along the south edge. The top's own cells are green, flip-flops dark. Drawn
-from the DEF by `scripts/layout_picture.py`.*
+*`dbf_top` of release 1.2 with the repairs in run repair-1.2e (444.6 x 200.9 um
+die). The eight tiles (blue) stand along the north edge, 1.242 um apart, and
+the nine SRAMs (orange) along the south edge. The top's own cells are green,
+flip-flops dark; they fill the channel between the second and third weight
+macros (plan, Open items: Slew in the weight macro channel). Drawn from the
+DEF by `scripts/layout_picture.py`.*
 
 Release 1.2 is release 1.1's function, the output saturation count included,
 with the order of a C-plane descriptor against an AHB `COMMIT` repaired,
@@ -23,27 +25,22 @@ built afresh in a smaller outline: 89,308 um² of die against 97,118 um²
 tile is release 1.0's.
 
 **The design is not signed off.** The tile gives SIGNOFF PASS (runs
-repair-1.2, repair-1.2b and repair-1.2c). The release 1.1 top (configuration
-`dbf_top_eco1`) gave SIGNOFF OPEN in its release run, on the die area goal
-alone, which no outline that the specification allows can meet (design review
-R9). The release 1.2 top with the repairs has a finished layout from run
-repair-1.2d (`runs/repair-1.2d.rst`), with setup +5.4 ps and hold +8.2 ps
-at sign-off, but gives SIGNOFF FAIL on slew (59 pins over 250 ps at SS, up
-to 421.6 ps), and its reset and flat timing checks failed in that run
-(Open, below).
-Its closure run before the repairs (`runs/closure-1.2.rst`) gave SIGNOFF FAIL
-on the clock slew of 7 of 5,172 clock pins, which the ECO file of `5f3f4e4`
-mends.
+repair-1.2 to repair-1.2e). The release 1.2 top with the repairs (run
+repair-1.2e, `runs/repair-1.2e.rst`) gives SIGNOFF OPEN on the die area goal
+alone, with setup +11.7 ps at SS, hold +7.4 ps at FF and 29 checks passing.
+No outline that the specification allows can meet that goal (design review
+R9). The release 1.1 top (configuration `dbf_top_eco1`) gave SIGNOFF OPEN
+in its release run on the same goal. Flat timing of the tile views on
+repair-1.2e's layout had not finished at this commit (Open, below).
 
 ## Targets
 
 The tile is release 1.0's in every release, with the closure run's figures;
 release runs and run repair-1.2 rebuilt it to the same database (SIGNOFF
-PASS). The top's figures are the release run's for release 1.1 and
-closure-1.2's for release 1.2 before the repairs; no layout of the repaired
-top has been signed off.
+PASS). The top's figures are the release run's for release 1.1 and run
+repair-1.2e's for release 1.2 with the repairs (SIGNOFF OPEN on die area).
 
-| Target | Limit | Release 1.1 | Release 1.2 before the repairs (closure-1.2) | Source |
+| Target | Limit | Release 1.1 | Release 1.2 (repair-1.2e) | Source |
 |---|---|---|---|---|
 | Tile setup at SS, 5% OCV | >= 0 | +23.2 ps (`iq_valid` to `active_enable`) | same tile | `signoff` |
 | Tile hold at SS, TT and FF | >= 0 | +10.6 ps at FF | same tile | `signoff` |
@@ -53,23 +50,23 @@ top has been signed off.
 | Tile utilization | 58% | 59.6% | same tile | `signoff`, floorplan check |
 | Tile die area | 5,380 to 5,750 um² | 5,470 um² | same tile | `signoff` |
 | Tile cascade latency | at most 4 cycles | 3 | same tile | `signoff` bench |
-| Top setup at SS, 5% OCV | >= 0 | +8.0 ps (`u_iq_sequencer.step` to `read_bank`), outputs +37.8 ps | +15.2 ps (`shadow_ended[2]` to a feeder clock gate) | `signoff` |
-| Top hold at SS, TT and FF | >= 0 | +6.4 ps at FF | +2.9 ps at FF | `signoff` |
-| Top port skew at SS | at most 40.69 ps | 28.1 ps | 28.5 ps | `signoff` |
-| Top clock pin slew at TT | at most 60 ps | 40.0 ps | 85.2 ps, 7 pins over, fail | `signoff` |
-| Top slew at SS | at most 250 ps | 224.1 ps | 229.2 ps | `signoff` |
-| Top clock, root to any flip-flop | at most 595 ps, skew 100 ps | 565.0 ps, skew 91.6 ps | 563.8 ps, skew 85.4 ps | clock check |
-| Top utilization of the free area | 52% | 12.0%, open | 14.9%, open | floorplan check |
+| Top setup at SS, 5% OCV | >= 0 | +8.0 ps (`u_iq_sequencer.step` to `read_bank`), outputs +37.8 ps | +11.7 ps (`out_ready` to an output-stage clock gate), outputs +58.8 ps | `signoff` |
+| Top hold at SS, TT and FF | >= 0 | +6.4 ps at FF | +7.4 ps at FF | `signoff` |
+| Top port skew at SS | at most 40.69 ps | 28.1 ps | 38.1 ps | `signoff` |
+| Top clock pin slew at TT | at most 60 ps | 40.0 ps | 51.3 ps | `signoff` |
+| Top slew at SS | at most 250 ps | 224.1 ps | 233.5 ps | `signoff` |
+| Top clock, root to any flip-flop | at most 595 ps, skew 100 ps | 565.0 ps, skew 91.6 ps | 578.1 ps, skew 96.6 ps | clock check |
+| Top utilization of the free area | 52% | 12.0%, open | 15.1%, open | floorplan check |
 | Top die area | at most 64,400 um² | 97,118 um², open | 89,308 um², open | `signoff` |
-| Tile Liberty against flat timing | within 10 ps | 8.4 ps at most, SS and FF, func | 8.8 ps at most, SS and FF, func; repaired top (run repair-1.2d): func 8.5 ps SS, 5.4 ps TT, 4.5 ps FF; scan 89.9 ps SS, 57.1 ps TT, 43.6 ps FF on `scan_en`, fail, pending | flat timing check |
+| Tile Liberty against flat timing | within 10 ps | 8.4 ps at most, SS and FF, func | repair-1.2e: not finished, no figure; repair-1.2d, former scan constraints: func 8.5 ps SS, 5.4 ps TT, 4.5 ps FF; scan 89.9 ps SS, 57.1 ps TT, 43.6 ps FF on `scan_en`, fail, pending | flat timing check |
 | Symbol cycles, 273 PRBs | at most 43,840 | 38,057 | 38,057 | `signoff` bench |
-| SLVT share | at most 25% | top 3.3% | top 4.2% | SLVT check |
-| Static IR drop | tile 1.0%, top 2.0% | top 0.86% | top 1.15% | `signoff` |
+| SLVT share | at most 25% | top 3.3% | top 3.2% | SLVT check |
+| Static IR drop | tile 1.0%, top 2.0% | top 0.86% | top 1.66% (VSS), 1.38% (VDD) | `signoff` |
 | DRC, LVS | clean | 0 DRC, LVS pass | 0 DRC, LVS pass | `signoff` |
 | Scan flush through every chain | pass | top 11 chains, pass | top 11 chains, pass | scan check |
-| Coverage, mutants | 90% lines and branches, 85% mutants | 99.6% and 99.3%, every mutant caught | same patched copy | `signoff` |
-| Equivalence to the synthesized RTL | proved | pass, 5,183 registers | pass, 5,172 registers | `signoff` |
-| Power on the workload at TT | | 190.0 mW | 190.1 mW | `signoff` |
+| Coverage, mutants | 90% lines and branches, 85% mutants | 99.6% and 99.3%, every mutant caught | 99.6% and 99.3%, 30 of 30 mutants caught | `signoff` |
+| Equivalence to the synthesized RTL | proved | pass, 5,183 registers | pass, 5,176 registers | `signoff` |
+| Power on the workload at TT | | 190.0 mW | 190.2 mW | `signoff` |
 
 ## Status
 
@@ -87,6 +84,15 @@ Closed:
   (`eco/descriptor_order.patch`): case `order_commit` fails on release 1.1's
   copy and passes with the repair, and CI runs the copy's bench, coverage
   and mutants, with no mutant surviving.
+- Release 1.2's repaired top in run repair-1.2e: every sign-off check but
+  the die area goal passes (SIGNOFF OPEN), in both modes at SS, TT and FF,
+  and the own checks pass but the floorplan check, which is OPEN on the
+  outline, and flat timing, which has no verdict yet (Open). The second
+  ECO stage resizes drivers on the first stage's extracted slew, and
+  sign-off reads no pin over 250 ps (worst 233.5 ps at SS). The shift mode times `scan_en` on `clk`, and its paths to the
+  `hclk` chain take the crossings' bound (plan, Clocks, resets and modes).
+  The write select's two-cycle paths to the weight macros are held by the
+  assertion `write_select_settled` in every bench run.
 
 Open:
 
@@ -94,29 +100,14 @@ Open:
   `signoff/pending`). No turned-SRAM outline meets the specification's
   64,400 um², and outline B's single south row failed at placement (run
   record fp2-1). The top's level verdict is OPEN on it in every release.
-- Release 1.2's layout with the repairs (run repair-1.2d). The ECO now runs
-  in two stages, the second routed on the first's global routes, and its
-  route moved the worst setup by 6.6 ps (repair-1.2c's fresh reroute had
-  left -38.3 ps). Sign-off: setup +5.4 ps at SS, hold +8.2 ps at FF, power
-  190.18 mW, and SIGNOFF FAIL on slew: 59 pins over 250 ps at SS (worst
-  `_27162_/C` 421.6 ps), 28 at TT, 24 at FF. The first ECO stage's database
-  already carries them (release 1.0's edits repair slew only before its
-  first reroute), and the second stage repairs none; not mended. The write
-  select's two-cycle paths to the weight macros are held by the assertion
-  `write_select_settled` in every bench run (plan, Clocks, resets and
-  modes). No hand-off was made.
-- The reset check failed in run repair-1.2d, because its readers took no
-  concurrent assertion. `scripts/reset_xcheck.py` now reads the design as
-  synthesis does and simulates copies without assertions; by hand it passes
-  on release 1.2's design file, but no sign-off run has read it.
-- `scan_en` in release 1.2's shift mode is timed by the committed
-  configuration, and sign-off's slack check passed in both modes in run
-  repair-1.2d.
-- Flat timing in the scan mode (run repair-1.2d): the tiles' `scan_en`
-  setup checks differ from the Liberty views by 89.9 ps at SS, 57.1 ps at TT
-  and 43.6 ps at FF, with over 6.5 ns of slack in both; listed in
-  `signoff/pending`, cause not found. The func mode is within 10 ps at all
-  three corners.
+- Flat timing against the tile views on run repair-1.2e's layout, with the
+  scan mode's new constraints, had not finished at this commit and has no
+  verdict. Under the former constraints (run repair-1.2d) the func mode
+  was within 10 ps at SS, TT and FF and the tiles' `scan_en` setup checks
+  read up to 89.9 ps apart, from hclk-launched paths under the crossings'
+  bound; a trial at SS on `u_tile_2` read 8.9 ps without them. The item
+  stays in `signoff/pending`.
+- No hand-off of release 1.2 was made.
 - Releases 1.0 and 1.1 stay as released with the descriptor order fault and
   with `scan_en` untimed in both modes (`doc/releases.rst`).
 - Thin margins and the other known weaknesses are listed in the plan, Open
@@ -178,7 +169,7 @@ The picture above is drawn with
 |---|---|---|---|
 | 1.0 | `e9969e7` | closure (`runs/closure.rst`) | the hardened tile and top |
 | 1.1 | `db306e7` | release-1.1, `make -j4 signoff` from an empty folder (`runs/release-1.1.rst`) | 1.0 and the output saturation count, as an ECO on 1.0's top |
-| 1.2 | not released | repair-1.2d (`runs/repair-1.2d.rst`), two-stage ECO, top SIGNOFF FAIL on slew; repair-1.2c (`runs/repair-1.2c.rst`), ECO stage stopped on an error; repair-1.2b (`runs/repair-1.2b.rst`), stopped in the ECO stage; repair-1.2 (`runs/repair-1.2.rst`), stopped after detailed routing; closure-1.2 (`runs/closure-1.2.rst`) before the repairs, SIGNOFF FAIL | 1.1's function with the descriptor order repaired, in a top 8.0% smaller |
+| 1.2 | not released | repair-1.2e (`runs/repair-1.2e.rst`), slew repair in the second ECO stage, top SIGNOFF OPEN on die area alone; repair-1.2d (`runs/repair-1.2d.rst`), two-stage ECO, top SIGNOFF FAIL on slew; repair-1.2c (`runs/repair-1.2c.rst`), ECO stage stopped on an error; repair-1.2b (`runs/repair-1.2b.rst`), stopped in the ECO stage; repair-1.2 (`runs/repair-1.2.rst`), stopped after detailed routing; closure-1.2 (`runs/closure-1.2.rst`) before the repairs, SIGNOFF FAIL | 1.1's function with the descriptor order repaired, in a top 8.0% smaller |
 
 What each release changed, how it is built and what its run showed is in
 `doc/releases.rst`.
