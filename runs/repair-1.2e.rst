@@ -41,7 +41,7 @@ Sessions of their own on repair-1.2d's first-stage database
   RSZ-0074 (no tree from the global routes of ``net10728``).
 - The second stage's edits with the driver resizing: 51 drivers resized, 14
   nets left over 180 ps on the old wires, setup +12.02 ps and hold +7.99 ps
-  (both corners loaded), the same as without it.
+  (both corners loaded), against +12.02 ps and +8.01 ps before it.
 - Flat timing at SS in the scan mode on repair-1.2d's signed-off layout,
   ``u_tile_2`` alone: with the hclk-launched paths through ``scan_en`` cut,
   the flat view read 6,639.98 ps and the tile view 6,648.85 ps on
@@ -60,8 +60,8 @@ stages at 14 threads:
   sign-off and the own checks. The tile gave SIGNOFF PASS and its level
   passes. The top's sign-off gave SIGNOFF FAIL on ``constrained`` alone: the
   false paths that ``376279d`` had put on the hclk-launched ``scan_en``
-  paths left crossings unbounded (84 ``hclk`` scan enables and 5,182 ``clk``
-  ones). Its slew reports read no pin over 250 ps in either mode at any
+  paths left crossings unbounded (paths to 84 ``hclk`` scan enables and to
+  5,182 ``clk`` ones). Its slew reports read no pin over 250 ps in either mode at any
   corner, worst ``_17277_/B`` at 233.5 ps at SS. Flat timing had started on
   that layout and was stopped.
 - At ``e4557cd`` (constraints and documents only after ``376279d``), from
