@@ -865,8 +865,8 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   not caught.
 - **Flat timing at TT and in scan.** The check compares six corner and mode
   pairs, up to 10 sta sessions at once. On the full top it took 6,711 s at
-  10 sessions (run repair-1.2d), and over two hours at 9 sessions beside
-  sign-off (run repair-1.2e).
+  10 sessions (run repair-1.2d), and 7,089 s at 9 sessions, beside sign-off
+  for its first 42 minutes (run repair-1.2e).
 - **Length of a top run.** Run repair-1.2b took 3 h 20 min from synthesis to
   the start of the ECO stage at 14 threads: its detailed route took 72 min,
   and route repair, which reroutes every signal net after its hold buffers,

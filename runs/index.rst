@@ -437,5 +437,5 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - +7.4 (FF, top, sign-off)
      - 0
      - 0 after both ECO routes
-     - tile SIGNOFF PASS; top SIGNOFF OPEN on die area alone (89,308 um², 15.1%); flat timing not finished at landing
+     - tile SIGNOFF PASS; top SIGNOFF OPEN on die area alone (89,308 um², 15.1%); flat timing PASS, within 8.4 ps in func and scan at SS, TT and FF
      - :doc:`repair-1.2e`

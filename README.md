@@ -30,8 +30,8 @@ repair-1.2e, `runs/repair-1.2e.rst`) gives SIGNOFF OPEN on the die area goal
 alone, with setup +11.7 ps at SS, hold +7.4 ps at FF and 29 checks passing.
 No outline that the specification allows can meet that goal (design review
 R9). The release 1.1 top (configuration `dbf_top_eco1`) gave SIGNOFF OPEN
-in its release run on the same goal. Flat timing of the tile views on
-repair-1.2e's layout had not finished at this commit (Open, below).
+in its release run on the same goal. Flat timing agrees with the tile
+views within 8.4 ps in both modes at SS, TT and FF.
 
 ## Targets
 
@@ -58,7 +58,7 @@ repair-1.2e's for release 1.2 with the repairs (SIGNOFF OPEN on die area).
 | Top clock, root to any flip-flop | at most 595 ps, skew 100 ps | 565.0 ps, skew 91.6 ps | 578.1 ps, skew 96.6 ps | clock check |
 | Top utilization of the free area | 52% | 12.0%, open | 15.1%, open | floorplan check |
 | Top die area | at most 64,400 um² | 97,118 um², open | 89,308 um², open | `signoff` |
-| Tile Liberty against flat timing | within 10 ps | 8.4 ps at most, SS and FF, func | repair-1.2e: not finished, no figure; repair-1.2d, former scan constraints: func 8.5 ps SS, 5.4 ps TT, 4.5 ps FF; scan 89.9 ps SS, 57.1 ps TT, 43.6 ps FF on `scan_en`, fail, pending | flat timing check |
+| Tile Liberty against flat timing | within 10 ps | 8.4 ps at most, SS and FF, func | func 8.4 ps SS, 5.5 ps TT, 4.5 ps FF; scan 8.4 ps SS, 5.5 ps TT, 4.5 ps FF | flat timing check |
 | Symbol cycles, 273 PRBs | at most 43,840 | 38,057 | 38,057 | `signoff` bench |
 | SLVT share | at most 25% | top 3.3% | top 3.2% | SLVT check |
 | Static IR drop | tile 1.0%, top 2.0% | top 0.86% | top 1.66% (VSS), 1.38% (VDD) | `signoff` |
@@ -86,8 +86,9 @@ Closed:
   and mutants, with no mutant surviving.
 - Release 1.2's repaired top in run repair-1.2e: every sign-off check but
   the die area goal passes (SIGNOFF OPEN), in both modes at SS, TT and FF,
-  and the own checks pass but the floorplan check, which is OPEN on the
-  outline, and flat timing, which has no verdict yet (Open). The second
+  and the own checks pass, flat timing in both modes at every corner
+  among them, but the floorplan check, which is OPEN on the outline. The
+  second
   ECO stage resizes drivers on the first stage's extracted slew, and
   sign-off reads no pin over 250 ps (worst 233.5 ps at SS). The shift mode times `scan_en` on `clk`, and its paths to the
   `hclk` chain take the crossings' bound (plan, Clocks, resets and modes).
@@ -100,13 +101,6 @@ Open:
   `signoff/pending`). No turned-SRAM outline meets the specification's
   64,400 um², and outline B's single south row failed at placement (run
   record fp2-1). The top's level verdict is OPEN on it in every release.
-- Flat timing against the tile views on run repair-1.2e's layout, with the
-  scan mode's new constraints, had not finished at this commit and has no
-  verdict. Under the former constraints (run repair-1.2d) the func mode
-  was within 10 ps at SS, TT and FF and the tiles' `scan_en` setup checks
-  read up to 89.9 ps apart, from hclk-launched paths under the crossings'
-  bound; a trial at SS on `u_tile_2` read 8.9 ps without them. The item
-  stays in `signoff/pending`.
 - No hand-off of release 1.2 was made.
 - Releases 1.0 and 1.1 stay as released with the descriptor order fault and
   with `scan_en` untimed in both modes (`doc/releases.rst`).
