@@ -937,7 +937,11 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   passes, above).
 - **Thin margins.** Setup is +13.0 ps at SS, hold +8.6 ps at FF and the flat
   clock skew 91.3 ps against 100 ps (closure run). Hold into the SRAMs is
-  +12.0 ps at FF. Run top-9 had +8.3 ps, +6.8 ps and 91.1 ps.
+  +12.0 ps at FF. Run top-9 had +8.3 ps, +6.8 ps and 91.1 ps. Release
+  1.2's repaired top (run repair-1.2e) has +11.7 ps of setup, +7.4 ps of
+  hold, 96.6 ps of flat clock skew against 100, 38.1 ps of port register
+  spread against 40.69 and 233.5 ps of slew against 250, all at SS but
+  hold.
 - **Tile clock trunk after routing.** The detailed router takes the two
   halves of the tile trunk along different paths from run to run. In run
   top-10 they came about 20 ps apart on both detailed routes, the late half
