@@ -819,8 +819,8 @@ below that name runs tile-5, top-9 or top-10 are theirs.
   signal wire again on the first pass's global routes
   (``flow/dbf_top_fp2/eco_final.tcl``). Only flavour swaps follow. That
   route took 76 minutes in run repair-1.2d and 1 h 43 min in run
-  repair-1.2e, and moved the worst setup from +12.0 to +5.4 ps and to
-  +11.8 ps. Two trials
+  repair-1.2e, and took the worst setup from +12.0 ps before it to +5.4 ps
+  (repair-1.2d) and to +11.8 ps (repair-1.2e). Two trials
   that kept the wires of unchanged nets and rerouted the 826 changed ones
   routed at the pace of a full reroute with more violations and were
   stopped (run record repair-1.2c).
