@@ -1,15 +1,16 @@
 # CI
-# Every landing: the bench, mutants and coverage at both levels and on the
-# release 1.2 copy, the model's own tests, the tile through global placement
-# with its checks, the early sign-off run of each level, and the floorplan and
-# scan targets. Release 1.1's ECO, its copy's bench and its patch derivation
-# tests (flow/dbf_top_eco1/) are left out: release 1.2 does not use them.
+# Every landing: the bench, mutants and coverage of the tile and of the
+# release 1.2 top, the model's own tests, the tile through global placement
+# with its checks, the early sign-off run of the tile and of the release 1.2
+# top, and the floorplan target. The superseded releases 1.0 and 1.1
+# (make top, make eco1, signoff/dbf_top.toml, signoff/dbf_top_eco1.toml) are
+# left out: they carry the descriptor order fault that release 1.2 mends.
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-tile-function ci-top-function ci-fp2-function ci-tile-early ci-top-early \
+.PHONY: ci ci-model ci-tile-function ci-fp2-function ci-tile-early ci-top-early \
   ci-floorplan
-ci: ci-model ci-tile-function ci-top-function ci-fp2-function ci-tile-early ci-top-early ci-floorplan
+ci: ci-model ci-tile-function ci-fp2-function ci-tile-early ci-top-early ci-floorplan
 	@echo "ci: $(words $^) passed, 0 failed"
 
 ci-model:
@@ -20,11 +21,6 @@ ci-tile-function:
 	signoff run signoff/dbf_tile.toml --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/dbf_tile_function \
 	  | tee $(CI_OUT)/dbf_tile_function.log
 	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_OUT)/dbf_tile_function.log
-
-ci-top-function:
-	signoff run signoff/dbf_top.toml --only $(SIGNOFF_FUNCTION) --out $(CI_OUT)/dbf_top_function \
-	  | tee $(CI_OUT)/dbf_top_function.log
-	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_OUT)/dbf_top_function.log
 
 # The release 1.2 copy, with the descriptor order repaired.
 ci-fp2-function:
@@ -39,8 +35,8 @@ ci-tile-early: ci-place
 	  | tee $(CI_OUT)/dbf_tile_early.log
 	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_OUT)/dbf_tile_early.log
 
-# The top is held on its synthesized netlist, with the tile read by views of
-# the tile that CI has just placed.
+# The release 1.2 top is held on its synthesized netlist, with the tile read
+# by views of the tile that CI has just placed.
 PLACED_VIEWS := $(BUILD)/dbf_tile/views_placed
 $(PLACED_VIEWS)/dbf_tile.lef: ci-place flow/stages/views_placed.tcl
 	$(MAKE) LEVEL=dbf_tile views-placed
@@ -52,8 +48,8 @@ views-placed:
 	$(call openroad_stage,views_placed,CORNER=fast)
 
 ci-top-early: $(PLACED_VIEWS)/dbf_tile.lef
-	$(MAKE) LEVEL=dbf_top synth TILE_VIEWS=$(PLACED_VIEWS)
-	signoff run signoff/dbf_top.toml --early $(BUILD)/dbf_top/1_synth.v -D tile_views=$(PLACED_VIEWS) --out $(CI_OUT)/dbf_top_early \
+	$(MAKE) fp2-synth FP2_TILE_VIEWS=$(abspath $(PLACED_VIEWS))
+	signoff run signoff/dbf_top_fp2.toml --early $(BUILD)/dbf_top_fp2/1_synth.v -D tile_views=$(PLACED_VIEWS) --out $(CI_OUT)/dbf_top_early \
 	  | tee $(CI_OUT)/dbf_top_early.log
 	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_OUT)/dbf_top_early.log
 

@@ -20,7 +20,9 @@ FP2_LINKED := Makefile ci.mk eco.mk fp2.mk handoff.mk signoff.mk constraints des
 # The top is the longer build, so its stages take 14 threads, beside the
 # tile's 8 until the tile is built. The count is fixed, so that a run repeats.
 FP2_CORES := 14
-FP2_MAKE = $(MAKE) -C $(FP2_TREE) LEVEL=dbf_top B=build/$(FP2) NUM_CORES=$(FP2_CORES) TILE_VIEWS=views \
+# CI synthesizes the top on views of the tile that it has just placed.
+FP2_TILE_VIEWS ?= views
+FP2_MAKE = $(MAKE) -C $(FP2_TREE) LEVEL=dbf_top B=build/$(FP2) NUM_CORES=$(FP2_CORES) TILE_VIEWS=$(FP2_TILE_VIEWS) \
   dbf_top_RTL="$(fp2_RTL)"
 
 .PHONY: fp2 fp2-tree fp2-source fp2-synth fp2-floorplan fp2-place_global fp2-place fp2-cts fp2-route_global \
