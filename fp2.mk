@@ -47,11 +47,13 @@ fp2-tree:
 # PATCHED COPY
 # The patches apply in this order, each to the result of the one before.
 FP2_PATCHES := eco/saturation_count.patch eco/descriptor_order.patch eco/write_select.patch
+# The copy's design file names release 1.2's own flow setup and SDC.
+FP2_DESIGN_FLOW := --flow-config flow/$(FP2)/setup.tcl --flow-sdc constraints/$(FP2)/func.sdc
 fp2_source_INPUTS = $(FP2_PATCHES) scripts/eco_design.py \
   $(shell find $(ECO_TREES) -type f -not -path "*/__pycache__/*" | sort)
 $(F)/stamps/fp2_source.hash: $(fp2_source_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(fp2_source_INPUTS) | sha256sum > $@.new
+	@{ echo "$(FP2_DESIGN_FLOW)"; sha256sum $(fp2_source_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(F)/dbf_top.json: $(F)/stamps/fp2_source.hash
@@ -59,7 +61,7 @@ $(F)/dbf_top.json: $(F)/stamps/fp2_source.hash
 	mkdir -p $(F)/src
 	tar cf - --exclude=__pycache__ $(ECO_TREES) | tar xf - -C $(F)/src
 	for patch in $(FP2_PATCHES); do patch -p1 -s -d $(F)/src --no-backup-if-mismatch < $$patch; done
-	python3 scripts/eco_design.py $(F)/src/designs/dbf_top.json $(F)/src $@
+	python3 scripts/eco_design.py $(F)/src/designs/dbf_top.json $(F)/src $@ $(FP2_DESIGN_FLOW)
 fp2-source: $(F)/dbf_top.json
 fp2_RTL = $(filter-out $(F)/src/rtl/tile/%,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(F)/dbf_top.json 2>/dev/null))
 

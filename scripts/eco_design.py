@@ -4,7 +4,8 @@
 Sign-off reads a design file's paths from the project's root, so each file,
 include folder, data folder and the model of the copy gets the copy's folder
 in front, and every bench run reads its vectors there (+cases=). The spec and
-the flow's files are not patched and keep their paths.
+the flow's files are not patched and keep their paths. A copy that a flow of
+its own implements names that flow's setup and SDC (--flow-config, --flow-sdc).
 """
 import argparse
 import json
@@ -17,6 +18,8 @@ def main():
     parser.add_argument("design", help="the copy's own design file")
     parser.add_argument("copy", help="the copy's folder, from the project's root")
     parser.add_argument("out")
+    parser.add_argument("--flow-config", help="the flow setup that implements the copy")
+    parser.add_argument("--flow-sdc", nargs="+", help="the SDC files that the flow reads")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
@@ -38,6 +41,14 @@ def main():
     bench["plusargs"] = [f"{plusargs} +cases={copy}/tests/cases" for plusargs in bench["plusargs"]]
     if design.get("model"):
         design["model"] = moved(design["model"])
+    for path in [args.flow_config or ""] + (args.flow_sdc or []):
+        if path and not Path(path).exists():
+            print(f"eco design: FAIL, {path} does not exist")
+            sys.exit(1)
+    if args.flow_config:
+        design["flow"]["config"] = args.flow_config
+    if args.flow_sdc:
+        design["flow"]["sdc"] = args.flow_sdc
     Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco design: {args.out}, {len(design['files'])} files under {copy}")
 

@@ -309,3 +309,43 @@ def test_reset_xcheck_fails_on_assertion_it_cannot_drop(tmp_path, capsys):
             xcheck.without_assertions([CASES / "reset_xcheck_assertions" / name], tmp_path)
         assert stop.value.code == 1, name
         assert message in capsys.readouterr().out, name
+
+
+# ECO DESIGN FILE
+
+ECO_DESIGN = CASES / "eco_design"
+
+
+def eco_design(tmp_path, *flow):
+    out = tmp_path / "design.json"
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "eco_design.py"), ECO_DESIGN / "design.json",
+                             ECO_DESIGN.relative_to(ROOT) / "copy", out, *flow],
+                            capture_output=True, text=True, cwd=ROOT)
+    return result, out
+
+
+def test_eco_design_moves_paths_and_names_the_copy_flow(tmp_path):
+    copy = "tests/cases/eco_design/copy"
+    result, out = eco_design(tmp_path, "--flow-config", "tests/cases/eco_design/flow/setup.tcl",
+                             "--flow-sdc", "tests/cases/eco_design/flow/func.sdc")
+    assert result.returncode == 0, result.stdout + result.stderr
+    design = json.loads(out.read_text())
+    assert design["files"] == [f"{copy}/rtl/blk.sv"]
+    assert design["bench"]["files"] == [f"{copy}/tb/blk_tb.sv"]
+    assert design["bench"]["plusargs"] == [f"+test=a +cases={copy}/tests/cases"]
+    assert design["flow"] == {"config": "tests/cases/eco_design/flow/setup.tcl",
+                              "sdc": ["tests/cases/eco_design/flow/func.sdc"]}
+
+
+def test_eco_design_keeps_the_flow_without_options(tmp_path):
+    result, out = eco_design(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert json.loads(out.read_text())["flow"] == {"config": "flow/blk/setup.tcl",
+                                                   "sdc": ["constraints/blk/func.sdc"]}
+
+
+def test_eco_design_fails_on_a_missing_flow_sdc(tmp_path):
+    result, out = eco_design(tmp_path, "--flow-sdc", "tests/cases/eco_design/flow/scan.sdc")
+    assert result.returncode != 0
+    assert "eco design: FAIL, tests/cases/eco_design/flow/scan.sdc does not exist" in result.stdout
+    assert not out.exists()

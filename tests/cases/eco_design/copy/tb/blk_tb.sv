@@ -1,0 +1,1 @@
+module blk_tb; endmodule

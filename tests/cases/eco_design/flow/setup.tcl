@@ -1,0 +1,1 @@
+# the copy's own flow setup
