@@ -20,8 +20,10 @@ all: tile fp2
 tile:
 	$(MAKE) LEVEL=dbf_tile views
 
-# The top's sub-make also builds the tile's views, so the two never run side
-# by side: make -j4 all once ran three tile builds in one folder.
+# Release 1.0's top, superseded by release 1.2 and kept as released, outside
+# make all, make signoff and CI (README, Releases). The top's sub-make also
+# builds the tile's views, so the two never run side by side: make -j4 all
+# once ran three tile builds in one folder.
 top: tile
 	$(MAKE) LEVEL=dbf_top eco gds
 

@@ -1,5 +1,7 @@
 # RELEASE 1.1 ECO
-# The saturation count is made on the released top. The released RTL, flow
+# Superseded by release 1.2 and kept as released, outside make all, make
+# signoff and CI (README, Releases); release 1.2 reads only ECO_TREES from
+# here. The saturation count is made on the released top. The released RTL, flow
 # and databases stay as they are: make applies the patch in eco/ to a copy of
 # the sources, synthesizes the copy, derives the netlist patch from the two
 # syntheses and edits the released top's database (flow/dbf_top_eco1/eco.tcl).

@@ -23,8 +23,9 @@ check_reset_xcheck = python3 scripts/reset_xcheck.py designs/$(1).json
 check_flat_timing = openroad -no_init -exit scripts/flat_timing.tcl
 
 .PHONY: signoff signoff-dbf_tile signoff-dbf_top signoff-dbf_top_eco1 build-dbf_tile build-dbf_top build-dbf_top_eco1
-# Release 1.2: the tile and the top in outline B. The earlier tops' own
-# sign-off runs are make signoff-dbf_top (1.0) and signoff-dbf_top_eco1 (1.1).
+# Release 1.2: the tile and the top in outline B. The superseded tops' own
+# sign-off runs, outside make signoff and CI, are make signoff-dbf_top (1.0)
+# and signoff-dbf_top_eco1 (1.1).
 signoff: signoff-dbf_tile signoff-dbf_top_fp2
 	@cat $(VERDICTS)/dbf_tile.txt $(VERDICTS)/dbf_top_fp2.txt
 	@! grep -q "^level .*: \(OPEN\|FAIL\)" $(VERDICTS)/dbf_tile.txt $(VERDICTS)/dbf_top_fp2.txt

@@ -206,7 +206,7 @@ before any routing.
      - Coverage and mutants run on the patched copy. The hold at 0xFFFF is
        the bench run ``saturation_hold``. Mutants of the new logic drawn under
        other seeds are listed with their verdicts.
-     - ``signoff`` coverage and mutants of ``dbf_top_eco1`` in CI
+     - ``signoff`` coverage and mutants of ``dbf_top_fp2`` (release 1.2) in CI
    * - E4
      - Self-contained hand-off SDCs with a numeric clock reference are right
        at one corner only (468.2 ps at SS, 282.9 ps at FF).

@@ -21,7 +21,8 @@ Release 1.2
 
 Release 1.2 is release 1.1's function, with the order of a descriptor against
 a ``COMMIT`` repaired, in a smaller outline (Moville-DBF plan, Outline and
-utilization). For the chip:
+utilization). It supersedes releases 1.0 and 1.1, which carry the descriptor
+order fault (Releases, Release 1.0). For the chip:
 
 - the outline is 444.582 x 200.88 um (89,307.6 um²), 38.88 um narrower than
   releases 1.0 and 1.1, at the same height;

@@ -23,11 +23,13 @@ databases. Its manifests are ``runs/handoff/dbf_tile_manifest.txt`` and
 sign-off is OPEN on the die area goal and its level on the outline (design
 review R9), while every other check passes.
 
-Release 1.0 stays as released with two faults that release 1.2 repairs. The
-C-plane unit orders a descriptor against a ``COMMIT`` when it decides the
-header, not when it takes it, so a descriptor taken before the commit's
-address phase can use the committed beam. Its sign-off holds ``scan_en`` at a
-constant in both modes, so no path from it is timed.
+Release 1.2 supersedes release 1.0, which carries two faults that release
+1.2 repairs. The C-plane unit orders a descriptor against a ``COMMIT`` when it
+decides the header, not when it takes it, so a descriptor taken before the
+commit's address phase can use the committed beam. Its sign-off holds
+``scan_en`` at a constant in both modes, so no path from it is timed. Release
+1.0 stays in the tree as released (``make top``, ``make signoff-dbf_top``),
+outside ``make all``, ``make signoff`` and CI, and ran at ``e9969e7``.
 
 Release 1.1
 -----------
@@ -42,9 +44,10 @@ How it is built: ``make eco1`` builds release 1.0 as released, copies the
 sources, applies ``eco/saturation_count.patch``, synthesizes the copy, derives
 the netlist patch from the two syntheses and edits the released top into
 ``build/dbf_top_eco1/8_eco1.odb`` (``flow/dbf_top_eco1/``). ``make signoff`` signs
-off the tile and the ECO top (configuration ``signoff/dbf_top_eco1.toml``, the
-locked limits with a ``[frozen]`` table and the ECO's own targets), and ``make
-handoff RUN=...`` gathers the tile's folder and the ECO top's.
+off the tile and the ECO top at ``db306e7`` (configuration
+``signoff/dbf_top_eco1.toml``, the locked limits with a ``[frozen]`` table and
+the ECO's own targets), and ``make handoff RUN=...`` there gathers the tile's
+folder and the ECO top's.
 
 Release 1.1 is commit ``db306e7``; the commits after it add run records,
 documents and tests, and change no file that a stage reads. It adds to the
@@ -64,7 +67,10 @@ the committed SDCs' worst slacks within 5 ps at SS and FF in both modes. Its
 manifests name the one changed path of the clone, ``runs/signoff.csv``, which
 the sign-off's ``--record`` wrote.
 
-Release 1.1 stays as released and carries both faults of release 1.0.
+Release 1.2 supersedes release 1.1, which carries both faults of release
+1.0. Release 1.1 stays in the tree as released (``make eco1``, ``make
+signoff-dbf_top_eco1``), outside ``make all``, ``make signoff`` and CI, and
+ran at ``db306e7``.
 
 
 Release 1.2
@@ -99,9 +105,10 @@ which read release 1.2's setup, floorplan, supply grid and ECO from
 top reads the tile's committed views, so its stages up to routing run beside
 the tile's build. ``make signoff`` signs off the tile and
 the release 1.2 top (``signoff/dbf_top_fp2.toml``), and ``make handoff
-RUN=...`` gathers the tile's folder and the release 1.2 top's. The release 1.0
-and 1.1 tops still build with ``make top`` and ``make eco1``; their sign-off
-configurations now include the shared entries of
+RUN=...`` gathers the tile's folder and the release 1.2 top's. CI runs the
+bench, coverage, mutants and early sign-off of the release 1.2 top, the last
+on its synthesized netlist. The sign-off configurations of the superseded
+release 1.0 and 1.1 tops include the shared entries of
 ``signoff/dbf_top.common.toml``, with the same content as before.
 
 Release 1.2 has not been released. Its closure run before the repairs (run

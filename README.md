@@ -26,8 +26,8 @@ tile is release 1.0's.
 
 **The design is not signed off.** The tile gives SIGNOFF PASS (runs
 repair-1.2 to repair-1.2e). The release 1.2 top with the repairs (run
-repair-1.2e, `runs/repair-1.2e.rst`) gives SIGNOFF OPEN on the die area goal
-alone, with setup +11.7 ps at SS, hold +7.4 ps at FF and 29 checks passing.
+repair-1.2e, `runs/repair-1.2e.rst`, whose layout is of commit `e4557cd`,
+the last finished one) gives SIGNOFF OPEN on the die area goal alone, with setup +11.7 ps at SS, hold +7.4 ps at FF and 29 checks passing.
 No outline that the specification allows can meet that goal (design review
 R9). The release 1.1 top (configuration `dbf_top_eco1`) gave SIGNOFF OPEN
 in its release run on the same goal. Flat timing agrees with the tile
@@ -83,7 +83,9 @@ Closed:
 - The descriptor order against a `COMMIT` in release 1.2's copy
   (`eco/descriptor_order.patch`): case `order_commit` fails on release 1.1's
   copy and passes with the repair, and CI runs the copy's bench, coverage
-  and mutants, with no mutant surviving.
+  and mutants, with no mutant surviving. `make all`, `make signoff` and CI
+  build and check release 1.2's top alone; releases 1.0 and 1.1, which
+  carry the fault, are superseded (Releases, below).
 - Release 1.2's repaired top in run repair-1.2e: every sign-off check but
   the die area goal passes (SIGNOFF OPEN), in both modes at SS, TT and FF,
   and the own checks pass, flat timing in both modes at every corner
@@ -102,8 +104,6 @@ Open:
   64,400 um², and outline B's single south row failed at placement (run
   record fp2-1). The top's level verdict is OPEN on it in every release.
 - No hand-off of release 1.2 was made.
-- Releases 1.0 and 1.1 stay as released with the descriptor order fault and
-  with `scan_en` untimed in both modes (`doc/releases.rst`).
 - Thin margins and the other known weaknesses are listed in the plan, Open
   items and known weaknesses.
 
@@ -119,8 +119,6 @@ Make `build/` a link to a folder outside the checkout before a long run. Then:
     make ci                       # what CI runs on every landing
     make tile                     # tile to its ECO database and views
     make fp2                      # release 1.2 top to its ECO database and GDS
-    make top                      # release 1.0 top
-    make eco1                     # release 1.0, then the release 1.1 ECO on its top
     make dbf_tile-place           # one level up to one stage (fp2-place for release 1.2)
     make -j4 signoff SIGNOFF_ARGS=--record  # the tile and the release 1.2 top from scratch, signoff and the own checks
     make handoff RUN=release-1.2  # hand-off views of the tile and the top, under build/handoff/
@@ -147,10 +145,13 @@ tile's build, at 14 and 8 threads.
 `build/verdicts/`. A level passes only on SIGNOFF PASS with every own check
 passing.
 
-Release 1.1's ECO (`make eco1`, `eco.mk`, `flow/dbf_top_eco1/` with its test
-`flow/dbf_top_eco1/test_derive_patch.py`) is kept for release 1.1 alone and
-is part of neither `make all` nor CI. It ran at `db306e7`, release 1.1's
-commit.
+The superseded releases 1.0 and 1.1 stay in the tree as released, outside
+`make all`, `make signoff` and CI. `make top` builds release 1.0's top
+(`make signoff-dbf_top`, `signoff/dbf_top.toml`); it ran at `e9969e7`.
+`make eco1` builds release 1.0 and then release 1.1's ECO on its top
+(`eco.mk`, `flow/dbf_top_eco1/` with its test
+`flow/dbf_top_eco1/test_derive_patch.py`, `make signoff-dbf_top_eco1`); it
+ran at `db306e7`.
 
 The picture above is drawn with
 
@@ -161,8 +162,8 @@ The picture above is drawn with
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
-| 1.0 | `e9969e7` | closure (`runs/closure.rst`) | the hardened tile and top |
-| 1.1 | `db306e7` | release-1.1, `make -j4 signoff` from an empty folder (`runs/release-1.1.rst`) | 1.0 and the output saturation count, as an ECO on 1.0's top |
+| 1.0 | `e9969e7` | closure (`runs/closure.rst`) | the hardened tile and top; superseded by 1.2: its top can give a descriptor taken before a `COMMIT`'s address phase the committed beam, and its sign-off leaves `scan_en` untimed |
+| 1.1 | `db306e7` | release-1.1, `make -j4 signoff` from an empty folder (`runs/release-1.1.rst`) | 1.0 and the output saturation count, as an ECO on 1.0's top; superseded by 1.2, with both faults of 1.0 |
 | 1.2 | not released | repair-1.2e (`runs/repair-1.2e.rst`), slew repair in the second ECO stage, top SIGNOFF OPEN on die area alone; repair-1.2d (`runs/repair-1.2d.rst`), two-stage ECO, top SIGNOFF FAIL on slew; repair-1.2c (`runs/repair-1.2c.rst`), ECO stage stopped on an error; repair-1.2b (`runs/repair-1.2b.rst`), stopped in the ECO stage; repair-1.2 (`runs/repair-1.2.rst`), stopped after detailed routing; closure-1.2 (`runs/closure-1.2.rst`) before the repairs, SIGNOFF FAIL | 1.1's function with the descriptor order repaired, in a top 8.0% smaller |
 
 What each release changed, how it is built and what its run showed is in
