@@ -439,3 +439,13 @@ the free area (top). Run tile-3 is the first with a full run of ``signoff``.
      - 0 after both ECO routes
      - tile SIGNOFF PASS; top SIGNOFF OPEN on die area alone (89,308 um², 15.1%); flat timing PASS, within 8.4 ps in func and scan at SS, TT and FF
      - :doc:`repair-1.2e`
+   * - rebuild-1.2
+     - ``dbf_tile``, ``dbf_top_fp2``
+     - from an empty folder at ``f6de9b4``: the tile to sign-off and its own checks, the release 1.2 top to global route
+     - +10.6 (tile, ECO); -69.4 (top, global route)
+     - 0.0; -233.4
+     - +11.5 (tile, FF); -10.7 (top, FF)
+     - 0 (top)
+     - 0 (tile)
+     - tile SIGNOFF PASS with ``signoff`` 1.6d, views equal the committed ones; top stage lines equal repair-1.2b's
+     - :doc:`rebuild-1.2`

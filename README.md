@@ -36,8 +36,11 @@ views within 8.4 ps in both modes at SS, TT and FF.
 ## Targets
 
 The tile is release 1.0's in every release, with the closure run's figures;
-release runs and run repair-1.2 rebuilt it to the same database (SIGNOFF
-PASS). The top's figures are the release run's for release 1.1 and run
+release runs, run repair-1.2 and run rebuild-1.2 (`runs/rebuild-1.2.rst`,
+with `signoff` 1.6d, at `f6de9b4`) rebuilt it to the same figures, with
+views equal to the committed ones (SIGNOFF PASS). Run rebuild-1.2 also
+rebuilt the release 1.2 top through global routing, with repair-1.2b's
+stage figures, but not further. The top's figures are the release run's for release 1.1 and run
 repair-1.2e's for release 1.2 with the repairs (SIGNOFF OPEN on die area).
 
 | Target | Limit | Release 1.1 | Release 1.2 (repair-1.2e) | Source |
