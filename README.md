@@ -25,9 +25,10 @@ built afresh in a smaller outline: 89,308 um² of die against 97,118 um²
 tile is release 1.0's.
 
 **The design is not signed off.** The tile gives SIGNOFF PASS (runs
-repair-1.2 to repair-1.2e). The release 1.2 top with the repairs (run
-repair-1.2e, `runs/repair-1.2e.rst`, whose layout is of commit `e4557cd`,
-the last finished one) gives SIGNOFF OPEN on the die area goal alone, with setup +11.7 ps at SS, hold +7.4 ps at FF and 29 checks passing.
+repair-1.2 to repair-1.2e, and rebuild-1.2). The release 1.2 top with the
+repairs (run repair-1.2e, `runs/repair-1.2e.rst`, whose layout is of commit
+`e4557cd`, the last finished one) gives SIGNOFF OPEN on the die area goal
+alone, with setup +11.7 ps at SS, hold +7.4 ps at FF and 29 checks passing.
 No outline that the specification allows can meet that goal (design review
 R9). The release 1.1 top (configuration `dbf_top_eco1`) gave SIGNOFF OPEN
 in its release run on the same goal. Flat timing agrees with the tile
@@ -40,8 +41,9 @@ release runs, run repair-1.2 and run rebuild-1.2 (`runs/rebuild-1.2.rst`,
 with `signoff` 1.6d, at `f6de9b4`) rebuilt it to the same figures, with
 views equal to the committed ones (SIGNOFF PASS). Run rebuild-1.2 also
 rebuilt the release 1.2 top through global routing, with repair-1.2b's
-stage figures, but not further. The top's figures are the release run's for release 1.1 and run
-repair-1.2e's for release 1.2 with the repairs (SIGNOFF OPEN on die area).
+stage figures, but not further. The top's figures are the release run's for
+release 1.1 and run repair-1.2e's for release 1.2 with the repairs (SIGNOFF
+OPEN on die area).
 
 | Target | Limit | Release 1.1 | Release 1.2 (repair-1.2e) | Source |
 |---|---|---|---|---|
