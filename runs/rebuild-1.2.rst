@@ -32,9 +32,13 @@ run with those constraints::
     stage 5_1_groute: cells 35399 flops 5193 | slow wns -69.4 tns -233.4 hold 14.5 | fast wns 30.4 tns 0.0 hold -10.7
 
 Global routing ended with no overflow (385,351 um of wire). Detailed
-routing, route repair, finishing and the two ECO stages were not run: at
-the stage times of runs repair-1.2b and repair-1.2e they take over six hours.
-Whether they repeat repair-1.2e's database on these tools is not known.
+routing, route repair, finishing and the two ECO stages were not run. By the
+stage times of run repair-1.2b (detailed route 72 minutes, route repair 85,
+finishing 9) and run repair-1.2e (the second ECO stage's route, 1 h 43 min),
+they take about four and a half hours without the first ECO stage, whose
+time was not read, and the top's sign-off (about 40 minutes) and flat timing
+(7,089 s in run repair-1.2e) come after them. Whether they repeat
+repair-1.2e's database on these tools is not known.
 
 The tile
 --------
